@@ -1,0 +1,72 @@
+// Queue manager FIFO
+
+module ptm_qm_fifo #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 4,
+  localparam int COUNT_BITS = $clog2(DEPTH + 1),
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  push,
+  input  logic [WIDTH-1:0]      push_data,
+  input  logic                  pop,
+  output logic [WIDTH-1:0]      head_data,
+  output logic                  empty,
+  output logic [COUNT_BITS-1:0] count
+);
+
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
+
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    if (pointer == POINTER_BITS'(DEPTH - 1)) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  // pointers and fill count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= advance(write_pointer);
+      end
+      if (pop) begin
+        read_pointer <= advance(read_pointer);
+      end
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      assert (!(push && !pop && count == COUNT_BITS'(DEPTH)));
+      assert (!(pop && empty));
+    end
+  end
+
+  // storage, one clock gate per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_q;
+
+    ptm_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && write_pointer == POINTER_BITS'(i)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= push_data;
+    end
+
+    assign storage[i] = entry_q;
+  end
+
+  assign head_data = storage[read_pointer];
+  assign empty = (count == '0);
+
+endmodule

@@ -1,0 +1,675 @@
+// Queue table pipeline
+
+module ptm_qm_pipe
+  import ptm_pkg::*;
+#(
+  parameter logic PATH = 1'b0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [11:0]       depth_limit,
+
+  // enqueue candidate
+  input  logic              enq_valid,
+  input  logic [9:0]        enq_service,
+  input  logic [15:0]       enq_handle,
+  input  logic              enq_two,
+  input  logic              enq_port,
+  input  logic              enq_class,
+  input  logic [15:0]       enq_sequence,
+  input  logic [13:0]       enq_length,
+  input  logic [15:0]       enq_tag,
+  output logic              enq_taken,
+
+  // dequeue candidates, one per line port
+  input  logic [1:0]        deq_valid,
+  input  logic [1:0][9:0]   deq_service,
+  input  logic [1:0]        deq_class,
+  output logic [1:0]        deq_taken,
+
+  // queue table
+  output logic              rd_req,
+  output logic [9:0]        rd_service,
+  input  logic              rd_gnt,
+  input  logic [47:0]       rd_data,
+  output logic              wr_valid,
+  output logic [9:0]        wr_service,
+  output logic [47:0]       wr_data,
+  output logic [47:0]       wr_mask,
+  output logic              hw_req,
+  output logic [9:0]        hw_service,
+  output logic [47:0]       hw_data,
+  output logic [47:0]       hw_mask,
+  input  logic              hw_gnt,
+
+  // head writes from answers
+  input  logic              head_valid,
+  input  logic [9:0]        head_service,
+  input  logic [15:0]       head_handle,
+  input  logic              head_port,
+  input  logic              head_class,
+
+  // link messages: queue head, or this cycle's result while the queue is
+  // empty; a claim comes from registers and may turn out empty
+  output logic              app_claim,
+  output logic              rel_claim,
+  output logic              app_valid,
+  output logic [95:0]       app_data,
+  input  logic              app_take,
+  output logic              rel_valid,
+  output logic [95:0]       rel_data,
+  input  logic              rel_take,
+  output logic              drop_valid,
+  output logic [95:0]       drop_data,
+  input  logic              drop_take,
+
+  // results for credits and counters
+  output logic              ignore_valid,
+  output logic              ignore_port,
+  output logic              drop_full,
+
+  // bitmap update, and a hold while the update queues fill
+  input  logic              update_block,
+  output logic              upd_valid,
+  output logic              upd_set,
+  output logic              upd_port,
+  output logic              upd_class,
+  output logic [9:0]        upd_service
+);
+
+  localparam logic [47:0] TRAFFIC_MASK = 48'h2FFF_FFFF_FFFF;
+  localparam logic [47:0] HEAD_MASK    = 48'h2000_0000_FFFF;
+  localparam int HEAD_DEPTH = 8;
+  localparam int HEAD_BLOCK = 3;
+  localparam int MESSAGE_DEPTH = 4;
+
+  typedef struct packed {
+    logic        dequeue;
+    logic [9:0]  service;
+    logic [15:0] handle;
+    logic        two;
+    logic        port;
+    logic        class_bit;
+    logic [15:0] seqno;
+    logic [13:0] length;
+    logic [15:0] tag;
+  } op_t;
+
+  typedef struct packed {
+    logic [9:0]  service;
+    logic [15:0] handle;
+    logic        port;
+    logic        class_bit;
+  } head_t;
+
+  // stored append: tag, length, class, sequence, service, port, copies, has-prev, prev, handle
+  typedef struct packed {
+    logic [15:0] tag;
+    logic [13:0] length;
+    logic        class_bit;
+    logic [15:0] seqno;
+    logic [9:0]  service;
+    logic        port;
+    logic        two;
+    logic        linked;
+    logic [15:0] previous;
+    logic [15:0] handle;
+  } append_t;
+
+  // stored release and free
+  typedef struct packed {
+    logic        discard;
+    logic        wanted;
+    logic [9:0]  service;
+    logic        port;
+    logic [15:0] handle;
+  } release_t;
+
+  typedef struct packed {
+    logic [9:0]  service;
+    logic        port;
+    logic        two;
+    logic [15:0] handle;
+  } drop_t;
+
+  // ------------------------------------------------------------------
+  // Head write queue, with the request held in a register
+
+  logic        head_fifo_empty;
+  logic [3:0]  head_fifo_count;
+  logic [3:0]  head_count;
+  head_t       head_in;
+  head_t       head_fifo_out;
+  head_t       head_next;
+  logic        head_request;
+  logic        head_open;
+  logic        head_from_fifo;
+  logic        head_from_input;
+  logic        head_clk;
+  logic        hold_valid;
+  logic        head_done;
+  logic        done_port;
+  logic        done_class;
+  logic [9:0]  done_service;
+
+  assign head_in = '{service: head_service, handle: head_handle, port: head_port, class_bit: head_class};
+  assign head_open = !head_request || hw_gnt;
+  assign head_from_fifo = head_open && !head_fifo_empty;
+  assign head_from_input = head_open && head_fifo_empty && head_valid;
+  assign head_count = head_fifo_count + 4'(head_request);
+
+  ptm_qm_fifo #(
+    .WIDTH($bits(head_t)),
+    .DEPTH(HEAD_DEPTH)
+  ) u_head_fifo (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(head_valid && !head_from_input),
+    .push_data(head_in),
+    .pop(head_from_fifo),
+    .head_data(head_fifo_out),
+    .empty(head_fifo_empty),
+    .count(head_fifo_count)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_request <= 1'b0;
+    end else begin
+      head_request <= head_from_fifo || head_from_input || (head_request && !hw_gnt);
+    end
+  end
+
+  ptm_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_from_fifo || head_from_input),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_next <= head_from_fifo ? head_fifo_out : head_in;
+  end
+
+  // A deferred bitmap set blocks the next head write, so an update is never lost.
+  assign hw_req = head_request && !hold_valid && !head_done && !update_block;
+  assign hw_service = head_next.service;
+  assign hw_data = {32'd0, head_next.handle};
+  assign hw_mask = HEAD_MASK;
+
+  // ------------------------------------------------------------------
+  // Issue
+
+  logic [2:0]  app_count;
+  logic [2:0]  rel_count;
+  logic [2:0]  drop_count;
+  logic        enq_room;
+  logic        deq_room;
+  logic        head_block;
+  logic [2:0]  ready;
+  logic [1:0]  turn;
+  logic [1:0]  choice;
+  logic        chosen;
+  op_t         candidate [3];
+  op_t         issue_op;
+
+  // Two ops in flight plus this one must fit in the message FIFOs.
+  assign enq_room = (app_count <= 3'd1) && (drop_count <= 3'd1);
+  assign deq_room = (rel_count <= 3'd1);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_block <= 1'b0;
+    end else begin
+      head_block <= (head_count >= 4'(HEAD_BLOCK));
+    end
+  end
+
+  assign candidate[0] = '{
+    dequeue: 1'b0,
+    service: enq_service,
+    handle: enq_handle,
+    two: enq_two,
+    port: enq_port,
+    class_bit: enq_class,
+    seqno: enq_sequence,
+    length: enq_length,
+    tag: enq_tag
+  };
+
+  for (genvar p = 0; p < 2; p++) begin : g_deq_candidate
+    assign candidate[p+1] = '{
+      dequeue: 1'b1,
+      service: deq_service[p],
+      handle: '0,
+      two: 1'b0,
+      port: 1'(p),
+      class_bit: deq_class[p],
+      seqno: '0,
+      length: '0,
+      tag: '0
+    };
+  end
+
+  // Leave the bank of a waiting head write alone, so that it gets the bank.
+  always_comb begin
+    ready[0] = enq_valid && enq_room;
+    ready[1] = deq_valid[0] && deq_room;
+    ready[2] = deq_valid[1] && deq_room;
+    for (int i = 0; i < 3; i++) begin
+      if (head_request && candidate[i].service[1:0] == head_next.service[1:0]) begin
+        ready[i] = 1'b0;
+      end
+    end
+    if (head_block || update_block) begin
+      ready = '0;
+    end
+  end
+
+  // pick round robin from the turn
+  always_comb begin
+    chosen = 1'b0;
+    choice = turn;
+    for (int k = 2; k >= 0; k--) begin
+      logic [2:0] index;
+      index = {1'b0, turn} + 3'(k);
+      if (index >= 3'd3) begin
+        index = index - 3'd3;
+      end
+      if (ready[index[1:0]]) begin
+        chosen = 1'b1;
+        choice = index[1:0];
+      end
+    end
+  end
+
+  assign issue_op = candidate[choice];
+  assign rd_req = chosen;
+  assign rd_service = issue_op.service;
+
+  assign enq_taken = rd_gnt && choice == 2'd0;
+  assign deq_taken[0] = rd_gnt && choice == 2'd1;
+  assign deq_taken[1] = rd_gnt && choice == 2'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= 2'd0;
+    end else if (rd_gnt) begin
+      turn <= (choice == 2'd2) ? 2'd0 : choice + 2'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Ops in flight
+
+  logic        stage1_valid;
+  logic        stage2_valid;
+  op_t         stage1_op;
+  op_t         stage2_op;
+  logic        stage1_clk;
+  logic        stage2_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= rd_gnt;
+      stage2_valid <= stage1_valid;
+      assert (!(head_valid && !head_from_input && head_fifo_count == 4'(HEAD_DEPTH)));
+    end
+  end
+
+  ptm_clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(rd_gnt),
+    .scan_en(scan_en),
+    .gated_clk(stage1_clk)
+  );
+
+  ptm_clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(stage1_valid),
+    .scan_en(scan_en),
+    .gated_clk(stage2_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_op <= issue_op;
+  end
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_op <= stage1_op;
+  end
+
+  // ------------------------------------------------------------------
+  // Forwarding into the op read one cycle ago
+
+  // Match the writes of this cycle against the op in stage 1. Only one write
+  // can land on its row in this cycle: the op ahead or a head write.
+  logic        forward_write;
+  logic        forward_head;
+  logic [15:0] forward_head_handle;
+  logic [15:0] forward_write_head;
+  logic [15:0] forward_write_tail;
+  logic [11:0] forward_write_depth;
+  logic        forward_write_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_write <= 1'b0;
+      forward_head <= 1'b0;
+    end else begin
+      forward_write <= stage1_valid && wr_valid && wr_service == stage1_op.service;
+      forward_head <= stage1_valid && hw_gnt && hw_service == stage1_op.service;
+    end
+  end
+
+  logic        forward_clk;
+
+  ptm_clock_gate u_forward_gate (
+    .clk(clk),
+    .enable(stage1_valid),
+    .scan_en(scan_en),
+    .gated_clk(forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward_head_handle <= hw_data[15:0];
+    forward_write_head <= wr_data[QUE_HEAD_LSB +: 16];
+    forward_write_tail <= wr_data[QUE_TAIL_LSB +: 16];
+    forward_write_depth <= wr_data[QUE_DEPTH_LSB +: 12];
+    forward_write_pending <= wr_data[QUE_PENDING_BIT];
+  end
+
+  // ------------------------------------------------------------------
+  // Resolve the entry and form the result
+
+  logic [15:0] head;
+  logic [15:0] tail;
+  logic [11:0] depth;
+  logic        pending;
+  logic        discard;
+  logic        empty_queue;
+  logic        single;
+  logic        full;
+  logic        is_enqueue;
+  logic        is_dequeue;
+  logic        do_append;
+  logic        do_drop;
+  logic        do_release;
+  logic        do_ignore;
+  logic        update_valid;
+  logic        update_set;
+  logic [15:0] new_head;
+  logic [15:0] new_tail;
+  logic [11:0] new_depth;
+  logic        new_pending;
+
+  always_comb begin
+    head = rd_data[QUE_HEAD_LSB +: 16];
+    tail = rd_data[QUE_TAIL_LSB +: 16];
+    depth = rd_data[QUE_DEPTH_LSB +: 12];
+    pending = rd_data[QUE_PENDING_BIT];
+    discard = rd_data[QUE_DISCARD_BIT];
+    if (forward_write) begin
+      head = forward_write_head;
+      tail = forward_write_tail;
+      depth = forward_write_depth;
+      pending = forward_write_pending;
+    end
+    if (forward_head) begin
+      head = forward_head_handle;
+      pending = 1'b0;
+    end
+  end
+
+  assign empty_queue = (depth == 12'd0);
+  assign single = (depth == 12'd1);
+  assign full = (depth >= depth_limit);
+  assign is_enqueue = stage2_valid && !stage2_op.dequeue;
+  assign is_dequeue = stage2_valid && stage2_op.dequeue;
+
+  assign do_drop = is_enqueue && full;
+  assign do_append = is_enqueue && !full;
+  assign do_ignore = is_dequeue && (empty_queue || pending);
+  assign do_release = is_dequeue && !empty_queue && !pending;
+
+  // new traffic fields
+  always_comb begin
+    new_head = head;
+    new_tail = tail;
+    new_depth = depth;
+    new_pending = pending;
+    if (is_enqueue) begin
+      new_tail = stage2_op.handle;
+      new_depth = depth + 12'd1;
+      if (empty_queue) begin
+        new_head = stage2_op.handle;
+        new_pending = 1'b0;
+      end
+    end else if (single) begin
+      new_head = '0;
+      new_tail = '0;
+      new_depth = '0;
+      new_pending = 1'b0;
+    end else begin
+      new_depth = depth - 12'd1;
+      new_pending = 1'b1;
+    end
+  end
+
+  assign wr_valid = do_append || do_release;
+  assign wr_service = stage2_op.service;
+  assign wr_mask = TRAFFIC_MASK;
+
+  always_comb begin
+    wr_data = '0;
+    wr_data[QUE_HEAD_LSB +: 16] = new_head;
+    wr_data[QUE_TAIL_LSB +: 16] = new_tail;
+    wr_data[QUE_DEPTH_LSB +: 12] = new_depth;
+    wr_data[QUE_PENDING_BIT] = new_pending;
+  end
+
+  assign ignore_valid = do_ignore;
+  assign ignore_port = stage2_op.port;
+  assign drop_full = do_drop;
+
+  // Every dequeue clears the bit; an enqueue sets it on an empty queue.
+  assign update_valid = (do_append && empty_queue) || is_dequeue;
+  assign update_set = is_enqueue;
+
+  // ------------------------------------------------------------------
+  // Message FIFOs with bypass
+
+  append_t     append_result;
+  append_t     append_head;
+  release_t    release_result;
+  release_t    release_head;
+  drop_t       drop_result;
+  drop_t       drop_head;
+  logic        app_empty;
+  logic        rel_empty;
+  logic        drop_empty;
+  append_t     append_out;
+  release_t    release_out;
+  drop_t       drop_out;
+
+  assign append_result = '{
+    tag: stage2_op.tag,
+    length: stage2_op.length,
+    class_bit: stage2_op.class_bit,
+    seqno: stage2_op.seqno,
+    service: stage2_op.service,
+    port: stage2_op.port,
+    two: stage2_op.two,
+    linked: !empty_queue,
+    previous: empty_queue ? 16'd0 : tail,
+    handle: stage2_op.handle
+  };
+
+  assign release_result = '{
+    discard: discard,
+    wanted: !single,
+    service: stage2_op.service,
+    port: stage2_op.port,
+    handle: head
+  };
+
+  assign drop_result = '{
+    service: stage2_op.service,
+    port: stage2_op.port,
+    two: stage2_op.two,
+    handle: stage2_op.handle
+  };
+
+  ptm_qm_fifo #(
+    .WIDTH($bits(append_t)),
+    .DEPTH(MESSAGE_DEPTH)
+  ) u_app_fifo (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(do_append && !(app_empty && app_take)),
+    .push_data(append_result),
+    .pop(!app_empty && app_take),
+    .head_data(append_head),
+    .empty(app_empty),
+    .count(app_count)
+  );
+
+  ptm_qm_fifo #(
+    .WIDTH($bits(release_t)),
+    .DEPTH(MESSAGE_DEPTH)
+  ) u_rel_fifo (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(do_release && !(rel_empty && rel_take)),
+    .push_data(release_result),
+    .pop(!rel_empty && rel_take),
+    .head_data(release_head),
+    .empty(rel_empty),
+    .count(rel_count)
+  );
+
+  ptm_qm_fifo #(
+    .WIDTH($bits(drop_t)),
+    .DEPTH(MESSAGE_DEPTH)
+  ) u_drop_fifo (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(do_drop),
+    .push_data(drop_result),
+    .pop(!drop_empty && drop_take),
+    .head_data(drop_head),
+    .empty(drop_empty),
+    .count(drop_count)
+  );
+
+  assign app_valid = !app_empty || do_append;
+  assign rel_valid = !rel_empty || do_release;
+  assign drop_valid = !drop_empty;
+  assign app_claim = !app_empty || is_enqueue;
+  assign rel_claim = !rel_empty || is_dequeue;
+  assign append_out = app_empty ? append_result : append_head;
+  assign release_out = rel_empty ? release_result : release_head;
+  assign drop_out = drop_head;
+
+  // build the link-write words
+  always_comb begin
+    app_data = '0;
+    app_data[LNK_OP_LSB +: 2] = LNK_OP_APPEND;
+    app_data[LNK_TAG_LSB +: 16] = append_out.tag;
+    app_data[LNK_LENGTH_LSB +: 14] = append_out.length;
+    app_data[LNK_CLASS_BIT] = append_out.class_bit;
+    app_data[LNK_SEQUENCE_LSB +: 16] = append_out.seqno;
+    app_data[LNK_SERVICE_LSB +: 10] = append_out.service;
+    app_data[LNK_PORT_BIT] = append_out.port;
+    app_data[LNK_COPIES_BIT] = append_out.two;
+    app_data[LNK_PATH_BIT] = PATH;
+    app_data[LNK_FLAG_BIT] = append_out.linked;
+    app_data[LNK_PREV_LSB +: 16] = append_out.previous;
+    app_data[LNK_HANDLE_LSB +: 16] = append_out.handle;
+  end
+
+  always_comb begin
+    rel_data = '0;
+    rel_data[LNK_OP_LSB +: 2] = LNK_OP_RELEASE;
+    rel_data[LNK_DISCARD_BIT] = release_out.discard;
+    rel_data[LNK_SERVICE_LSB +: 10] = release_out.service;
+    rel_data[LNK_PORT_BIT] = release_out.port;
+    rel_data[LNK_PATH_BIT] = PATH;
+    rel_data[LNK_FLAG_BIT] = release_out.wanted;
+    rel_data[LNK_HANDLE_LSB +: 16] = release_out.handle;
+  end
+
+  always_comb begin
+    drop_data = '0;
+    drop_data[LNK_OP_LSB +: 2] = LNK_OP_FREE;
+    drop_data[LNK_SERVICE_LSB +: 10] = drop_out.service;
+    drop_data[LNK_PORT_BIT] = drop_out.port;
+    drop_data[LNK_COPIES_BIT] = drop_out.two;
+    drop_data[LNK_PATH_BIT] = PATH;
+    drop_data[LNK_HANDLE_LSB +: 16] = drop_out.handle;
+  end
+
+  // ------------------------------------------------------------------
+  // Bitmap updates
+
+  // Register the head write's grant before its set goes out, which keeps the
+  // table's grant logic off the update path. The set waits in the hold
+  // register when an op result takes the update port in the same cycle.
+  logic        hold_port;
+  logic        hold_class;
+  logic [9:0]  hold_service;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_done <= 1'b0;
+      done_port <= 1'b0;
+      done_class <= 1'b0;
+      done_service <= '0;
+      hold_valid <= 1'b0;
+      hold_port <= 1'b0;
+      hold_class <= 1'b0;
+      hold_service <= '0;
+    end else begin
+      head_done <= hw_gnt;
+      if (hw_gnt) begin
+        done_port <= head_next.port;
+        done_class <= head_next.class_bit;
+        done_service <= head_next.service;
+      end
+      if (head_done && update_valid) begin
+        hold_valid <= 1'b1;
+        hold_port <= done_port;
+        hold_class <= done_class;
+        hold_service <= done_service;
+      end else if (!update_valid) begin
+        hold_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    upd_valid = update_valid || hold_valid || head_done;
+    upd_set = 1'b1;
+    upd_port = done_port;
+    upd_class = done_class;
+    upd_service = done_service;
+    if (update_valid) begin
+      upd_set = update_set;
+      upd_port = stage2_op.port;
+      upd_class = stage2_op.class_bit;
+      upd_service = stage2_op.service;
+    end else if (hold_valid) begin
+      upd_port = hold_port;
+      upd_class = hold_class;
+      upd_service = hold_service;
+    end
+  end
+
+endmodule
