@@ -57,18 +57,30 @@
     "files": [
       "tb/ptm_tb_pkg.sv",
       "tb/ptm_tb_model.sv",
+      "tb/ptm_tb_steps.sv",
+      "tb/ptm_tb_source.sv",
+      "tb/ptm_tb_sink.sv",
       "tb/ptm_tb_buffer.sv",
       "tb/ptm_tb_csr.sv",
       "tb/ptm_tb_monitor.sv",
-      "tb/ptm_tb_sink.sv",
-      "tb/ptm_tb_source.sv",
       "tb/ptm_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=mgmt_reset",
+      "+test=g8031",
+      "+test=release_race",
+      "+test=copy_skew",
+      "+test=resync",
+      "+test=line_stall",
+      "+test=provision",
+      "+test=discard",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1464 @@
+// PTM top-level testbench
+
+module ptm_tb;
+  import ptm_tb_pkg::*;
+  import ptm_tb_steps::*;
+
+  localparam real MGMT_PERIOD_NS = 28.571;
+
+  // clocks and resets
+  real  period_ns = 7.407;
+  logic clk = 0;
+  logic mgmt_clk = 0;
+  logic rst_n;
+  logic mgmt_rst_n;
+
+  // block ports
+  logic        csr_req;
+  logic        csr_write;
+  logic [11:0] csr_addr;
+  logic [31:0] csr_wdata;
+  logic        csr_ack;
+  logic [31:0] csr_rdata;
+  logic        csr_irq;
+  logic        cli_tx_valid;
+  logic        cli_tx_ready;
+  logic [95:0] cli_tx_desc;
+  logic        cli_rx_valid;
+  logic        cli_rx_ready;
+  logic [95:0] cli_rx_desc;
+  logic        line0_tx_valid;
+  logic        line0_tx_ready;
+  logic [95:0] line0_tx_desc;
+  logic        line1_tx_valid;
+  logic        line1_tx_ready;
+  logic [95:0] line1_tx_desc;
+  logic        line0_rx_valid;
+  logic        line0_rx_ready;
+  logic [95:0] line0_rx_desc;
+  logic        line1_rx_valid;
+  logic        line1_rx_ready;
+  logic [95:0] line1_rx_desc;
+  logic [1:0]  fault_sf;
+  logic [1:0]  fault_sd;
+  logic        lnk_wr_valid;
+  logic        lnk_wr_ready;
+  logic [95:0] lnk_wr_data;
+  logic        lnk_rd_valid;
+  logic        lnk_rd_ready;
+  logic [95:0] lnk_rd_data;
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  ptm dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .mgmt_clk       (mgmt_clk),
+    .mgmt_rst_n     (mgmt_rst_n),
+    .csr_req        (csr_req),
+    .csr_write      (csr_write),
+    .csr_addr       (csr_addr),
+    .csr_wdata      (csr_wdata),
+    .csr_ack        (csr_ack),
+    .csr_rdata      (csr_rdata),
+    .csr_irq        (csr_irq),
+    .cli_tx_valid   (cli_tx_valid),
+    .cli_tx_ready   (cli_tx_ready),
+    .cli_tx_desc    (cli_tx_desc),
+    .cli_rx_valid   (cli_rx_valid),
+    .cli_rx_ready   (cli_rx_ready),
+    .cli_rx_desc    (cli_rx_desc),
+    .line0_tx_valid (line0_tx_valid),
+    .line0_tx_ready (line0_tx_ready),
+    .line0_tx_desc  (line0_tx_desc),
+    .line1_tx_valid (line1_tx_valid),
+    .line1_tx_ready (line1_tx_ready),
+    .line1_tx_desc  (line1_tx_desc),
+    .line0_rx_valid (line0_rx_valid),
+    .line0_rx_ready (line0_rx_ready),
+    .line0_rx_desc  (line0_rx_desc),
+    .line1_rx_valid (line1_rx_valid),
+    .line1_rx_ready (line1_rx_ready),
+    .line1_rx_desc  (line1_rx_desc),
+    .fault_sf       (fault_sf),
+    .fault_sd       (fault_sd),
+    .lnk_wr_valid   (lnk_wr_valid),
+    .lnk_wr_ready   (lnk_wr_ready),
+    .lnk_wr_data    (lnk_wr_data),
+    .lnk_rd_valid   (lnk_rd_valid),
+    .lnk_rd_ready   (lnk_rd_ready),
+    .lnk_rd_data    (lnk_rd_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // stimulus and checking
+  ptm_tb_source #(.PORT(PORT_CLI_TX)) u_cli_tx (
+    .clk   (clk),
+    .valid (cli_tx_valid),
+    .ready (cli_tx_ready),
+    .desc  (cli_tx_desc)
+  );
+
+  ptm_tb_source #(.PORT(PORT_LINE0_RX)) u_line0_rx (
+    .clk   (clk),
+    .valid (line0_rx_valid),
+    .ready (line0_rx_ready),
+    .desc  (line0_rx_desc)
+  );
+
+  ptm_tb_source #(.PORT(PORT_LINE1_RX)) u_line1_rx (
+    .clk   (clk),
+    .valid (line1_rx_valid),
+    .ready (line1_rx_ready),
+    .desc  (line1_rx_desc)
+  );
+
+  ptm_tb_sink #(.INDEX(0)) u_cli_rx (
+    .clk   (clk),
+    .ready (cli_rx_ready)
+  );
+
+  ptm_tb_sink #(.INDEX(1)) u_line0_tx (
+    .clk   (clk),
+    .ready (line0_tx_ready)
+  );
+
+  ptm_tb_sink #(.INDEX(2)) u_line1_tx (
+    .clk   (clk),
+    .ready (line1_tx_ready)
+  );
+
+  ptm_tb_buffer u_buffer (
+    .clk          (clk),
+    .lnk_wr_ready (lnk_wr_ready),
+    .lnk_rd_valid (lnk_rd_valid),
+    .lnk_rd_ready (lnk_rd_ready),
+    .lnk_rd_data  (lnk_rd_data)
+  );
+
+  ptm_tb_csr u_csr (
+    .mgmt_clk   (mgmt_clk),
+    .mgmt_rst_n (mgmt_rst_n),
+    .csr_req    (csr_req),
+    .csr_write  (csr_write),
+    .csr_addr   (csr_addr),
+    .csr_wdata  (csr_wdata),
+    .csr_ack    (csr_ack),
+    .csr_rdata  (csr_rdata)
+  );
+
+  ptm_tb_monitor u_monitor (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cli_tx_valid   (cli_tx_valid),
+    .cli_tx_ready   (cli_tx_ready),
+    .cli_tx_desc    (cli_tx_desc),
+    .cli_rx_valid   (cli_rx_valid),
+    .cli_rx_ready   (cli_rx_ready),
+    .cli_rx_desc    (cli_rx_desc),
+    .line0_tx_valid (line0_tx_valid),
+    .line0_tx_ready (line0_tx_ready),
+    .line0_tx_desc  (line0_tx_desc),
+    .line1_tx_valid (line1_tx_valid),
+    .line1_tx_ready (line1_tx_ready),
+    .line1_tx_desc  (line1_tx_desc),
+    .line0_rx_valid (line0_rx_valid),
+    .line0_rx_ready (line0_rx_ready),
+    .line0_rx_desc  (line0_rx_desc),
+    .line1_rx_valid (line1_rx_valid),
+    .line1_rx_ready (line1_rx_ready),
+    .line1_rx_desc  (line1_rx_desc),
+    .lnk_wr_valid   (lnk_wr_valid),
+    .lnk_wr_ready   (lnk_wr_ready),
+    .lnk_wr_data    (lnk_wr_data),
+    .lnk_rd_valid   (lnk_rd_valid),
+    .lnk_rd_ready   (lnk_rd_ready)
+  );
+
+  // pins driven by the test steps
+  assign rst_n = ptm_tb_model::rst_n_drive;
+  assign mgmt_rst_n = ptm_tb_model::mgmt_rst_n_drive;
+  assign fault_sf = ptm_tb_model::fault_sf_drive;
+  assign fault_sd = ptm_tb_model::fault_sd_drive;
+
+  always @(negedge clk) begin
+    -> ptm_tb_model::clk_fall;
+  end
+
+  always @(posedge mgmt_clk) begin
+    -> ptm_tb_model::mgmt_rise;
+  end
+
+  // clock generation
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Start mgmt_clk off a clk edge so that the two domains drift against each other.
+  initial begin
+    #3.1;
+    forever #(MGMT_PERIOD_NS / 2.0) mgmt_clk = ~mgmt_clk;
+  end
+
+  // watchdog
+  longint watchdog = 400000;
+
+  always @(negedge clk) begin
+    if (ptm_tb_model::now > watchdog)
+      fail($sformatf("watchdog: the run is still going after %0d cycles", watchdog));
+  end
+
+  // ---------------------------------------------------------------------------
+  // runs
+
+  string test;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("ptm_tb: run %s, clk period %.3f ns", test, period_ns);
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "core_reset": run_core_reset();
+      "mgmt_reset": run_mgmt_reset();
+      "g8031": run_g8031();
+      "release_race": run_release_race();
+      "copy_skew": run_copy_skew();
+      "resync": run_resync();
+      "line_stall": run_line_stall();
+      "provision": run_provision();
+      "discard": run_discard();
+      "counters": run_counters();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    ptm_tb_model::info($sformatf("run %s done", test));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------
+  // workload: full load both ways, 1+1 and 1:1, bulk switch in mid-window
+
+  localparam int WORKLOAD_TX = 1500;
+  localparam int WORKLOAD_RX = 1500;
+  localparam int BACKLOG_CYCLES = 1200;
+  localparam int FAULT_AT = 3000;
+
+  task automatic run_workload();
+    int one_plus_one [$];
+    int one_to_one [2][$];
+    int last_row;
+    longint start;
+    longint fault_time;
+    logic [31:0] switch_cycles;
+    longint tx_figure;
+    longint rx_figure;
+    longint line_figure [2];
+
+    watchdog = 60000;
+    step::start_up();
+    step::configure(99, 255, 100);
+    step::reg_write(ADDR_GROUP_CFG, step::group_cfg(1, 1, 0, 100));
+
+    // Services: ten 1+1 per group, one in each of the first twenty 32-service words and spread over
+    // the banks, and two 1:1 per group, one of them the highest service number. Words hold services
+    // of both working ports.
+    last_row = NUM_SERVICES - 1;
+    for (int i = 0; i < 20; i++) begin
+      one_plus_one.push_back(32 * i + 3 + 5 * (i % 4));
+      step::provision(32 * i + 3 + 5 * (i % 4), 1, 1, i % 2, i % 3 == 0);
+    end
+    one_to_one[0] = '{last_row, 46};
+    one_to_one[1] = '{10, 80};
+    for (int g = 0; g < 2; g++) begin
+      foreach (one_to_one[g][i]) begin
+        step::provision(one_to_one[g][i], 1, 0, g, i);
+      end
+    end
+    ptm_tb_model::info("workload: 24 services provisioned");
+
+    // Transmit: the last-row 1:1 service takes one slot in eight and the 1+1 services the rest. Group 0
+    // bridges while on protection, so each line port carries the full transmit rate once the switch is done.
+    start = step::now() + 20;
+    for (int k = 0; k < WORKLOAD_TX; k++) begin
+      void'(step::tx_item(k % 8 == 0 ? last_row : one_plus_one[(k - k / 8 - 1) % 20], start + 6 * k));
+    end
+    ptm_tb_model::watch_service = last_row;
+
+    // receive: three slots of 1+1 frames, then one 1:1 frame on each port's own group
+    for (int k = 0; k < WORKLOAD_RX; k++) begin
+      longint at;
+      at = start + 6 * k;
+      if (k % 4 != 3) begin
+        step::rx_pair(one_plus_one[(k - k / 4) % 20], at, 3, 1);
+      end else begin
+        for (int port = 0; port < 2; port++) begin
+          int s;
+          int seq;
+          s = one_to_one[port][(k / 4) % 2];
+          seq = ptm_tb_model::rx_next[s];
+          ptm_tb_model::rx_next[s] = (ptm_tb_model::rx_next[s] + 1) & 16'hffff;
+          void'(step::rx_item(port, s, seq, at));
+          if (port == 1 || 6 * k < FAULT_AT - 200)
+            ptm_tb_model::expect_delivery(s, seq);
+        end
+      end
+    end
+
+    // hold both line outputs to build a small backlog, so that their figures measure the ports
+    ptm_tb_model::sink_stall_until[1] = start + BACKLOG_CYCLES;
+    ptm_tb_model::sink_stall_until[2] = start + BACKLOG_CYCLES;
+    ptm_tb_model::recording = 1;
+    ptm_tb_model::round_trip = 32;
+    ptm_tb_model::info("workload: traffic running");
+
+    // bulk switch in mid-window
+    step::wait_until(start + FAULT_AT);
+    step::set_fault(0, 1, 1);
+    fault_time = step::now();
+    ptm_tb_model::info("workload: fault_sf[0] raised");
+    step::wait_until(fault_time + 2048 + 200);
+    step::settle_groups(4000);
+    step::reg_read(ADDR_SWITCH_CYCLES, switch_cycles);
+
+    step::drain(30000);
+    ptm_tb_model::recording = 0;
+    ptm_tb_model::info("workload: drained");
+
+    // figures
+    tx_figure = step::window_cycles(PORT_CLI_TX, fault_time - 3000);
+    rx_figure = step::window_cycles(PORT_LINE0_RX, fault_time - 3000);
+    if (step::window_cycles(PORT_LINE1_RX, fault_time - 3000) > rx_figure)
+      rx_figure = step::window_cycles(PORT_LINE1_RX, fault_time - 3000);
+    line_figure[0] = step::window_cycles(PORT_LINE0_TX, start + BACKLOG_CYCLES);
+    line_figure[1] = step::window_cycles(PORT_LINE1_TX, start + BACKLOG_CYCLES);
+    $display("FIGURE tx_cycles_per_1000 %0d", tx_figure);
+    $display("FIGURE rx_cycles_per_1000 %0d", rx_figure);
+    $display("FIGURE line0_tx_cycles_per_1000 %0d", line_figure[0]);
+    $display("FIGURE line1_tx_cycles_per_1000 %0d", line_figure[1]);
+    $display("FIGURE switch_cycles %0d", switch_cycles[15:0]);
+    check_switch_cycles(last_row, fault_time, int'(switch_cycles[15:0]));
+    if (tx_figure > 6000 || rx_figure > 6000 || line_figure[0] > 6000 || line_figure[1] > 6000)
+      fail("a throughput figure is above 6,000 cycles per 1,000 descriptors");
+    if (switch_cycles[15:0] > 2048)
+      fail("SWITCH_CYCLES is above 2,048");
+
+    step::check_counters();
+    step::check_tables(one_plus_one[0]);
+    step::check_tables(one_plus_one[1]);
+    step::check_tables(one_to_one[0][0]);
+    step::check_tables(one_to_one[1][0]);
+  endtask
+
+  // SWITCH_CYCLES against the paths that the last-row 1:1 service took around the switch
+  function automatic void check_switch_cycles(int s, longint fault_time, int reported);
+    longint last_old;
+    longint first_new;
+    longint upper;
+    last_old = fault_time;
+    first_new = ptm_tb_model::NEVER;
+    foreach (ptm_tb_model::watch_times[i]) begin
+      if (ptm_tb_model::watch_times[i] > fault_time) begin
+        if (!ptm_tb_model::watch_paths[i] && ptm_tb_model::watch_times[i] > last_old)
+          last_old = ptm_tb_model::watch_times[i];
+        if (ptm_tb_model::watch_paths[i] && ptm_tb_model::watch_times[i] < first_new)
+          first_new = ptm_tb_model::watch_times[i];
+      end
+    end
+    if (first_new == ptm_tb_model::NEVER)
+      fail($sformatf("service %0d never moved to protection after the fault", s));
+    ptm_tb_model::info($sformatf("switch: service %0d last on working %0d, first on protection %0d cycles after the fault, SWITCH_CYCLES %0d",
+                                 s, last_old - fault_time, first_new - fault_time, reported));
+    // The sweep runs on to row 255 whatever NUM_SERVICES is, so allow 8 cycles for each row after this service.
+    upper = first_new + 64 + 8 * (255 - s / 4);
+    if (fault_time + reported < last_old - 4 || fault_time + reported > upper)
+      fail($sformatf("SWITCH_CYCLES %0d does not fit the observed switch of service %0d (between %0d and %0d)",
+                     reported, s, last_old - 4 - fault_time, upper - fault_time));
+    if (first_new - fault_time > 2048)
+      fail($sformatf("service %0d first used protection %0d cycles after the fault", s, first_new - fault_time));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // latency: cli_tx transfer to the first append, uncontended
+
+  task automatic run_latency();
+    int list [4];
+    int worst;
+    watchdog = 30000;
+    step::start_up();
+    step::configure(99, 255, 5);
+    list = '{8, 22, 13, 31};
+    step::provision(8, 1, 1, 0, 0);
+    step::provision(13, 1, 1, 1, 1);
+    step::provision(22, 1, 0, 0, 0);
+    step::provision(31, 1, 0, 1, 1);
+    ptm_tb_model::latency_watch = 1;
+    worst = 0;
+    for (int k = 0; k < 24; k++) begin
+      int h;
+      int first;
+      int second;
+      h = step::tx_item(list[k % 4], step::now() + 1);
+      step::drain(400);
+      if (!ptm_tb_model::append_first.exists(h))
+        fail($sformatf("handle %s was never appended", hex16(h)));
+      first = int'(ptm_tb_model::append_first[h] - ptm_tb_model::accept_time[h]);
+      if (first > worst)
+        worst = first;
+      if (k % 2 == 0) begin
+        if (!ptm_tb_model::append_second.exists(h))
+          fail($sformatf("1+1 handle %s got one append", hex16(h)));
+        second = int'(ptm_tb_model::append_second[h] - ptm_tb_model::append_first[h]);
+        if (second != 1)
+          fail($sformatf("second append of handle %s came %0d cycles after the first", hex16(h), second));
+      end
+      ptm_tb_model::append_first.delete(h);
+      ptm_tb_model::append_second.delete(h);
+    end
+    $display("FIGURE tx_link_latency %0d", worst);
+    if (worst > 9)
+      fail($sformatf("cli_tx to lnk_wr latency is %0d cycles, the limit is 9", worst));
+    step::check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // core reset alone in mid-traffic
+
+  task automatic run_core_reset();
+    int list [4];
+    logic [31:0] value;
+    longint released;
+    longint acked;
+    bit ok;
+    watchdog = 60000;
+    step::start_up();
+    step::configure(99, 255, 5);
+    list = '{9, 14, 19, 28};
+    step::provision(9, 1, 1, 0, 0);
+    step::provision(14, 1, 1, 1, 0);
+    step::provision(19, 1, 0, 0, 1);
+    step::provision(28, 1, 0, 1, 0);
+    step::reg_write(ADDR_LATE_WINDOW, 300);
+    ptm_tb_model::round_trip = 32;
+    for (int k = 0; k < 300; k++) begin
+      void'(step::tx_item(list[k % 4], step::now() + 8 * k));
+      step::rx_pair(list[(k + 1) % 4], step::now() + 8 * k, k % 5 - 2, 0);
+    end
+
+    // reset 5 cycles after a release, with its answer still due and a sweep running
+    step::cycles(400);
+    step::set_fault(0, 1, 1);
+    step::cycles(200);
+    ptm_tb_model::release_watch = 2;
+    while (ptm_tb_model::release_times.size() == 0 || ptm_tb_model::release_times[$] != step::now())
+      @(negedge clk);
+    ptm_tb_model::release_watch = -1;
+    step::cycles(5);
+    ptm_tb_model::info("core reset: rst_n low 5 cycles after a release");
+    step::core_reset_begin();
+
+    // a fault that was up before the reset ends inside it and must leave no trace
+    step::set_fault(0, 1, 0);
+    step::cycles(9);
+
+    // descriptor and register access from the first cycle after the reset
+    ptm_tb_model::rst_n_drive = 1;
+    released = step::now();
+    void'(step::tx_item(77, step::now()));
+    void'(step::rx_item(0, 77, 3, step::now()));
+    void'(step::rx_item(1, 77, 4, step::now()));
+    @(posedge mgmt_clk);
+    begin
+      logic [31:0] unused;
+      step::access(1, ADDR_PROV, {12'b0, 1'b0, 1'b1, 1'b1, 1'b1, 6'b0, 10'(NUM_SERVICES - 1)}, unused, ok);
+    end
+    acked = step::now();
+    ptm_tb_model::provision(NUM_SERVICES - 1, 1, 1, 1, 0);
+    if (acked - released < 256)
+      fail($sformatf("a provisioning write was acknowledged %0d cycles after rst_n rose, inside the init sweep", acked - released));
+    if (ptm_tb_model::stale_pending() != 0)
+      fail("an answer to a release from before the reset was not taken during init");
+    step::check_table(TABLE_SERVICE, NUM_SERVICES - 1);
+    step::check_table(TABLE_SELECTOR, NUM_SERVICES - 1);
+    step::reg_expect(ADDR_LATE_WINDOW, 512, 32'hffff_ffff, "LATE_WINDOW after core reset");
+    step::settle_groups(2000);
+    step::drain(2000);
+    ptm_tb_model::info("core reset: first accesses after init served");
+
+    // traffic again on a fresh configuration
+    step::configure(99, 255, 5);
+    step::provision(9, 1, 1, 0, 0);
+    step::provision(14, 1, 1, 1, 0);
+    step::provision(19, 1, 0, 0, 1);
+    step::provision(28, 1, 0, 1, 0);
+    for (int k = 0; k < 200; k++) begin
+      void'(step::tx_item(list[k % 4], step::now() + 7 * k));
+      step::rx_pair(list[(k + 1) % 4], step::now() + 7 * k, k % 5 - 2, 1);
+    end
+    void'(step::tx_item(NUM_SERVICES - 1, step::now() + 1));
+    step::drain(6000);
+    step::check_counters();
+
+    // a register write on its way when the core is reset completes after init
+    ptm_tb_model::info("core reset: write in flight");
+    fork
+      begin
+        logic [31:0] unused;
+        step::access(1, ADDR_LATE_WINDOW, 32'd300, unused, ok);
+      end
+      begin
+        wait (csr_req);
+        @(negedge clk);
+        step::core_reset_begin();
+        step::cycles(10);
+        ptm_tb_model::rst_n_drive = 1;
+        released = step::now();
+      end
+    join
+    if (!ok)
+      fail("a register write lost to a core reset");
+    if (step::now() - released < 256)
+      fail("a register write was acknowledged inside the init sweep");
+    ptm_tb_model::late_window = 300;
+    step::reg_expect(ADDR_LATE_WINDOW, 300, 32'hffff_ffff, "LATE_WINDOW written across a core reset");
+    step::reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID");
+    step::reg_expect(ADDR_STATUS, 1, 32'h1, "STATUS");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // register front-end reset alone, traffic running
+
+  task automatic run_mgmt_reset();
+    int list [4];
+    logic [31:0] value;
+    int offsets [5];
+    watchdog = 60000;
+    step::start_up();
+    step::configure(99, 255, 5);
+    list = '{6, 11, 16, 21};
+    step::provision(6, 1, 1, 0, 0);
+    step::provision(11, 1, 1, 1, 0);
+    step::provision(16, 1, 0, 0, 1);
+    step::provision(21, 1, 0, 1, 0);
+    step::reg_write(ADDR_DEPTH_LIMIT, 700);
+    step::reg_write(ADDR_IRQ_ENABLE, 32'h4);
+
+    // a sweep leaves IRQ_STATUS bit 2 set, so csr_irq is high
+    step::group_command(0, CMD_FORCED);
+    step::settle_groups(4000);
+    step::mgmt_cycles(8);
+    if (!csr_irq)
+      fail("csr_irq is low with the sweep-ended interrupt enabled and set");
+
+    for (int k = 0; k < 1500; k++) begin
+      void'(step::tx_item(list[k % 4], step::now() + 20 + 6 * k));
+      step::rx_pair(list[(k + 2) % 4], step::now() + 20 + 6 * k, k % 3, 1);
+    end
+    ptm_tb_model::source_max_late[0] = 0;
+
+    // reset the front end at three points of an access
+    offsets = '{1, 3, 5, 7, 9};
+    foreach (offsets[i]) begin
+      bit ok;
+      ptm_tb_model::info($sformatf("register reset %0d mgmt_clk cycles into a read", offsets[i]));
+      fork
+        begin
+          logic [31:0] unused;
+          step::access(0, ADDR_COUNTERS + 12'(CNT_TX_ACCEPTED), 0, unused, ok);
+        end
+        begin
+          step::mgmt_cycles(offsets[i]);
+          #2.0;
+          ptm_tb_model::mgmt_rst_n_drive = 0;
+        end
+      join
+      step::mgmt_cycles(3);
+      #2.0;
+      ptm_tb_model::mgmt_rst_n_drive = 1;
+      @(posedge mgmt_clk);
+      step::reg_expect(ADDR_DEPTH_LIMIT, 700, 32'hfff, "DEPTH_LIMIT after a register reset");
+      step::reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID after a register reset");
+      step::reg_expect(ADDR_STATUS, 1, 32'h1, "STATUS after a register reset");
+      step::mgmt_cycles(8);
+      if (!csr_irq)
+        fail("csr_irq did not return after a register reset");
+      step::cycles(200);
+    end
+
+    // a write on its way is either done or lost, the next one is served
+    fork
+      begin
+        bit ok;
+        logic [31:0] unused;
+        step::access(1, ADDR_DEPTH_LIMIT, 800, unused, ok);
+      end
+      begin
+        step::mgmt_cycles(2);
+        #2.0;
+        ptm_tb_model::mgmt_rst_n_drive = 0;
+      end
+    join
+    step::mgmt_cycles(2);
+    ptm_tb_model::mgmt_rst_n_drive = 1;
+    @(posedge mgmt_clk);
+    step::reg_read(ADDR_DEPTH_LIMIT, value);
+    if (value[11:0] != 700 && value[11:0] != 800)
+      fail($sformatf("DEPTH_LIMIT reads %0d after a write lost to a register reset", value[11:0]));
+    step::reg_write(ADDR_DEPTH_LIMIT, 700);
+
+    step::drain(20000);
+    ptm_tb_model::info($sformatf("register resets: transmit at most %0d cycles behind its schedule", ptm_tb_model::source_max_late[0]));
+    if (ptm_tb_model::source_max_late[0] > 24)
+      fail($sformatf("cli_tx fell %0d cycles behind its schedule across the register resets", ptm_tb_model::source_max_late[0]));
+    step::check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // G.8031 requests, hold-off, wait-to-restore, commands
+
+  localparam int G_TICK = 64;
+
+  task automatic run_g8031();
+    longint cleared;
+    longint raised;
+    logic [31:0] state;
+    watchdog = 120000;
+    step::start_up();
+    step::configure(G_TICK - 1, 255, 4);
+    step::provision(4, 1, 0, 0, 0);
+    step::provision(9, 1, 1, 0, 1);
+    step::provision(6, 1, 0, 1, 0);
+    step::provision(11, 1, 1, 1, 0);
+    step::probe(4, 9, 6, 11);
+
+    // signal fail on working, then wait-to-restore
+    ptm_tb_model::info("g8031: signal fail on working, wait-to-restore");
+    step::set_fault(0, 1, 1);
+    step::settle_groups(4000);
+    step::probe(4, 9, 6, 11);
+    step::set_fault(0, 1, 0);
+    cleared = step::now();
+    step::settle_groups(2000);
+    step::wait_until(cleared + 2 * G_TICK);
+    step::reg_expect(ADDR_GROUP_STATE, step::group_expected(0), 32'hff, "GROUP0_STATE two ticks into wait-to-restore");
+    step::probe(4, 9, 6, 11);
+    step::wait_until(cleared + 3 * G_TICK - 8);
+    ptm_tb_model::wtr_expired(0, step::now());
+    step::settle_groups(5 * G_TICK + 4000);
+    step::probe(4, 9, 6, 11);
+
+    // a new fault stops wait-to-restore
+    ptm_tb_model::info("g8031: fault during wait-to-restore");
+    step::set_fault(0, 1, 1);
+    step::settle_groups(4000);
+    step::set_fault(0, 1, 0);
+    step::settle_groups(2000);
+    step::cycles(G_TICK);
+    step::set_fault(0, 1, 1);
+    step::settle_groups(2000);
+    step::probe(4, 9, 6, 11);
+    step::set_fault(0, 1, 0);
+    cleared = step::now();
+    step::settle_groups(2000);
+    step::wait_until(cleared + 3 * G_TICK - 8);
+    ptm_tb_model::wtr_expired(0, step::now());
+    step::settle_groups(5 * G_TICK + 4000);
+
+    // hold-off: a short fault is ignored, a long one switches
+    ptm_tb_model::info("g8031: hold-off");
+    step::reg_write(ADDR_GROUP_CFG, step::group_cfg(1, 0, 4, 4));
+    raised = step::now() + 1;
+    step::set_fault(0, 1, 1);
+    step::cycles(40);
+    step::reg_read(ADDR_GROUP_STATE, state);
+    if (!state[5] || state[4] || state[3:0] != REQ_NONE)
+      fail($sformatf("GROUP0_STATE %03h during a fault shorter than the hold-off", state));
+    step::wait_until(raised + 120);
+    step::set_fault(0, 1, 0);
+    step::cycles(6 * G_TICK);
+    step::settle_groups(2000);
+    raised = step::now() + 1;
+    step::set_fault(0, 1, 1);
+    step::wait_until(raised + 2 * G_TICK);
+    step::reg_read(ADDR_GROUP_STATE, state);
+    if (state[4] || !state[5])
+      fail($sformatf("GROUP0_STATE %03h two ticks into a hold-off of four", state));
+    step::wait_until(raised + 3 * G_TICK - 8);
+    ptm_tb_model::holdoff_expired(0, step::now());
+    step::settle_groups(2 * G_TICK + 4000);
+    step::probe(4, 9, 6, 11);
+    step::set_fault(0, 1, 0);
+    cleared = step::now();
+    step::wait_until(cleared + 3 * G_TICK - 8);
+    ptm_tb_model::wtr_expired(0, step::now());
+    step::settle_groups(5 * G_TICK + 4000);
+    step::reg_write(ADDR_GROUP_CFG, step::group_cfg(1, 0, 0, 4));
+
+    // lockout against signal fail on working; clear also ends wait-to-restore
+    ptm_tb_model::info("g8031: lockout of protection");
+    step::group_command(0, CMD_LOCKOUT);
+    step::settle_groups(2000);
+    step::set_fault(0, 1, 1);
+    step::settle_groups(2000);
+    step::probe(4, 9, 6, 11);
+    step::group_command(0, CMD_CLEAR);
+    step::settle_groups(4000);
+    step::set_fault(0, 1, 0);
+    step::settle_groups(2000);
+    step::group_command(0, CMD_CLEAR);
+    step::settle_groups(4000);
+    step::probe(4, 9, 6, 11);
+
+    // forced switch against signal fail on protection
+    ptm_tb_model::info("g8031: forced switch and signal fail on protection");
+    step::group_command(0, CMD_FORCED);
+    step::settle_groups(4000);
+    step::probe(4, 9, 6, 11);
+    step::set_fault(1, 1, 1);
+    step::settle_groups(4000);
+    step::probe(4, 9, 6, 11);
+    step::group_command(0, CMD_CLEAR);
+    step::settle_groups(2000);
+    step::set_fault(1, 1, 0);
+    cleared = step::now();
+    step::settle_groups(2000);
+    step::wait_until(cleared + 3 * G_TICK - 8);
+    ptm_tb_model::wtr_expired(1, step::now());
+    step::settle_groups(5 * G_TICK + 4000);
+
+    // forced switch against signal fail on working
+    ptm_tb_model::info("g8031: forced switch and signal fail on working");
+    step::set_fault(0, 1, 1);
+    step::settle_groups(4000);
+    step::group_command(0, CMD_FORCED);
+    step::settle_groups(2000);
+    step::group_command(0, CMD_CLEAR);
+    step::settle_groups(2000);
+    step::set_fault(0, 1, 0);
+    cleared = step::now();
+    step::settle_groups(2000);
+    step::wait_until(cleared + 3 * G_TICK - 8);
+    ptm_tb_model::wtr_expired(0, step::now());
+    step::settle_groups(5 * G_TICK + 4000);
+
+    // signal degrade against signal fail; both ports degraded keep working
+    ptm_tb_model::info("g8031: signal degrade");
+    step::set_fault(0, 0, 1);
+    step::settle_groups(4000, 2'b01);
+    step::probe(4, 9, 6, 11);
+    step::set_fault(0, 1, 1);
+    step::settle_groups(2000, 2'b01);
+    step::set_fault(0, 1, 0);
+    step::settle_groups(2000, 2'b01);
+    step::set_fault(1, 0, 1);
+    step::settle_groups(4000);
+    step::probe(4, 9, 6, 11);
+    step::set_fault(1, 0, 0);
+    step::settle_groups(4000, 2'b01);
+    step::set_fault(0, 0, 0);
+    cleared = step::now();
+    step::settle_groups(2000);
+    step::wait_until(cleared + 3 * G_TICK - 8);
+    ptm_tb_model::wtr_expired(0, step::now());
+    step::settle_groups(5 * G_TICK + 4000);
+
+    // manual switch and clear
+    ptm_tb_model::info("g8031: manual switch");
+    step::group_command(0, CMD_MANUAL);
+    step::settle_groups(4000);
+    step::probe(4, 9, 6, 11);
+    step::group_command(0, CMD_CLEAR);
+    step::settle_groups(4000);
+
+    // a second event restarts the sweep, which then rewrites every row once more
+    ptm_tb_model::info("g8031: second event during a sweep");
+    step::group_command(0, CMD_FORCED);
+    step::cycles(300);
+    step::group_command(0, CMD_CLEAR);
+    step::settle_groups(4000);
+    step::probe(4, 9, 6, 11);
+    step::check_tables(4);
+
+    // long hold-off and wait-to-restore on both groups, two cycles a tick
+    for (int g = 0; g < 2; g++) begin
+      ptm_tb_model::info($sformatf("g8031: 200-tick hold-off on group %0d", g));
+      step::reg_write(ADDR_TICK, 1);
+      step::reg_write(ADDR_GROUP_CFG + 12'(g), step::group_cfg(1, 0, 200, 300));
+      raised = step::now() + 1;
+      step::set_fault(g, 1, 1);
+      step::wait_until(raised + 300);
+      step::set_fault(g, 1, 0);
+      step::settle_groups(2000);
+      raised = step::now() + 1;
+      step::set_fault(g, 1, 1);
+      step::wait_until(raised + 330);
+      step::reg_read(ADDR_GROUP_STATE + 12'(g), state);
+      if (state[4] || !state[5])
+        fail($sformatf("GROUP%0d_STATE %03h before its hold-off of 200 ticks", g, state));
+      step::wait_until(raised + 2 * 199 - 6);
+      ptm_tb_model::holdoff_expired(g, step::now());
+      step::settle_groups(4000);
+      step::set_fault(g, 1, 0);
+      cleared = step::now();
+      step::wait_until(cleared + 500);
+      step::reg_expect(ADDR_GROUP_STATE + 12'(g), step::group_expected(g), 32'hff, "GROUP_STATE inside a wait-to-restore of 300 ticks");
+      step::wait_until(cleared + 2 * 299 - 6);
+      ptm_tb_model::wtr_expired(g, step::now());
+      step::settle_groups(4000);
+      step::reg_write(ADDR_GROUP_CFG + 12'(g), step::group_cfg(1, 0, 0, 4));
+      step::reg_write(ADDR_TICK, G_TICK - 1);
+    end
+    step::probe(4, 9, 6, 11);
+
+    // non-revertive group 1 stays where it is
+    ptm_tb_model::info("g8031: non-revertive");
+    step::reg_write(ADDR_GROUP_CFG + 1, step::group_cfg(0, 0, 0, 4));
+    step::set_fault(1, 1, 1);
+    step::settle_groups(4000);
+    step::set_fault(1, 1, 0);
+    step::settle_groups(2000);
+    step::cycles(6 * G_TICK);
+    step::settle_groups(2000);
+    step::probe(4, 9, 6, 11);
+    step::group_command(1, CMD_LOCKOUT);
+    step::settle_groups(4000);
+    step::group_command(1, CMD_CLEAR);
+    step::settle_groups(2000);
+    step::probe(4, 9, 6, 11);
+    step::check_tables(4);
+    step::check_tables(6);
+    step::check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // design review 1: enqueue against a depth-1 dequeue, round trip up to 32
+
+  task automatic run_release_race();
+    int round_trips [5];
+    longint release_delay;
+    int h;
+    int a;
+    int b;
+    watchdog = 80000;
+    step::start_up();
+    step::configure(99, 255, 5);
+    a = 20;
+    b = 33;
+    step::provision(a, 1, 0, 0, 0);
+    step::provision(b, 1, 0, 1, 0);
+
+    // time from a lone descriptor to its release
+    ptm_tb_model::release_watch = 0;
+    h = step::tx_item(a, step::now() + 1);
+    step::drain(500);
+    release_delay = ptm_tb_model::release_times[0] - ptm_tb_model::handles[h].t_in;
+    ptm_tb_model::info($sformatf("release_race: a lone descriptor is released %0d cycles after cli_tx", release_delay));
+
+    // second descriptor at every offset around the first one's dequeue
+    round_trips = '{2, 9, 17, 25, 32};
+    foreach (round_trips[r]) begin
+      ptm_tb_model::round_trip = round_trips[r];
+      for (int offset = -4; offset <= 36; offset++) begin
+        longint at;
+        at = step::now() + 2;
+        void'(step::tx_item(a, at));
+        void'(step::tx_item(a, at + release_delay - 8 + offset));
+        if (offset % 3 == 0)
+          void'(step::tx_item(a, at + release_delay - 7 + offset));
+        step::drain(600);
+      end
+      ptm_tb_model::info($sformatf("release_race: offsets swept at round trip %0d", round_trips[r]));
+    end
+    ptm_tb_model::release_watch = -1;
+
+    // one backlogged queue alone on line 1
+    foreach (round_trips[r]) begin
+      ptm_tb_model::round_trip = round_trips[r];
+      ptm_tb_model::round_trip_random = r % 2;
+      ptm_tb_model::link_stall_percent = 10 * (r % 3);
+      for (int k = 0; k < 40; k++) begin
+        void'(step::tx_item(b, step::now()));
+      end
+      step::drain(3000);
+    end
+    ptm_tb_model::info("release_race: backlogged queue drained");
+    ptm_tb_model::link_stall_percent = 0;
+    step::check_tables(a);
+    step::check_tables(b);
+    step::check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // design review 2: skew between the two copies, with engine writes
+
+  task automatic run_copy_skew();
+    int list [4];
+    watchdog = 80000;
+    step::start_up();
+    step::configure(99, 255, 5);
+    list = '{4, 5, 6, 7};
+    foreach (list[i]) begin
+      step::provision(list[i], 1, 1, 0, 0);
+    end
+
+    // every skew from line 1 eight cycles ahead to eight cycles behind
+    for (int skew = -8; skew <= 8; skew++) begin
+      longint start;
+      start = step::now() + 4;
+      for (int k = 0; k < 40; k++) begin
+        step::rx_pair(list[k % 4], start + 6 * k, skew, 1);
+      end
+      step::drain(2000);
+    end
+    ptm_tb_model::info("copy_skew: -8 to 8 cycles without engine writes");
+
+    // the same with a sweep rewriting these rows while the copies stream in
+    for (int i = 0; i <= 8; i++) begin
+      longint start;
+      int skew;
+      skew = (i % 2) ? -i : i;
+      start = step::now() + 4;
+      for (int k = 0; k < 300; k++) begin
+        step::rx_pair(list[k % 4], start + 6 * k, skew, 1);
+      end
+      step::wait_until(start + 200 + 7 * i);
+      step::group_command(0, (i % 2) ? CMD_CLEAR : CMD_FORCED);
+      step::settle_groups(4000);
+      step::drain(4000);
+      ptm_tb_model::info($sformatf("copy_skew: %0d cycles with a sweep", skew));
+    end
+
+    // cli_rx held back: frames on one port each, so that every one is delivered
+    ptm_tb_model::info("copy_skew: cli_rx backpressure");
+    ptm_tb_model::sink_stall_percent[0] = 50;
+    for (int k = 0; k < 400; k++) begin
+      int s;
+      int seq;
+      s = list[k % 4];
+      seq = ptm_tb_model::rx_next[s];
+      ptm_tb_model::rx_next[s] = (seq + 1) & 16'hffff;
+      void'(step::rx_item(k % 4 < 2 ? 0 : 1, s, seq, step::now() + 3 * k));
+      ptm_tb_model::expect_delivery(s, seq);
+    end
+    step::cycles(300);
+    ptm_tb_model::sink_stall_until[0] = step::now() + 300;
+    step::drain(4000);
+    ptm_tb_model::sink_stall_percent[0] = 0;
+    foreach (list[i]) begin
+      step::check_tables(list[i]);
+    end
+    step::check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // design review 3 and the restart rule
+
+  localparam int AGE_CYCLES = 128;
+
+  task automatic run_resync();
+    int a;
+    int b;
+    int c;
+    longint late;
+    watchdog = 40000;
+    step::start_up();
+    step::configure(99, AGE_CYCLES - 1, 5);
+    a = 12;
+    b = 17;
+    c = 26;
+    step::provision(a, 1, 1, 0, 0);
+    step::provision(b, 1, 0, 1, 0);
+    step::provision(c, 1, 1, 1, 0);
+
+    // a far end at 40,000 is followed from its first frame
+    ptm_tb_model::info("resync: stream from 40,000");
+    ptm_tb_model::rx_next[a] = 40000;
+    for (int k = 0; k < 20; k++) begin
+      step::rx_pair(a, step::now() + 6 * k, 2, 1);
+    end
+    step::drain(1000);
+
+    // far end restarts at 0 from a small expected value after more than two ticks
+    ptm_tb_model::info("resync: from expected 400 to 0");
+    ptm_tb_model::rx_next[c] = 380;
+    for (int k = 0; k < 20; k++) begin
+      step::rx_pair(c, step::now() + 6 * k, -1, 1);
+    end
+    step::drain(1000);
+    step::cycles(3 * AGE_CYCLES + 40);
+    ptm_tb_model::rx_next[c] = 0;
+    for (int k = 0; k < 20; k++) begin
+      step::rx_pair(c, step::now() + 6 * k, 1, 1);
+    end
+    step::drain(1000);
+
+    // a late duplicate inside the window within two ticks is dropped
+    ptm_tb_model::info("resync: late duplicate");
+    late = ptm_tb_model::counts[CNT_RX_DROP_LATE];
+    void'(step::rx_item(0, c, 5, step::now()));
+    step::drain(500);
+    if (ptm_tb_model::counts[CNT_RX_DROP_LATE] != late + 1)
+      fail("a late duplicate inside the window was not dropped as late");
+
+    // both paths silent for 40,000 frames
+    ptm_tb_model::info("resync: far end 40,000 frames ahead");
+    ptm_tb_model::rx_next[a] = (ptm_tb_model::rx_next[a] + 40000) & 16'hffff;
+    for (int k = 0; k < 10; k++) begin
+      step::rx_pair(a, step::now() + 6 * k, 0, 1);
+    end
+    step::drain(1000);
+
+    // a big step back is a restart at any age
+    ptm_tb_model::rx_next[a] = 0;
+    for (int k = 0; k < 10; k++) begin
+      step::rx_pair(a, step::now() + 6 * k, 3, 1);
+    end
+    step::drain(1000);
+
+    // 1:1 locks only on its active path
+    ptm_tb_model::info("resync: 1:1 service");
+    for (int k = 0; k < 10; k++) begin
+      void'(step::rx_item(0, b, 1000 + k, step::now() + 6 * k));
+    end
+    step::drain(1000);
+    for (int k = 0; k < 10; k++) begin
+      void'(step::rx_item(1, b, 2000 + k, step::now() + 6 * k));
+      ptm_tb_model::expect_delivery(b, 2000 + k);
+    end
+    step::drain(1000);
+
+    // provisioning clears the sync bit
+    ptm_tb_model::info("resync: reprovisioning");
+    step::provision(a, 1, 1, 0, 0);
+    ptm_tb_model::rx_next[a] = (ptm_tb_model::rx_next[a] - 20) & 16'hffff;
+    for (int k = 0; k < 10; k++) begin
+      step::rx_pair(a, step::now() + 6 * k, 1, 1);
+    end
+    step::drain(1000);
+    step::check_tables(a);
+    step::check_tables(b);
+    step::check_tables(c);
+    step::check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // design reviews 4 and 9: one line port stalled
+
+  task automatic run_line_stall();
+    int list [$];
+    int m;
+    longint start;
+    longint count;
+    logic [31:0] value;
+    watchdog = 90000;
+    step::start_up();
+    step::configure(99, 255, 5);
+    for (int i = 0; i < 16; i++) begin
+      list.push_back(3 + 17 * i);
+      step::provision(3 + 17 * i, 1, 1, i % 2, 0);
+    end
+
+    // line 0 held for 1,000 cycles, line 1 drains its backlog
+    ptm_tb_model::info("line_stall: line0_tx_ready low for 1,000 cycles");
+    ptm_tb_model::round_trip = 32;
+    ptm_tb_model::link_ready_required = 1;
+    start = step::now() + 10;
+    for (int k = 0; k < 600; k++) begin
+      void'(step::tx_item(list[k % 16], start + 6 * k));
+    end
+    ptm_tb_model::sink_stall_until[1] = start + 1000;
+    ptm_tb_model::sink_stall_until[2] = start + 400;
+    ptm_tb_model::recording = 1;
+    step::wait_until(start + 1000);
+    count = 0;
+    foreach (ptm_tb_model::transfer_times[PORT_LINE1_TX][i]) begin
+      if (ptm_tb_model::transfer_times[PORT_LINE1_TX][i] >= start + 400)
+        count++;
+    end
+    ptm_tb_model::recording = 0;
+    if (count == 0 || 600 * 1000 / count > 6000)
+      fail($sformatf("line1_tx sent %0d descriptors in 600 cycles while line 0 was stalled", count));
+    ptm_tb_model::info($sformatf("line_stall: line1_tx at %0d cycles per 1,000 while line 0 waits", 600 * 1000 / count));
+    step::drain(8000);
+    ptm_tb_model::link_ready_required = 0;
+
+    // 5,000 enqueues of one 1+1 service with line 1 stalled
+    ptm_tb_model::info("line_stall: 5,000 enqueues against a stalled line 1");
+    m = 2;
+    step::provision(m, 1, 1, 0, 0);
+    step::reg_expect(ADDR_DEPTH_LIMIT, 1024, 32'hfff, "DEPTH_LIMIT");
+    ptm_tb_model::sink_stalled[2] = 1;
+    start = step::now() + 10;
+    for (int k = 0; k < 5000; k++) begin
+      void'(step::tx_item(m, start + 6 * k));
+    end
+
+    // line 0 keeps sending while line 1 holds a full queue
+    ptm_tb_model::recording = 1;
+    for (int k = 1; k <= 10; k++) begin
+      longint sent;
+      step::wait_until(start + 3000 * k);
+      sent = 0;
+      foreach (ptm_tb_model::transfer_times[PORT_LINE0_TX][i]) begin
+        if (ptm_tb_model::transfer_times[PORT_LINE0_TX][i] >= start + 3000 * (k - 1))
+          sent++;
+      end
+      ptm_tb_model::transfer_times[PORT_LINE0_TX].delete();
+      if (sent < 3000 / 64)
+        fail($sformatf("line0_tx sent %0d descriptors in 3,000 cycles while line 1 was stalled", sent));
+    end
+    ptm_tb_model::recording = 0;
+
+    // full protection queue and the drops
+    step::wait_until(start + 6 * 5000 + 100);
+    step::check_table(TABLE_PROTECTION, m);
+    step::reg_read(ADDR_COUNTERS + CNT_TX_DROP_FULL, value);
+    if (value != ptm_tb_model::counts[CNT_TX_DROP_FULL] || value < 3900)
+      fail($sformatf("TX_DROP_FULL reads %0d, expected %0d", value, ptm_tb_model::counts[CNT_TX_DROP_FULL]));
+    ptm_tb_model::info($sformatf("line_stall: protection queue full at %0d, %0d drops", ptm_tb_model::queue_list[m * 2 + 1].size(), value));
+
+    // A backlogged queue is masked while its release is out, so a short round trip drains it sooner.
+    ptm_tb_model::round_trip = 2;
+    ptm_tb_model::sink_stalled[2] = 0;
+    step::drain(20000);
+    step::check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // design reviews 5, 6 and 13: provisioning on a switched group, stalls
+
+  task automatic run_provision();
+    int h;
+    int added [$];
+    int row;
+    int s;
+    bit stalled_seen;
+    watchdog = 120000;
+    step::start_up();
+    step::configure(99, 255, 5);
+
+    // every service once, both modes, ports and classes, so that each bitmap and vector word sees traffic
+    ptm_tb_model::info("provision: every service");
+    for (int i = 0; i < NUM_SERVICES; i++) begin
+      step::provision(i, 1, i % 3 != 0, i[0] ^ i[5], i[1] ^ i[6]);
+    end
+    for (int i = 0; i < NUM_SERVICES; i++) begin
+      void'(step::tx_item(i, step::now() + 6 * i));
+      step::rx_pair(i, step::now() + 6 * i, i % 5 - 2, 1);
+    end
+    step::drain(8000);
+    step::check_counters();
+    step::provision(3, 1, 0, 0, 0);
+    step::provision(10, 1, 1, 1, 0);
+
+    // forced switch first, then a new group-0 service
+    ptm_tb_model::info("provision: service added to a switched group");
+    step::group_command(0, CMD_FORCED);
+    step::settle_groups(4000);
+    step::provision(40, 1, 0, 0, 0);
+    h = step::tx_item(40, step::now());
+    step::rx_pair(40, step::now(), 2, 1);
+    step::drain(1000);
+    if (ptm_tb_model::handles[h].sent != 2'b10)
+      fail("the first descriptor of a service provisioned on a switched group did not leave on line1_tx");
+
+    // provisioning writes while the sweep goes back over these rows, each beside a group-1 service
+    ptm_tb_model::info("provision: writes during the sweep");
+    step::group_command(0, CMD_CLEAR);
+
+    // receive traffic on other rows keeps the selector banks busy meanwhile
+    for (int k = 0; k < 250; k++) begin
+      int r;
+      r = 8 + k % 8;
+      step::rx_pair(r, step::now() + 6 * k, 1, ptm_tb_model::services[r].mode);
+    end
+    for (int k = 0; k < 40; k++) begin
+      row = 2 + 6 * k + (k % 5) - 2;
+      if (row > 0 && row < NUM_SERVICES / 4) begin
+        s = row * 4 + k % 4;
+        if (s != 40) begin
+          step::provision(s, 1, 0, 0, k % 2);
+          added.push_back(s);
+          step::provision(s ^ 1, 1, k % 3 == 0, 1, k % 2);
+          added.push_back(s ^ 1);
+        end
+      end
+    end
+    step::settle_groups(4000);
+    foreach (added[i]) begin
+      void'(step::tx_item(added[i], step::now() + i));
+      step::rx_pair(added[i], step::now() + 2 * i, 1, 1);
+    end
+    step::drain(4000);
+    foreach (added[i]) begin
+      if (i % 8 == 0)
+        step::check_table(TABLE_SERVICE, added[i]);
+    end
+
+    // back-to-back descriptors of one service after a stall
+    ptm_tb_model::info("provision: back-to-back descriptors after a stall");
+    ptm_tb_model::link_stall_until = step::now() + 60;
+    for (int k = 0; k < 12; k++) begin
+      void'(step::tx_item(10, step::now()));
+    end
+    stalled_seen = 0;
+    repeat (100) begin
+      @(negedge clk);
+      if (cli_tx_valid && !cli_tx_ready)
+        stalled_seen = 1;
+    end
+    if (!stalled_seen)
+      fail("cli_tx never stalled while lnk_wr was held");
+    step::drain(2000);
+    step::check_table(TABLE_SERVICE, 10);
+    step::check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // 1:1 switch with a loaded working queue, bridging, unprovisioned services
+
+  task automatic run_discard();
+    int d;
+    int e;
+    int f;
+    logic [63:0] entry;
+    watchdog = 60000;
+    step::start_up();
+    step::configure(99, 255, 2);
+    d = 24;
+    e = 29;
+    f = 14;
+    step::provision(d, 1, 0, 0, 0);
+    step::provision(e, 1, 0, 1, 1);
+    step::provision(f, 1, 1, 0, 0);
+
+    // bridged 1:1 while group 1 is on protection
+    ptm_tb_model::info("discard: bridged 1:1");
+    step::reg_write(ADDR_GROUP_CFG + 1, step::group_cfg(1, 1, 0, 2));
+    step::set_fault(1, 1, 1);
+    step::settle_groups(4000);
+    for (int k = 0; k < 10; k++) begin
+      void'(step::tx_item(e, step::now() + 6 * k));
+    end
+    step::drain(2000);
+    step::set_fault(1, 1, 0);
+    begin
+      longint cleared;
+      cleared = step::now();
+      step::wait_until(cleared + 99 - 8);
+      ptm_tb_model::wtr_expired(1, step::now());
+    end
+    step::settle_groups(5000);
+    step::reg_write(ADDR_GROUP_CFG + 1, step::group_cfg(1, 0, 0, 2));
+
+    // twenty frames wait in the working queue when the group switches
+    ptm_tb_model::info("discard: 1:1 switch with 20 frames queued");
+    ptm_tb_model::sink_stalled[1] = 1;
+    for (int k = 0; k < 20; k++) begin
+      void'(step::tx_item(d, step::now() + 6 * k));
+      void'(step::tx_item(f, step::now() + 6 * k + 3));
+    end
+    step::cycles(300);
+    step::read_table(TABLE_WORKING, d, entry);
+    ptm_tb_model::info($sformatf("discard: %0d frames in the working queue", entry[43:32]));
+    step::set_fault(0, 1, 1);
+    step::settle_groups(4000);
+    ptm_tb_model::sink_stalled[1] = 0;
+    for (int k = 0; k < 10; k++) begin
+      void'(step::tx_item(d, step::now() + 6 * k));
+    end
+    step::drain(3000);
+    if (ptm_tb_model::counts[CNT_DISCARDED] < 10)
+      fail($sformatf("only %0d frames discarded from the old working queue", ptm_tb_model::counts[CNT_DISCARDED]));
+    step::check_tables(d);
+    step::check_tables(f);
+
+    // unprovisioned and out-of-range services, with backpressure everywhere
+    ptm_tb_model::info("discard: unprovisioned services");
+    ptm_tb_model::source_fickle[0] = 20;
+    ptm_tb_model::source_fickle[1] = 20;
+    ptm_tb_model::link_stall_percent = 15;
+    ptm_tb_model::sink_stall_percent[0] = 20;
+    ptm_tb_model::sink_stall_percent[1] = 20;
+    ptm_tb_model::sink_stall_percent[2] = 20;
+    for (int k = 0; k < 10; k++) begin
+      void'(step::tx_item(700 + k, step::now() + 3 * k));
+      void'(step::rx_item(k % 2, 700 + k, k, step::now() + 3 * k));
+    end
+    if (NUM_SERVICES < 1024) begin
+      for (int k = 0; k < 4; k++) begin
+        void'(step::tx_item(NUM_SERVICES + k, step::now() + 3 * k));
+        void'(step::rx_item(k % 2, 1023 - k, k, step::now() + 3 * k));
+      end
+    end else begin
+      ptm_tb_model::info("discard: every 10-bit service number is in range");
+    end
+    step::drain(2000);
+
+    // deprovisioning lets the queue drain and drops new descriptors
+    ptm_tb_model::info("discard: deprovisioning");
+    ptm_tb_model::sink_stalled[2] = 1;
+    for (int k = 0; k < 10; k++) begin
+      void'(step::tx_item(e, step::now() + 6 * k));
+    end
+    step::cycles(200);
+    step::provision(e, 0, 0, 1, 1);
+    step::cycles(20);
+    for (int k = 0; k < 5; k++) begin
+      void'(step::tx_item(e, step::now() + 6 * k));
+    end
+    step::cycles(100);
+    ptm_tb_model::sink_stalled[2] = 0;
+    step::drain(2000);
+    ptm_tb_model::source_fickle[0] = 0;
+    ptm_tb_model::source_fickle[1] = 0;
+    ptm_tb_model::link_stall_percent = 0;
+    for (int i = 0; i < 3; i++) begin
+      ptm_tb_model::sink_stall_percent[i] = 0;
+    end
+    step::check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // counters, register file, interrupt
+
+  task automatic run_counters();
+    int duplicated;
+    int path_only;
+    int crowded;
+    watchdog = 60000;
+    step::start_up();
+    check_register_file();
+    step::configure(99, 255, 5);
+    duplicated = 15;
+    path_only = 21;
+    crowded = 30;
+    step::provision(duplicated, 1, 1, 0, 0);
+    step::provision(path_only, 1, 0, 0, 0);
+    step::provision(crowded, 1, 0, 0, 1);
+
+    // duplicates past the 8-bit drop count
+    ptm_tb_model::info("counters: 300 duplicates");
+    for (int k = 0; k < 300; k++) begin
+      step::rx_pair(duplicated, step::now() + 6 * k, 1, 1);
+    end
+    for (int k = 0; k < 20; k++) begin
+      void'(step::rx_item(1, path_only, k, step::now() + 6 * k));
+      void'(step::tx_item(700, step::now() + 6 * k));
+      void'(step::rx_item(0, 701, k, step::now() + 6 * k));
+    end
+    step::drain(4000);
+
+    // queue-full drops behind a stalled line 0, then a switch discards the rest
+    ptm_tb_model::info("counters: full queue and discards");
+    step::reg_write(ADDR_DEPTH_LIMIT, 4);
+    step::reg_write(ADDR_IRQ_ENABLE, 32'h7);
+    ptm_tb_model::sink_stalled[1] = 1;
+    for (int k = 0; k < 20; k++) begin
+      void'(step::tx_item(crowded, step::now() + 4 * k));
+    end
+    step::cycles(200);
+    if (ptm_tb_model::counts[CNT_TX_DROP_FULL] == 0)
+      fail("no queue-full drop with DEPTH_LIMIT 4");
+    step::group_command(0, CMD_FORCED);
+    step::settle_groups(4000);
+    ptm_tb_model::sink_stalled[1] = 0;
+    step::drain(2000);
+    step::reg_write(ADDR_DEPTH_LIMIT, 1024);
+
+    // interrupt: both causes set, cleared one by one
+    step::mgmt_cycles(8);
+    step::reg_expect(ADDR_IRQ_STATUS, 32'h5, 32'h7, "IRQ_STATUS after a switch of group 0");
+    step::reg_expect(ADDR_STATUS, 32'h3, 32'h3, "STATUS with an interrupt pending");
+    if (!csr_irq)
+      fail("csr_irq is low with an enabled interrupt pending");
+    step::reg_write(ADDR_IRQ_STATUS, 32'h1);
+    step::mgmt_cycles(8);
+    if (!csr_irq)
+      fail("csr_irq fell with the sweep-ended interrupt still pending");
+    step::reg_write(ADDR_IRQ_ENABLE, 32'h3);
+    step::mgmt_cycles(8);
+    if (csr_irq)
+      fail("csr_irq is high with its cause disabled");
+    step::reg_write(ADDR_IRQ_ENABLE, 32'h7);
+    step::mgmt_cycles(8);
+    if (!csr_irq)
+      fail("csr_irq did not return when its cause was enabled again");
+    step::reg_write(ADDR_IRQ_STATUS, 32'h4);
+    step::mgmt_cycles(8);
+    if (csr_irq)
+      fail("csr_irq stays high after IRQ_STATUS was cleared");
+    step::reg_expect(ADDR_IRQ_STATUS, 32'h0, 32'h7, "IRQ_STATUS after clearing");
+
+    step::check_tables(duplicated);
+    step::check_tables(path_only);
+    step::check_tables(crowded);
+    step::check_counters();
+  endtask
+
+  // reset values, read-write fields, unused addresses
+  task automatic check_register_file();
+    logic [11:0] unused [6];
+    ptm_tb_model::info("counters: register file");
+    step::reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID");
+    step::reg_expect(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
+    step::reg_expect(ADDR_IRQ_STATUS, 32'h0, 32'hffff_fff8, "IRQ_STATUS");
+    step::reg_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hffff_ffff, "IRQ_ENABLE");
+    step::reg_expect(ADDR_DEPTH_LIMIT, 1024, 32'hffff_ffff, "DEPTH_LIMIT");
+    step::reg_expect(ADDR_LATE_WINDOW, 512, 32'hffff_ffff, "LATE_WINDOW");
+    step::reg_expect(ADDR_TICK, 13499999, 32'hffff_ffff, "TICK");
+    step::reg_expect(ADDR_AGE_TICK, 1349999, 32'hffff_ffff, "AGE_TICK");
+    step::reg_expect(ADDR_GROUP_CFG, 32'h0005_0001, 32'hffff_ffff, "GROUP0_CFG");
+    step::reg_expect(ADDR_GROUP_CFG + 1, 32'h0005_0001, 32'hffff_ffff, "GROUP1_CFG");
+    step::reg_expect(ADDR_GROUP_STATE, 0, 32'hffff_ffff, "GROUP0_STATE");
+    step::reg_expect(ADDR_GROUP_STATE + 1, 0, 32'hffff_ffff, "GROUP1_STATE");
+    step::reg_expect(ADDR_SWITCH_CYCLES, 0, 32'hffff_ffff, "SWITCH_CYCLES");
+    step::reg_expect(ADDR_TBL_ADDR, 0, 32'hffff_ffff, "TBL_ADDR");
+    step::reg_expect(ADDR_TBL_DATA0, 0, 32'hffff_ffff, "TBL_DATA0");
+    step::reg_expect(ADDR_TBL_DATA1, 0, 32'hffff_ffff, "TBL_DATA1");
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      step::reg_expect(ADDR_COUNTERS + 12'(i), 0, 32'hffff_ffff, "a counter after reset");
+    end
+
+    // fields hold what is written, other bits read 0
+    step::reg_write(ADDR_IRQ_ENABLE, 32'hffff_ffff);
+    step::reg_expect(ADDR_IRQ_ENABLE, 32'h7, 32'hffff_ffff, "IRQ_ENABLE");
+    step::reg_write(ADDR_IRQ_ENABLE, 0);
+    step::reg_write(ADDR_DEPTH_LIMIT, 32'hffff_f123);
+    step::reg_expect(ADDR_DEPTH_LIMIT, 32'h123, 32'hffff_ffff, "DEPTH_LIMIT");
+    step::reg_write(ADDR_LATE_WINDOW, 32'hffff_4321);
+    step::reg_expect(ADDR_LATE_WINDOW, 32'h4321, 32'hffff_ffff, "LATE_WINDOW");
+    step::reg_write(ADDR_TICK, 32'hf123_4567);
+    step::reg_expect(ADDR_TICK, 32'h0123_4567, 32'hffff_ffff, "TICK");
+    step::reg_write(ADDR_AGE_TICK, 32'hf765_4321);
+    step::reg_expect(ADDR_AGE_TICK, 32'h0765_4321, 32'hffff_ffff, "AGE_TICK");
+    step::reg_write(ADDR_GROUP_CFG + 1, 32'hffff_ffff);
+    step::reg_expect(ADDR_GROUP_CFG + 1, 32'hffff_ff03, 32'hffff_ffff, "GROUP1_CFG");
+    step::reg_write(ADDR_TBL_ADDR, 32'hffff_ffff);
+    step::reg_expect(ADDR_TBL_ADDR, 32'h0003_03ff, 32'hffff_ffff, "TBL_ADDR");
+
+    // unused addresses and read-only registers ignore writes
+    unused = '{12'h00F, 12'h015, 12'h01F, 12'h029, 12'h3FF, 12'hFFF};
+    foreach (unused[i]) begin
+      step::reg_write(unused[i], 32'hffff_ffff);
+      step::reg_expect(unused[i], 0, 32'hffff_ffff, "an unused address");
+    end
+    step::reg_write(ADDR_ID, 0);
+    step::reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
+    step::reg_write(ADDR_SWITCH_CYCLES, 32'hffff);
+    step::reg_expect(ADDR_SWITCH_CYCLES, 0, 32'hffff_ffff, "SWITCH_CYCLES after a write");
+    step::reg_write(ADDR_COUNTERS, 32'h55);
+    step::reg_expect(ADDR_COUNTERS, 0, 32'hffff_ffff, "TX_ACCEPTED after a write");
+    step::reg_write(ADDR_DEPTH_LIMIT, 1024);
+    step::reg_write(ADDR_LATE_WINDOW, 512);
+    step::reg_write(ADDR_GROUP_CFG + 1, 32'h0005_0001);
+  endtask
+
+endmodule
