@@ -1,7 +1,7 @@
 // PTM top level
 
 module ptm #(
-  parameter int NUM_SERVICES = 1024
+  parameter int NUM_SERVICES = 768
 ) (
   // clocks and resets
   input  logic        clk,
