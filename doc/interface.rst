@@ -126,7 +126,7 @@ Descriptors
 -----------
 
 One 96-bit format serves the four descriptor ports. Reserved bits are driven
-0 and ignored on input.
+0 and ignored on input. Reserved table bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +251,9 @@ The block sends three kinds of message on ``lnk_wr``:
      - head handle
      - dropped handle
 
+Fields that a message does not use are 0. The free of an unprovisioned
+transmit descriptor has path 0, port 0 and one copy.
+
 ``lnk_rd`` carries the answer to each release, in the order of the releases:
 
 .. list-table::
@@ -334,6 +337,12 @@ queue that holds ``DEPTH_LIMIT`` descriptors is dropped: its copy is freed,
 with the copies of the descriptor, and ``TX_DROP_FULL`` counts it. A full
 queue on one path never holds back the other.
 
+The sustained rate of one descriptor per direction every six cycles holds for
+load spread over the services as the bench's workload spreads it, with no
+service above one eighth of a direction. A single backlogged queue is served
+about once per release round trip, because it is masked from the pick while
+its release is out.
+
 Uncontended, the first append of a descriptor is transferred on ``lnk_wr``
 at most 9 cycles after the descriptor's transfer on ``cli_tx``, and the
 second append one cycle later.
@@ -409,10 +418,24 @@ sequence to ``seq + 1`` and the tick of last acceptance, and leaves on
 
 The age rule follows a far end that restarts from any sequence number: a far
 end that restarts has been silent for longer than two ticks, so its first
-frames are accepted even when they fall inside the late window. Set
-``AGE_TICK`` above the largest delay difference between the paths. The 3-bit
-count wraps, so a service that was silent for a multiple of eight ticks can
-lose frames for up to two ticks before it restarts.
+frames are accepted even when they fall inside the late window. Three rules
+keep the selector exact:
+
+- Set ``AGE_TICK`` above the largest delay difference between the paths,
+  time queued in the selector included. A second copy is then dropped for
+  certain when it reaches the decision within ``AGE_TICK`` + 1 cycles of the
+  first; between one and two ticks the outcome depends on the tick's phase.
+- Set ``LATE_WINDOW`` to at least twice the frames that a service can send
+  in one tick, so a late copy never falls beyond the window. With the reset
+  values this holds for services up to 25,600 frames a second.
+- The far end must stay silent for longer than the largest path delay before
+  it restarts, or a copy sent before the restart can be delivered after it.
+
+The 3-bit count wraps, so a service that was silent for a multiple of eight
+ticks can lose frames for up to two ticks before it restarts. In 1+1 a frame
+lost on the leading path, whose successor arrives first on that path, is
+lost: the late copy on the other path is dropped. Merging is hitless for a
+loss on the lagging path and for a path failure.
 
 Protection groups
 -----------------
@@ -457,8 +480,14 @@ highest priority first:
      - 
      - working if revertive, else unchanged
 
-A fault on the working port must persist for the hold-off time before it
-counts; with a hold-off of 0 it counts at once. In revertive mode,
+A fault on the working port (signal fail or degrade) must persist for the
+hold-off time before it counts; with a hold-off of 0 it counts at once.
+Faults on the protection port count at once. Signal degrade on the
+protection port alone is no request; it only keeps the working path when
+both ports degrade. An operator command is taken only when no request above
+it is in force, and a command that a higher request pre-empts is dropped, as
+in G.8031. Wait-to-restore starts only when a working fault clears while it
+holds the protection path, never under a forced or manual switch. In revertive mode,
 wait-to-restore runs for ``WTR`` ticks after the working fault clears; a new
 working fault stops it. Timers count ticks of ``TICK`` + 1 cycles. The
 fault inputs pass through two-stage synchronizers.
@@ -470,14 +499,17 @@ visits rows in order, all four banks together. A second event during a sweep
 restarts it at the current row, and it then runs one full lap from there. A
 sweep ends at most 2,048 cycles after the fault edge at the pin, with a
 hold-off of 0. ``SWITCH_CYCLES`` gives the cycles from the synchronized edge
-to the last table write of the sweep, plus the 3 cycles of the synchronizer
-and input register, so it counts from the edge at the pin.
+to the last table write of the sweep's lap (row 255 of its last pass, whether
+or not that row holds a service), plus the 3 cycles of the synchronizer and
+input register, so it counts from the edge at the pin. It saturates at
+65,535.
 
 Registers
 ---------
 
-``csr_addr`` is a word address. Reads of unused addresses return 0 and writes
-to them are ignored. Registers at 0x000 and 0x001 live in the ``mgmt_clk``
+``csr_addr`` is a word address. Reads of unused addresses, of write-only
+registers and of unused bits return 0, and writes to them are ignored. The
+init sweep sets no ``IRQ_STATUS`` bit. Registers at 0x000 and 0x001 live in the ``mgmt_clk``
 domain and answer at any time. All others are core registers.
 
 .. list-table::
@@ -512,7 +544,7 @@ domain and answer at any time. All others are core registers.
      - ``DEPTH_LIMIT``
      - RW
      - 1,024
-     - 11:0, queue depth limit (1 to 4,095)
+     - 11:0, queue depth limit (0 drops every enqueue)
    * - 0x005
      - ``LATE_WINDOW``
      - RW
@@ -546,9 +578,9 @@ domain and answer at any time. All others are core registers.
      - 3:0 request in force (0 none, 1 wait-to-restore, 2 manual, 3 signal
        degrade, 4 signal fail on working, 5 forced, 6 signal fail on
        protection, 7 lockout); 4: active path; 5: hold-off running; 6:
-       wait-to-restore running; 7: sweep running; 11:8 synchronized
-       ``fault_sf`` and ``fault_sd`` of the group's working and protection
-       ports
+       wait-to-restore running; 7: a sweep for this group is running; 8
+       signal fail on working; 9 signal degrade on working; 10 signal fail on
+       protection; 11 signal degrade on protection (synchronized inputs)
    * - 0x00E
      - ``SWITCH_CYCLES``
      - RO
@@ -583,7 +615,10 @@ domain and answer at any time. All others are core registers.
      - 0
      - ``TX_ACCEPTED``, ``TX_DROP_UNPROV``, ``TX_DROP_FULL``,
        ``RX_ACCEPTED``, ``RX_DROP_LATE``, ``RX_DROP_PATH``, ``LINE0_TX``,
-       ``LINE1_TX``, ``DISCARDED``: 32 bits each, wrapping
+       ``LINE1_TX``, ``DISCARDED``: 32 bits each, wrapping.
+       ``TX_ACCEPTED`` counts ``cli_tx`` descriptors of provisioned services,
+       including those later dropped at a full queue; ``TX_DROP_FULL`` counts
+       dropped copies
 
 The register port is a four-phase handshake on ``mgmt_clk``. Raise
 ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable; the
@@ -604,7 +639,8 @@ Table entries, as ``TBL_DATA1:TBL_DATA0`` show them:
    * - service
      - 0 valid; 1 mode; 2 working port; 3 active path (1 protection); 4
        bridged; 5 class; 21:6 next sequence; 31:22 reserved; 63:32 transmit
-       frame count
+       frame count (stamped descriptors, wrapping, not cleared by
+       provisioning)
    * - working or protection queue
      - 15:0 head; 31:16 tail; 43:32 depth; 44 discard; 45 head pending; 47:46
        reserved
@@ -625,7 +661,9 @@ Reset and init
 a reset synchronizer in each domain. In test mode the synchronizers pass the
 reset port straight through.
 
-After ``rst_n`` is released, the engine clears every table, all 16 banks in
+While ``rst_n`` is low every valid and ready output of a ``clk`` port is
+low, ``lnk_rd_ready`` included. After ``rst_n`` is released, the engine
+clears every table, all 16 banks in
 parallel, in 256 cycles. Until then no descriptor port raises ready, apart
 from ``lnk_rd_ready``, which takes and discards answers. Configuration
 registers return to their reset values with ``rst_n``.
