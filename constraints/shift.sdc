@@ -1,0 +1,74 @@
+# PTM scan shift constraints
+
+## Shift clocks, 25 MHz on both
+set shift_period 40.0
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name mgmt_clk -period $shift_period [get_ports mgmt_clk]
+
+## Clock margins
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+## Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+## Shift mode
+# The tester holds scan_en and test_mode high for the whole shift, so every flop takes its scan input
+# and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+## Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+## Delays against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set on_clk [at_mean_arrival clk]
+set on_mgmt [at_mean_arrival mgmt_clk]
+
+## clk: scan chains
+set_input_delay {*}$on_clk -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$on_clk -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$on_clk -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$on_clk -min 0 [get_ports {scan_out[*]}]
+
+## clk: functional ports
+# Register outputs still toggle while shifting. Give every functional port of the core a relaxed delay
+# so that nothing is left unconstrained.
+set clk_inputs [get_ports {cli_tx_valid cli_tx_desc[*] cli_rx_ready line*_tx_ready line*_rx_valid line*_rx_desc[*]
+    lnk_wr_ready lnk_rd_valid lnk_rd_data[*]}]
+set clk_outputs [get_ports {cli_tx_ready cli_rx_valid cli_rx_desc[*] line*_tx_valid line*_tx_desc[*] line*_rx_ready
+    lnk_wr_valid lnk_wr_data[*] lnk_rd_ready}]
+set_input_delay {*}$on_clk -max 20.0 $clk_inputs
+set_input_delay {*}$on_clk -min 0 $clk_inputs
+set_output_delay {*}$on_clk -max 20.0 $clk_outputs
+set_output_delay {*}$on_clk -min 0 $clk_outputs
+
+## mgmt_clk: register port
+set mgmt_inputs [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
+set mgmt_outputs [get_ports {csr_ack csr_rdata[*] csr_irq}]
+set_input_delay {*}$on_mgmt -max 20.0 $mgmt_inputs
+set_input_delay {*}$on_mgmt -min 0 $mgmt_inputs
+set_output_delay {*}$on_mgmt -max 20.0 $mgmt_outputs
+set_output_delay {*}$on_mgmt -min 0 $mgmt_outputs
+
+## Asynchronous inputs
+# Fault indications have no clock relation and enter two-flop synchronizers. Bound the wire to the
+# first stage and drop hold.
+set_max_delay -ignore_clock_latency 7.0 -from [get_ports {fault_sf[*] fault_sd[*]}]
+set_false_path -hold -from [get_ports {fault_sf[*] fault_sd[*]}]
+# Resets are released through reset synchronizers. Bound them like the fault inputs and drop hold.
+set_max_delay -ignore_clock_latency 7.0 -from [get_ports {rst_n mgmt_rst_n}]
+set_false_path -hold -from [get_ports {rst_n mgmt_rst_n}]
+
+## Crossings between clk and mgmt_clk
+# The two shift clocks come from separate tester channels with no fixed phase. Every functional crossing
+# goes through a synchronizer, so bound it and drop hold as in functional mode.
+set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk] -to [get_clocks mgmt_clk]
+set_max_delay -ignore_clock_latency 7.0 -from [get_clocks mgmt_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
+set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]

@@ -1,0 +1,121 @@
+# PTM flow settings
+
+set design ptm
+set build_dir build/ptm
+set reports_dir $build_dir/reports
+file mkdir $reports_dir
+
+set flow_threads 4
+if {[info exists ::env(FLOW_THREADS)]} { set flow_threads $::env(FLOW_THREADS) }
+
+# Kit views
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib_slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+set sram_masters {
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set sram_lefs {}
+set sram_libs_slow {}
+foreach master $sram_masters {
+    lappend sram_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+    lappend sram_libs_slow $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Synthesis
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# ABC maps for the 140 MHz target of the later timing ECO, not the 135 MHz base
+set synth_period 7.143
+
+# Floorplan: outline from utilization over the L, the north-east quarter is the notch
+set target_util 0.53
+set util_tolerance 0.02
+set plan_width 2800.0
+set plan_height 1650.0
+set min_height 1550.0
+set site_name CoreSite
+set row_height 3.78
+set site_width 0.48
+# Core margins keep the rows on the track grid, 21 sites across and 3 rows up
+set core_margin_x 10.08
+set core_margin_y 11.34
+
+# Pin plan: ports, edge, and the stretch of that edge as fractions of its length. The notch edges
+# run from the inner corner outwards.
+set pin_plan {
+    {line0_rx_* line1_rx_*}       south       0.04  0.40
+    {scan_* test_mode}            south       0.42  0.47
+    {clk rst_n}                   south       0.498 0.502
+    {fault_*}                     south       0.52  0.55
+    {line0_tx_* line1_tx_*}       south       0.58  0.96
+    {cli_rx_*}                    west        0.04  0.38
+    {mgmt_clk mgmt_rst_n csr_*}   west        0.40  0.58
+    {cli_tx_*}                    west        0.60  0.96
+    {lnk_wr_*}                    notch_west  0.013 0.31
+    {lnk_rd_*}                    notch_south 0.008 0.19
+}
+set pin_depth 1.0
+
+# Logic bands in front of macro pins, gaps between macros, west edges of the macro columns
+set pin_band 110.0
+set macro_channel 60.0
+set service_x 300.0
+set selector_x 150.0
+
+# Routing
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set supply_layer_max TopMetal1
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Power grid
+set rail_width 0.44
+set strap_m4_width 1.2
+set strap_m5_width 2.2
+set strap_m5_pitch 75.6
+set strap_tm1_width 4.0
+set strap_tm1_pitch 75.6
+
+# Placement
+set place_density 0.62
+set routing_adjustment 0.3
+
+# Open a stage checkpoint with the kit's slow views
+proc open_stage {odb} {
+    global cell_lib_slow sram_libs_slow flow_threads
+    set_thread_count $flow_threads
+    foreach lib [concat [list $cell_lib_slow] $sram_libs_slow] { read_liberty $lib }
+    read_db $odb
+}
+
+# Read an SDC and stop on any name that matches nothing
+proc read_constraints {sdc} {
+    utl::redirectStringBegin
+    set failed [catch {read_sdc $sdc} message]
+    set text [utl::redirectStringEnd]
+    puts -nonewline $text
+    if {$failed} { error "constraints: $sdc stopped: $message" }
+    set missing [regexp -all -line {^\[WARNING STA-\d+\].*(not found|no valid objects).*$} $text]
+    if {$missing} { error "constraints: $missing names in $sdc match nothing" }
+}
+
+# Model wires on the layers that signals and clocks will use
+proc set_wire_model {} {
+    global signal_layer_min signal_layer_max
+    set_wire_rc -signal -layer Metal3
+    set_wire_rc -clock -layer Metal4
+    set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+}
+proc estimate_wires {} {
+    set_wire_model
+    estimate_parasitics -placement
+}
