@@ -183,6 +183,9 @@ module ptm_qm
   logic        load_from_store;
   logic        load_from_input;
   logic        enq_head_clk;
+  logic [9:0]  next_service;
+  logic        next_working;
+  logic        next_protection;
   logic [3:0]  enq_count;
   logic [3:0]  enq_count_next;
 
@@ -230,6 +233,23 @@ module ptm_qm
 
   always_ff @(posedge enq_head_clk) begin
     enq_head <= load_from_store ? enq_store_head : enq_in;
+  end
+
+  // Give the pipes the head of the next cycle, for their issue registers.
+  always_comb begin
+    if (load_from_store) begin
+      next_service = enq_store_head.service;
+      next_working = enq_store_head.working;
+      next_protection = enq_store_head.protection;
+    end else if (load_from_input) begin
+      next_service = enq_in.service;
+      next_working = enq_working;
+      next_protection = enq_protection;
+    end else begin
+      next_service = enq_head.service;
+      next_working = enq_head_valid && need_working;
+      next_protection = enq_head_valid && need_protection;
+    end
   end
 
   // head flags: one per copy, and the free of an unprovisioned drop
@@ -334,6 +354,8 @@ module ptm_qm
   logic [1:0]      look_taken;
   logic [1:0]      working_taken;
   logic [1:0]      protection_taken;
+  logic [1:0]      deq_arrive;
+  logic [1:0]      deq_arrive_table;
 
   assign deq_in_valid = {deq1_valid, deq0_valid};
   assign deq_in_service = {deq1_service, deq0_service};
@@ -348,6 +370,8 @@ module ptm_qm
 
     assign accept = deq_in_valid[p] && deq_ready_q[p];
     assign look_valid_next = accept || (look_valid[p] && !look_taken[p]);
+    assign deq_arrive[p] = accept;
+    assign deq_arrive_table[p] = (wport_lookup[deq_in_service[p]] != 1'(p));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -364,7 +388,7 @@ module ptm_qm
       if (accept) begin
         look_service[p] <= deq_in_service[p];
         look_class[p] <= deq_in_class[p];
-        look_table[p] <= (wport_lookup[deq_in_service[p]] != 1'(p));
+        look_table[p] <= deq_arrive_table[p];
       end
     end
   end
@@ -521,7 +545,7 @@ module ptm_qm
   logic        rxf_empty;
   logic [3:0]  rxf_count;
   logic        take_rxf;
-  logic [3:0]  rxf_count_next;
+  logic [3:0]  rxf_count_stay;
 
   assign rxf_in = '{handle: rxf_handle, path: rxf_path, port: rxf_port, service: rxf_service};
 
@@ -540,13 +564,15 @@ module ptm_qm
     .count(rxf_count)
   );
 
-  assign rxf_count_next = rxf_count + 4'(rxf_valid) - 4'(take_rxf);
+  // Keep the link-write grant, which follows lnk_wr_ready, at the end of the
+  // path to rxf_ready.
+  assign rxf_count_stay = rxf_count + 4'(rxf_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rxf_ready <= 1'b0;
     end else begin
-      rxf_ready <= core_ready_q && rxf_count_next <= 4'd2;
+      rxf_ready <= core_ready_q && (rxf_count_stay <= 4'd2 || (rxf_count_stay == 4'd3 && take_rxf));
     end
   end
 
@@ -567,7 +593,7 @@ module ptm_qm
   logic [1:0]       drop_full;
   logic [1:0]       app_claim;
   logic [1:0]       rel_claim;
-  logic             update_block;
+  logic             update_stop;
   logic [1:0]       upd_valid;
   logic [1:0]       upd_set;
   logic [1:0]       upd_port;
@@ -582,7 +608,8 @@ module ptm_qm
     .scan_en(scan_en),
     .depth_limit(depth_limit),
     .enq_valid(enq_head_valid && need_working),
-    .enq_service(enq_head.service),
+    .enq_next_valid(next_working),
+    .enq_next_service(next_service),
     .enq_handle(enq_head.handle),
     .enq_two(enq_head.two),
     .enq_port(enq_head.wport),
@@ -595,6 +622,9 @@ module ptm_qm
     .deq_service(look_service),
     .deq_class(look_class),
     .deq_taken(working_taken),
+    .deq_arrive(deq_arrive),
+    .deq_arrive_here(~deq_arrive_table),
+    .deq_arrive_service(deq_in_service),
     .rd_req(wq_rd_req),
     .rd_service(wq_rd_service),
     .rd_gnt(wq_rd_gnt),
@@ -627,7 +657,7 @@ module ptm_qm
     .ignore_valid(ignore_valid[0]),
     .ignore_port(ignore_port[0]),
     .drop_full(drop_full[0]),
-    .update_block(update_block),
+    .update_stop(update_stop),
     .upd_valid(upd_valid[0]),
     .upd_set(upd_set[0]),
     .upd_port(upd_port[0]),
@@ -643,7 +673,8 @@ module ptm_qm
     .scan_en(scan_en),
     .depth_limit(depth_limit),
     .enq_valid(enq_head_valid && need_protection),
-    .enq_service(enq_head.service),
+    .enq_next_valid(next_protection),
+    .enq_next_service(next_service),
     .enq_handle(enq_head.handle),
     .enq_two(enq_head.two),
     .enq_port(!enq_head.wport),
@@ -656,6 +687,9 @@ module ptm_qm
     .deq_service(look_service),
     .deq_class(look_class),
     .deq_taken(protection_taken),
+    .deq_arrive(deq_arrive),
+    .deq_arrive_here(deq_arrive_table),
+    .deq_arrive_service(deq_in_service),
     .rd_req(pq_rd_req),
     .rd_service(pq_rd_service),
     .rd_gnt(pq_rd_gnt),
@@ -688,7 +722,7 @@ module ptm_qm
     .ignore_valid(ignore_valid[1]),
     .ignore_port(ignore_port[1]),
     .drop_full(drop_full[1]),
-    .update_block(update_block),
+    .update_stop(update_stop),
     .upd_valid(upd_valid[1]),
     .upd_set(upd_set[1]),
     .upd_port(upd_port[1]),
@@ -700,40 +734,37 @@ module ptm_qm
   // Bitmap updates, merged into one a cycle for each scheduler
 
   logic [1:0][3:0]  merge_count;
-  logic [1:0][12:0] merge_out;
+  logic [1:0][11:0] merge_out;
   logic [1:0]       merge_valid;
 
+  // Each queue holds the updates of one port, so the port bit is not stored.
   for (genvar p = 0; p < 2; p++) begin : g_merge
     ptm_qm_merge #(
-      .WIDTH(13),
+      .WIDTH(12),
       .DEPTH(8)
     ) u_merge (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .first_valid(upd_valid[0] && upd_port[0] == 1'(p)),
-      .first_data({upd_set[0], upd_port[0], upd_class[0], upd_service[0]}),
+      .first_data({upd_set[0], upd_class[0], upd_service[0]}),
       .second_valid(upd_valid[1] && upd_port[1] == 1'(p)),
-      .second_data({upd_set[1], upd_port[1], upd_class[1], upd_service[1]}),
+      .second_data({upd_set[1], upd_class[1], upd_service[1]}),
       .out_valid(merge_valid[p]),
       .out_data(merge_out[p]),
-      .count(merge_count[p])
+      .count_next(merge_count[p])
     );
   end
 
   // Stop new ops early enough that the results in flight still fit.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      update_block <= 1'b0;
-    end else begin
-      update_block <= (merge_count[0] >= 4'd3) || (merge_count[1] >= 4'd3);
-    end
-  end
+  assign update_stop = (merge_count[0] >= 4'd3) || (merge_count[1] >= 4'd3);
 
   assign upd0_valid = merge_valid[0];
-  assign {upd0_set, upd0_port, upd0_class, upd0_service} = merge_out[0];
+  assign {upd0_set, upd0_class, upd0_service} = merge_out[0];
+  assign upd0_port = 1'b0;
   assign upd1_valid = merge_valid[1];
-  assign {upd1_set, upd1_port, upd1_class, upd1_service} = merge_out[1];
+  assign {upd1_set, upd1_class, upd1_service} = merge_out[1];
+  assign upd1_port = 1'b1;
 
   // ------------------------------------------------------------------
   // Link-write arbitration

@@ -28,6 +28,13 @@ module ptm_qm_fifo #(
     return pointer + 1'b1;
   endfunction
 
+  // Work out the count for both outcomes, because pop often arrives late.
+  logic [COUNT_BITS-1:0] count_if_pop;
+  logic [COUNT_BITS-1:0] count_if_stay;
+
+  assign count_if_stay = count + COUNT_BITS'(push);
+  assign count_if_pop = count_if_stay - 1'b1;
+
   // pointers and fill count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -41,7 +48,7 @@ module ptm_qm_fifo #(
       if (pop) begin
         read_pointer <= advance(read_pointer);
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count <= pop ? count_if_pop : count_if_stay;
       assert (!(push && !pop && count == COUNT_BITS'(DEPTH)));
       assert (!(pop && empty));
     end

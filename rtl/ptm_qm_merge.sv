@@ -15,9 +15,10 @@ module ptm_qm_merge #(
   input  logic [WIDTH-1:0]      second_data,
   output logic                  out_valid,
   output logic [WIDTH-1:0]      out_data,
-  output logic [COUNT_BITS-1:0] count
+  output logic [COUNT_BITS-1:0] count_next
 );
 
+  logic [COUNT_BITS-1:0]   count;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [DEPTH-1:0][WIDTH-1:0] storage;
@@ -26,46 +27,31 @@ module ptm_qm_merge #(
   logic                    push_second;
   logic [1:0]              pushes;
   logic [WIDTH-1:0]        lead_data;
-  logic [WIDTH-1:0]        next_out;
-  logic                    next_valid;
 
-  // Older entries leave first; the rest of this cycle's input queues behind them.
+  // Older entries leave first; the rest of this cycle's input queues behind
+  // them. The output is not registered, because the inputs are.
   assign queued = (count != '0);
   assign push_first = first_valid && queued;
   assign push_second = second_valid && (queued || first_valid);
   assign pushes = 2'(push_first) + 2'(push_second);
   assign lead_data = push_first ? first_data : second_data;
-  assign next_valid = queued || first_valid || second_valid;
-  assign next_out = queued ? storage[read_pointer] : (first_valid ? first_data : second_data);
+  assign out_valid = queued || first_valid || second_valid;
+  assign out_data = queued ? storage[read_pointer] : (first_valid ? first_data : second_data);
+  assign count_next = count + COUNT_BITS'(pushes) - COUNT_BITS'(queued);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
-      out_valid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(pushes);
       if (queued) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + COUNT_BITS'(pushes) - COUNT_BITS'(queued);
-      out_valid <= next_valid;
+      count <= count_next;
       assert (32'(count) + 32'(pushes) - 32'(queued) <= DEPTH);
     end
-  end
-
-  logic out_clk;
-
-  ptm_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(next_valid),
-    .scan_en(scan_en),
-    .gated_clk(out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_data <= next_out;
   end
 
   // storage, one clock gate per entry; up to two writes a cycle

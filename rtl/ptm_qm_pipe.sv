@@ -10,9 +10,10 @@ module ptm_qm_pipe
   input  logic              scan_en,
   input  logic [11:0]       depth_limit,
 
-  // enqueue candidate
+  // enqueue candidate, and the one of the next cycle
   input  logic              enq_valid,
-  input  logic [9:0]        enq_service,
+  input  logic              enq_next_valid,
+  input  logic [9:0]        enq_next_service,
   input  logic [15:0]       enq_handle,
   input  logic              enq_two,
   input  logic              enq_port,
@@ -22,11 +23,14 @@ module ptm_qm_pipe
   input  logic [15:0]       enq_tag,
   output logic              enq_taken,
 
-  // dequeue candidates, one per line port
+  // dequeue candidates, one per line port, and those arriving
   input  logic [1:0]        deq_valid,
   input  logic [1:0][9:0]   deq_service,
   input  logic [1:0]        deq_class,
   output logic [1:0]        deq_taken,
+  input  logic [1:0]        deq_arrive,
+  input  logic [1:0]        deq_arrive_here,
+  input  logic [1:0][9:0]   deq_arrive_service,
 
   // queue table
   output logic              rd_req,
@@ -70,7 +74,7 @@ module ptm_qm_pipe
   output logic              drop_full,
 
   // bitmap update, and a hold while the update queues fill
-  input  logic              update_block,
+  input  logic              update_stop,
   output logic              upd_valid,
   output logic              upd_set,
   output logic              upd_port,
@@ -148,6 +152,7 @@ module ptm_qm_pipe
   logic        head_from_input;
   logic        head_clk;
   logic        hold_valid;
+  logic        update_block;
   logic        head_done;
   logic        done_port;
   logic        done_class;
@@ -202,33 +207,137 @@ module ptm_qm_pipe
   // ------------------------------------------------------------------
   // Issue
 
+  // The read request comes from registers and is chosen a cycle ahead, so
+  // that only the table's grant crosses the die within the cycle.
   logic [2:0]  app_count;
   logic [2:0]  rel_count;
   logic [2:0]  drop_count;
+  logic        is_enqueue;
+  logic        is_dequeue;
   logic        enq_room;
   logic        deq_room;
-  logic        head_block;
+  logic        head_wait;
+  logic [1:0]  head_wait_bank;
   logic [2:0]  ready;
+  logic        issue_hold;
+  logic [3:0][2:0] outcome_held;
+  logic [3:0][2:0] outcome_after;
   logic [1:0]  turn;
+  logic [1:0]  turn_after;
   logic [1:0]  choice;
+  logic [1:0]  choice_after;
   logic        chosen;
+  logic        chosen_after;
+  logic [9:0]  candidate_service [3];
+  logic        request_valid;
+  logic [1:0]  request_choice;
+  logic [9:0]  request_service;
   op_t         candidate [3];
   op_t         issue_op;
 
-  // Two ops in flight plus this one must fit in the message FIFOs.
-  assign enq_room = (app_count <= 3'd1) && (drop_count <= 3'd1);
-  assign deq_room = (rel_count <= 3'd1);
+  function automatic logic [1:0] next_turn(input logic [1:0] last);
+    return (last == 2'd2) ? 2'd0 : last + 2'd1;
+  endfunction
+
+  // pick round robin from the turn
+  function automatic logic [2:0] pick(input logic [2:0] want, input logic [1:0] from);
+    logic [2:0] result;
+    result = {1'b0, from};
+    for (int k = 2; k >= 0; k--) begin
+      logic [2:0] index;
+      index = {1'b0, from} + 3'(k);
+      if (index >= 3'd3) begin
+        index = index - 3'd3;
+      end
+      if (want[index[1:0]]) begin
+        result = {1'b1, index[1:0]};
+      end
+    end
+    return result;
+  endfunction
+
+  // Two ops in flight plus the next one must fit in the message FIFOs. The
+  // counts are a cycle old here, so the op in stage 2 counts as pushed.
+  assign enq_room = (app_count + 3'(is_enqueue) <= 3'd1) && (drop_count + 3'(is_enqueue) <= 3'd1);
+  assign deq_room = (rel_count + 3'(is_dequeue) <= 3'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_block <= 1'b0;
+      update_block <= 1'b0;
     end else begin
-      head_block <= (head_count >= 4'(HEAD_BLOCK));
+      update_block <= update_stop;
+    end
+  end
+
+  // Keep off the bank of the head write that waits in the next cycle.
+  assign head_wait = head_from_fifo || head_from_input || (head_request && !hw_gnt);
+  assign head_wait_bank = head_from_fifo  ? head_fifo_out.service[1:0] :
+                          head_from_input ? head_service[1:0] :
+                                            head_next.service[1:0];
+
+  // A port accepts a dequeue only while it holds none, so a candidate is
+  // either held or arriving.
+  assign candidate_service[0] = enq_next_service;
+  assign candidate_service[1] = deq_valid[0] ? deq_service[0] : deq_arrive_service[0];
+  assign candidate_service[2] = deq_valid[1] ? deq_service[1] : deq_arrive_service[1];
+
+  always_comb begin
+    ready[0] = enq_next_valid && enq_room;
+    ready[1] = (deq_valid[0] || deq_arrive[0]) && deq_room;
+    ready[2] = (deq_valid[1] || deq_arrive[1]) && deq_room;
+    for (int i = 0; i < 3; i++) begin
+      if (head_wait && candidate_service[i][1:0] == head_wait_bank) begin
+        ready[i] = 1'b0;
+      end
+    end
+  end
+
+  // Holds stop every candidate, so they only clear the request at the end.
+  assign issue_hold = (head_count >= 4'(HEAD_BLOCK)) || update_stop;
+
+  // Choose for every outcome of the two late inputs: this cycle's grant, and
+  // the table of each arriving dequeue, which comes from the working-port
+  // vector. Both then only steer the final mux.
+  assign turn_after = next_turn(request_choice);
+
+  for (genvar a = 0; a < 4; a++) begin : g_outcome
+    logic [2:0] want;
+
+    assign want = ready & ~{deq_arrive[1] && !a[1], deq_arrive[0] && !a[0], 1'b0};
+    assign outcome_held[a] = pick(want, turn);
+    assign outcome_after[a] = pick(want & ~(3'b001 << request_choice), turn_after);
+  end
+
+  assign {chosen, choice} = outcome_held[deq_arrive_here];
+  assign {chosen_after, choice_after} = outcome_after[deq_arrive_here];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_choice <= 2'd0;
+      request_service <= '0;
+      turn <= 2'd0;
+    end else begin
+      if (rd_gnt) begin
+        request_valid <= chosen_after && !issue_hold;
+        request_choice <= choice_after;
+        request_service <= candidate_service[choice_after];
+        turn <= turn_after;
+      end else begin
+        request_valid <= chosen && !issue_hold;
+        request_choice <= choice;
+        request_service <= candidate_service[choice];
+      end
+      assert (!request_valid || request_choice != 2'd0 || enq_valid);
+      assert (!request_valid || request_choice == 2'd0 || deq_valid[request_choice[1]]);
+      assert (!request_valid || request_choice == 2'd0 || request_service == deq_service[request_choice[1]]);
+      assert (!(deq_valid[0] && deq_arrive[0]) && !(deq_valid[1] && deq_arrive[1]));
     end
   end
 
   assign candidate[0] = '{
     dequeue: 1'b0,
-    service: enq_service,
+    service: request_service,
     handle: enq_handle,
     two: enq_two,
     port: enq_port,
@@ -241,7 +350,7 @@ module ptm_qm_pipe
   for (genvar p = 0; p < 2; p++) begin : g_deq_candidate
     assign candidate[p+1] = '{
       dequeue: 1'b1,
-      service: deq_service[p],
+      service: request_service,
       handle: '0,
       two: 1'b0,
       port: 1'(p),
@@ -252,53 +361,13 @@ module ptm_qm_pipe
     };
   end
 
-  // Leave the bank of a waiting head write alone, so that it gets the bank.
-  always_comb begin
-    ready[0] = enq_valid && enq_room;
-    ready[1] = deq_valid[0] && deq_room;
-    ready[2] = deq_valid[1] && deq_room;
-    for (int i = 0; i < 3; i++) begin
-      if (head_request && candidate[i].service[1:0] == head_next.service[1:0]) begin
-        ready[i] = 1'b0;
-      end
-    end
-    if (head_block || update_block) begin
-      ready = '0;
-    end
-  end
+  assign issue_op = candidate[request_choice];
+  assign rd_req = request_valid;
+  assign rd_service = request_service;
 
-  // pick round robin from the turn
-  always_comb begin
-    chosen = 1'b0;
-    choice = turn;
-    for (int k = 2; k >= 0; k--) begin
-      logic [2:0] index;
-      index = {1'b0, turn} + 3'(k);
-      if (index >= 3'd3) begin
-        index = index - 3'd3;
-      end
-      if (ready[index[1:0]]) begin
-        chosen = 1'b1;
-        choice = index[1:0];
-      end
-    end
-  end
-
-  assign issue_op = candidate[choice];
-  assign rd_req = chosen;
-  assign rd_service = issue_op.service;
-
-  assign enq_taken = rd_gnt && choice == 2'd0;
-  assign deq_taken[0] = rd_gnt && choice == 2'd1;
-  assign deq_taken[1] = rd_gnt && choice == 2'd2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      turn <= 2'd0;
-    end else if (rd_gnt) begin
-      turn <= (choice == 2'd2) ? 2'd0 : choice + 2'd1;
-    end
-  end
+  assign enq_taken = rd_gnt && request_choice == 2'd0;
+  assign deq_taken[0] = rd_gnt && request_choice == 2'd1;
+  assign deq_taken[1] = rd_gnt && request_choice == 2'd2;
 
   // ------------------------------------------------------------------
   // Ops in flight
@@ -394,8 +463,6 @@ module ptm_qm_pipe
   logic        empty_queue;
   logic        single;
   logic        full;
-  logic        is_enqueue;
-  logic        is_dequeue;
   logic        do_append;
   logic        do_drop;
   logic        do_release;
@@ -477,7 +544,9 @@ module ptm_qm_pipe
   assign drop_full = do_drop;
 
   // Every dequeue clears the bit; an enqueue sets it on an empty queue.
-  assign update_valid = (do_append && empty_queue) || is_dequeue;
+  // An empty queue is full only at a zero limit, which keeps the depth
+  // compare off the update path.
+  assign update_valid = (is_enqueue && empty_queue && depth_limit != '0) || is_dequeue;
   assign update_set = is_enqueue;
 
   // ------------------------------------------------------------------
@@ -654,22 +723,45 @@ module ptm_qm_pipe
     end
   end
 
+  logic        merge_valid;
+  logic        merge_set;
+  logic        merge_port;
+  logic        merge_class;
+  logic [9:0]  merge_service;
+
   always_comb begin
-    upd_valid = update_valid || hold_valid || head_done;
-    upd_set = 1'b1;
-    upd_port = done_port;
-    upd_class = done_class;
-    upd_service = done_service;
+    merge_valid = update_valid || hold_valid || head_done;
+    merge_set = 1'b1;
+    merge_port = done_port;
+    merge_class = done_class;
+    merge_service = done_service;
     if (update_valid) begin
-      upd_set = update_set;
-      upd_port = stage2_op.port;
-      upd_class = stage2_op.class_bit;
-      upd_service = stage2_op.service;
+      merge_set = update_set;
+      merge_port = stage2_op.port;
+      merge_class = stage2_op.class_bit;
+      merge_service = stage2_op.service;
     end else if (hold_valid) begin
-      upd_port = hold_port;
-      upd_class = hold_class;
-      upd_service = hold_service;
+      merge_port = hold_port;
+      merge_class = hold_class;
+      merge_service = hold_service;
     end
+  end
+
+  // Register the update here, which keeps the read data off the merge
+  // queues. The merge passes it on without a register of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+    end else begin
+      upd_valid <= merge_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upd_set <= merge_set;
+    upd_port <= merge_port;
+    upd_class <= merge_class;
+    upd_service <= merge_service;
   end
 
 endmodule

@@ -96,16 +96,21 @@ module ptm_queue_tbl
   logic [2:0]  phase;
   logic [LATENCY:1]      reserve_valid;
   logic [LATENCY:1][1:0] reserve_bank;
+  logic [3:0]            read_select;
 
+  // The read data select is kept one-hot beside the reservations, so that
+  // it drives the read data mux without a decoder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       reserve_valid <= '0;
       reserve_bank <= '0;
+      read_select <= 4'd1;
     end else begin
       phase <= (phase == 3'd5) ? 3'd0 : phase + 3'd1;
       reserve_valid <= {reserve_valid[LATENCY-1:1], rd_gnt};
       reserve_bank <= {reserve_bank[LATENCY-1:1], rd_service[1:0]};
+      read_select <= 4'd1 << reserve_bank[LATENCY-1];
     end
   end
 
@@ -233,8 +238,11 @@ module ptm_queue_tbl
     logic        read_clk;
     logic [47:0] read_data_q;
 
+    // Write on every reserved slot, with an empty mask when the op turned
+    // out to write nothing. This keeps wr_valid off the enables, whose setup
+    // is longer than the mask's.
     assign traffic_read = rd_gnt && read_bank == 2'(b);
-    assign traffic_write = write_slot[b] && wr_valid;
+    assign traffic_write = write_slot[b];
     assign head_write = hw_gnt && head_bank == 2'(b);
 
     assign enable = init_q || maintenance_go[b] || traffic_read || traffic_write || head_write;
@@ -256,7 +264,7 @@ module ptm_queue_tbl
       end else if (traffic_write) begin
         address = wr_service[9:2];
         write_data = wr_data;
-        write_mask = wr_mask;
+        write_mask = wr_mask & {48{wr_valid}};
       end else begin
         address = hw_service[9:2];
         write_data = hw_data;
@@ -299,7 +307,12 @@ module ptm_queue_tbl
     assign read_q[b] = read_data_q;
   end
 
-  assign rd_data = read_q[reserve_bank[LATENCY]];
+  always_comb begin
+    rd_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      rd_data = rd_data | (read_q[b] & {48{read_select[b]}});
+    end
+  end
 
   // ------------------------------------------------------------------
   // Maintenance answers and credits
