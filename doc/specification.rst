@@ -428,3 +428,58 @@ These rules settle cases that the plan left open. Each has a bench test.
   service s reads the working table if p is the working port and the
   protection table otherwise. This costs ``NUM_SERVICES`` flip-flops and
   avoids reading both tables, which would exceed the slots.
+
+Model findings
+--------------
+
+Three Murphi models check the protocol messages, the selector pipeline and
+the queue manager pipeline (see the models' own description in ``model/``).
+Each counterexample they found fixed a rule, which the RTL follows, and is
+covered by a bench run or stated as a configuration rule in the interface
+document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Rule
+     - Covered by
+   * - stamp aliasing: a far end silent for eight ticks is dropped as late
+     - the model clears sync once the stamp is two ticks old; the RTL does
+       not refresh entries, so such a service loses frames for up to two
+       ticks (stated in the interface document)
+     - open: the refresh is not built
+   * - restart with copies in flight
+     - the far end stays silent longer than the largest path delay before it
+       restarts
+     - configuration rule
+   * - path delay of two ticks
+     - ``AGE_TICK`` above the largest path delay difference
+     - configuration rule; ``resync``
+   * - three frames per tick
+     - ``LATE_WINDOW`` at least twice the frames per tick
+     - configuration rule; ``resync``
+   * - loss on the leading path
+     - 1+1 is hitless for a loss on the lagging path only
+     - stated in the interface document
+   * - sync not forwarded
+     - the whole entry is forwarded
+     - ``copy_skew``
+   * - no forwarding from write-back
+     - forward from the write-back register
+     - ``copy_skew``
+   * - engine write lost
+     - engine writes merge into the decision and decision registers
+     - ``copy_skew`` (engine write at each offset)
+   * - stale pick leaks a credit
+     - an ignored dequeue returns its credit at once
+     - ``workload`` (line figures), ``release_race``
+   * - answer write not forwarded
+     - answer head writes forward into ops in flight
+     - ``release_race``
+   * - no forwarding from the previous op
+     - forward from the op one cycle ahead
+     - ``release_race``, ``provision``
+   * - head written after the last handle
+     - an answer writes the head only if its release set pending
+     - ``release_race``
