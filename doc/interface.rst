@@ -252,7 +252,8 @@ The block sends three kinds of message on ``lnk_wr``:
      - dropped handle
 
 Fields that a message does not use are 0. The free of an unprovisioned
-transmit descriptor has path 0, port 0 and one copy.
+transmit descriptor has path 0 and one copy, and its port is the working port
+stored in the service's entry (0 for a service never provisioned).
 
 ``lnk_rd`` carries the answer to each release, in the order of the releases:
 
@@ -623,7 +624,9 @@ domain and answer at any time. All others are core registers.
 The register port is a four-phase handshake on ``mgmt_clk``. Raise
 ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable; the
 block raises ``csr_ack``, with ``csr_rdata`` valid for a read; drop
-``csr_req``; the block drops ``csr_ack``. Start the next request only after
+``csr_req``; the block drops ``csr_ack``. The block holds what it sampled, so
+``csr_write``, ``csr_addr`` and ``csr_wdata`` need to stay stable only
+through the second rising edge of ``mgmt_clk`` at which ``csr_req`` is high. Start the next request only after
 ``csr_ack`` is low. A core register or table access is acknowledged only when
 the core is out of reset and its init sweep has ended, so no acknowledged
 write is lost to the sweep. ``csr_irq`` is high while any enabled

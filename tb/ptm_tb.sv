@@ -1045,6 +1045,8 @@ module ptm_tb;
     step::check_tables(a);
     step::check_tables(b);
     step::check_tables(c);
+    step::check_tick_stamps(c, b);
+    step::check_tick_stamps(b, a);
     step::check_counters();
   endtask
 
@@ -1140,7 +1142,7 @@ module ptm_tb;
     int row;
     int s;
     bit stalled_seen;
-    watchdog = 120000;
+    watchdog = 240000;
     step::start_up();
     step::configure(99, 255, 5);
 
@@ -1155,13 +1157,24 @@ module ptm_tb;
     end
     step::drain(8000);
     step::check_counters();
+    backlog(3, 8, 1);
+
+    // every service again in its other class, so that each queue sits in both classes of its bitmaps;
+    // 1+1 but for 1:1 in bank 0
+    ptm_tb_model::info("provision: every service in the other class");
+    for (int i = 0; i < NUM_SERVICES; i++) begin
+      step::provision(i, 1, i % 4 != 0, i[0] ^ i[5], !(i[1] ^ i[6]));
+    end
+    backlog(3, 20, 0);
+    step::check_counters();
     step::provision(3, 1, 0, 0, 0);
     step::provision(10, 1, 1, 1, 0);
 
-    // forced switch first, then a new group-0 service
+    // forced switch first, with a sweep that rewrites every service, then a new group-0 service
     ptm_tb_model::info("provision: service added to a switched group");
     step::group_command(0, CMD_FORCED);
     step::settle_groups(4000);
+    check_sweep_pace();
     step::provision(40, 1, 0, 0, 0);
     h = step::tx_item(40, step::now());
     step::rx_pair(40, step::now(), 2, 1);
@@ -1202,6 +1215,25 @@ module ptm_tb;
         step::check_table(TABLE_SERVICE, added[i]);
     end
 
+    // A sweep while receive traffic and register reads crowd the selector's bank 0; its 1:1 services
+    // must all follow the switch. The entries read carry no traffic meanwhile.
+    ptm_tb_model::info("provision: receive traffic and table reads during a sweep");
+    for (int k = 0; k < 270; k++) begin
+      step::rx_pair(4 * (k % 96), step::now() + 6 * k, k % 3, 0);
+    end
+    step::cycles(20);
+    step::group_command(0, CMD_FORCED);
+    for (int k = 0; k < 10; k++) begin
+      step::check_table(k < 8 ? TABLE_SELECTOR : k - 8, 4 * (100 + 9 * k), 1);
+    end
+    step::settle_groups(4000);
+    step::drain(4000);
+    for (int i = 0; i < NUM_SERVICES; i += 4) begin
+      step::rx_pair(i, step::now() + 3 * i / 2, 1, 1);
+    end
+    step::drain(4000);
+    step::check_tables(NUM_SERVICES - 1);
+
     // back-to-back descriptors of one service after a stall
     ptm_tb_model::info("provision: back-to-back descriptors after a stall");
     ptm_tb_model::link_stall_until = step::now() + 60;
@@ -1219,6 +1251,73 @@ module ptm_tb;
     step::drain(2000);
     step::check_table(TABLE_SERVICE, 10);
     step::check_counters();
+  endtask
+
+  // Fill every queue of every provisioned service with both line outputs held, read back entries of
+  // known content in all four banks, then let the queues drain in round-robin order.
+  task automatic backlog(input int depth, input int round_trip, input bit read_back);
+    int members [2][2];
+    string reason;
+    ptm_tb_model::info($sformatf("provision: %0d descriptors on every service, round trip %0d", depth, round_trip));
+    ptm_tb_model::round_trip = round_trip;
+    ptm_tb_model::sink_stalled[1] = 1;
+    ptm_tb_model::sink_stalled[2] = 1;
+    for (int k = 0; k < depth; k++) begin
+      for (int i = 0; i < NUM_SERVICES; i++) begin
+        void'(step::tx_item(i, step::now()));
+      end
+    end
+    while (step::sources_pending() != 0)
+      step::cycles(50);
+    step::cycles(100);
+
+    // entries of four neighbouring services, one in each bank
+    if (read_back) begin
+      for (int b = 0; b < 4; b++) begin
+        step::check_tables(4 * 97 + b);
+      end
+    end
+
+    // count the backlogged queues of each line port and class
+    members = '{'{0, 0}, '{0, 0}};
+    for (int i = 0; i < NUM_SERVICES; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        int q;
+        q = 2 * i + p;
+        if (ptm_tb_model::queue_list[q[10:0]].size() > 0)
+          members[ptm_tb_model::services[i].wport ^ p[0]][ptm_tb_model::services[i].cls]++;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        ptm_tb_model::release_order[p][c].delete();
+      end
+    end
+    ptm_tb_model::order_recording = 1;
+    ptm_tb_model::sink_stalled[1] = 0;
+    ptm_tb_model::sink_stalled[2] = 0;
+    step::drain(40000);
+    ptm_tb_model::order_recording = 0;
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        reason = ptm_tb_model::round_robin(p[0], c[0], members[p][c]);
+        if (reason != "")
+          fail(reason);
+        ptm_tb_model::info($sformatf("provision: line %0d class %0d served %0d queues in round robin, %0d releases",
+                                     p, c, members[p][c], ptm_tb_model::release_order[p][c].size()));
+      end
+    end
+  endtask
+
+  // A sweep over every row takes 3 + 2 + 1,536 + about 30 cycles, so one with every service
+  // provisioned must end within 1,600.
+  task automatic check_sweep_pace();
+    logic [31:0] switch_cycles;
+    step::reg_read(ADDR_SWITCH_CYCLES, switch_cycles);
+    ptm_tb_model::info($sformatf("provision: SWITCH_CYCLES %0d with every service provisioned", switch_cycles[15:0]));
+    if (switch_cycles[15:0] > 1600)
+      fail($sformatf("SWITCH_CYCLES reads %0d with every service provisioned, the sweep pace allows 1,600",
+                     switch_cycles[15:0]));
   endtask
 
   // ---------------------------------------------------------------------------

@@ -59,6 +59,12 @@ module ptm_tb_csr
       csr_wdata <= ptm_tb_model::csr_request_write ? ptm_tb_model::csr_request_data : $urandom();
       @(negedge mgmt_clk);
 
+      // change the request's fields once the second edge with csr_req high has sampled them
+      @(negedge mgmt_clk);
+      csr_write <= $urandom_range(1, 0);
+      csr_addr <= 12'($urandom());
+      csr_wdata <= $urandom();
+
       // wait for the acknowledge
       waited = 0;
       while (mgmt_rst_n && !csr_ack) begin

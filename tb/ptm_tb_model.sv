@@ -152,6 +152,10 @@ package ptm_tb_model;
   longint release_times [$];
   int release_watch = -1;
 
+  // releases by line port and class, as service * 2 + next-wanted bit, for the round-robin check
+  bit order_recording = 0;
+  int release_order [2][2][$];
+
   // descriptors of one service and whether they took the protection path, for the switch observation
   int watch_service = -1;
   longint watch_times [$];
@@ -587,6 +591,8 @@ package ptm_tb_model;
                      s, handles[h].seq, handles[h].cls, handles[h].length, handles[h].tag));
     if (m.port != (services[s].wport ^ p))
       fail($sformatf("append of handle %s on path %0d names line port %0d", hex16(h), p, m.port));
+    if (!m.flag && m.prev != 0)
+      fail($sformatf("append of handle %s starts its queue but names previous tail %s", hex16(h), hex16(m.prev)));
     settle_copies(h, p, m.two, "append");
 
     // link in the buffer
@@ -655,6 +661,9 @@ package ptm_tb_model;
     if (m.service != s || m.port != (services[s].wport ^ p) || m.two || m.prev != 0)
       fail($sformatf("release of handle %s carries service %0d port %0d copies bit %0d previous %s",
                      hex16(h), m.service, m.port, m.two, hex16(m.prev)));
+    if (m.tag != 0 || m.length != 0 || m.cls || m.seq != 0)
+      fail($sformatf("release of handle %s carries tag %04h length %0d class %0d sequence %0d, unused fields must be 0",
+                     hex16(h), m.tag, m.length, m.cls, m.seq));
 
     // binding as the dequeue's read may have seen it
     allowed = configs(s, now - 48, now);
@@ -674,6 +683,8 @@ package ptm_tb_model;
     handles[h].wanted[p] = m.flag;
     if (release_watch == 2 || release_watch == int'(m.port))
       release_times.push_back(now);
+    if (order_recording)
+      release_order[m.port][services[s].cls].push_back(s * 2 + m.flag);
 
     // queue the answer
     begin
@@ -731,12 +742,18 @@ package ptm_tb_model;
     s = handles[h].service;
     if (m.discard || m.flag || m.prev != 0)
       fail($sformatf("free of handle %s carries discard %0d, flag %0d, previous %s", hex16(h), m.discard, m.flag, hex16(m.prev)));
+    if (m.tag != 0 || m.length != 0 || m.cls || m.seq != 0)
+      fail($sformatf("free of handle %s carries tag %04h length %0d class %0d sequence %0d, unused fields must be 0",
+                     hex16(h), m.tag, m.length, m.cls, m.seq));
     if (handles[h].kind == HANDLE_TX) begin
       if (m.service != s)
         fail($sformatf("free of handle %s names service %0d, expected %0d", hex16(h), m.service, s));
       if (handles[h].unprov) begin
-        if (handles[h].unprov_freed || m.two)
-          fail($sformatf("free of unprovisioned handle %s repeated or with two copies", hex16(h)));
+        // The port is held to 0 only for services never provisioned: for a deprovisioned one the block
+        // names the service's last working port.
+        if (handles[h].unprov_freed || m.two || m.path || (m.port && services[s].prov_time == 0))
+          fail($sformatf("free of unprovisioned handle %s repeated, or with copies bit %0d port %0d path %0d",
+                         hex16(h), m.two, m.port, m.path));
         handles[h].unprov_freed = 1;
       end else if (handles[h].appended[p]) begin
         if (!handles[h].answered[p] || !handles[h].discard[p] || handles[h].freed[p])
@@ -954,6 +971,34 @@ package ptm_tb_model;
       counts[CNT_RX_DROP_LATE]++;
     if (services[s].drops < 255)
       services[s].drops++;
+  endfunction
+
+  // Releases of one line port and class while every one of its queues stays backlogged must repeat
+  // with the period of the queue count. The window ends at the first release that empties a queue.
+  function automatic string round_robin(bit port, bit cls, int members);
+    int last;
+    bit seen [int];
+    last = release_order[port][cls].size() - 1;
+    foreach (release_order[port][cls][i]) begin
+      if (!release_order[port][cls][i][0]) begin
+        last = i;
+        break;
+      end
+    end
+    for (int k = 0; k <= last && k < members; k++) begin
+      int s;
+      s = release_order[port][cls][k] / 2;
+      if (seen.exists(s))
+        return $sformatf("line %0d class %0d served service %0d twice in its first %0d releases", port, cls, s, members);
+      seen[s] = 1;
+    end
+    for (int k = 0; k + members <= last; k++) begin
+      if (release_order[port][cls][k + members] / 2 != release_order[port][cls][k] / 2)
+        return $sformatf("line %0d class %0d released service %0d at turn %0d, service %0d one round of %0d earlier",
+                         port, cls, release_order[port][cls][k + members] / 2, k + members,
+                         release_order[port][cls][k] / 2, members);
+    end
+    return "";
   endfunction
 
   function automatic void expect_delivery(int s, int seq);

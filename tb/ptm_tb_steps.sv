@@ -94,7 +94,8 @@ package ptm_tb_steps;
     endtask
 
     // compare one table entry with the model; the block must be quiet
-    static task automatic check_table(input int table_index, input int s);
+    // With in_sweep set, the path, bridged and binding bits may hold either configuration.
+    static task automatic check_table(input int table_index, input int s, input bit in_sweep = 0);
       logic [63:0] value;
       logic [63:0] expected;
       logic [63:0] mask;
@@ -107,6 +108,12 @@ package ptm_tb_steps;
         TABLE_PROTECTION: ptm_tb_model::queue_entry(s, 1, expected, mask);
         default: ptm_tb_model::selector_entry(s, expected, mask);
       endcase
+      if (in_sweep) begin
+        if (table_index == TABLE_WORKING || table_index == TABLE_PROTECTION)
+          mask[44] = 0;
+        else
+          mask[4:3] = '0;
+      end
       if ((value & mask) !== (expected & mask))
         fail($sformatf("%s entry of service %0d reads %016h, expected %016h under mask %016h",
                        names[table_index], s, value, expected, mask));
@@ -117,6 +124,38 @@ package ptm_tb_steps;
         check_table(t, s);
       end
       ptm_tb_model::info($sformatf("table entries of service %0d match", s));
+    endtask
+
+    // The tick stamps of two selector entries must differ by the age ticks between their last
+    // acceptances. The tick counter's phase is not seen, and the acceptance times are known to a few cycles.
+    static task automatic check_tick_stamps(input int first, input int second);
+      logic [63:0] entry [2];
+      longint gap;
+      longint period;
+      longint low;
+      longint high;
+      int step_seen;
+      bit found;
+      read_table(TABLE_SELECTOR, first, entry[0]);
+      read_table(TABLE_SELECTOR, second, entry[1]);
+      if (!ptm_tb_model::services[first].sync || !ptm_tb_model::services[second].sync)
+        fail($sformatf("tick stamps of services %0d and %0d compared before both accepted a frame", first, second));
+      period = longint'(ptm_tb_model::age_tick) + 1;
+      gap = ptm_tb_model::services[second].accept_time - ptm_tb_model::services[first].accept_time;
+      low = gap - 8;
+      high = gap + 8;
+      low = low >= 0 ? low / period : -((period - 1 - low) / period);
+      high = high >= 0 ? (high + period - 1) / period : -(-high / period);
+      step_seen = int'(entry[1][23:21] - entry[0][23:21]) & 7;
+      found = 0;
+      for (longint k = low; k <= high; k++) begin
+        if (((k % 8) + 8) % 8 == step_seen)
+          found = 1;
+      end
+      if (!found)
+        fail($sformatf("selector tick stamps %0d (service %0d) and %0d (service %0d) are %0d ticks apart, acceptances %0d cycles apart at %0d cycles a tick",
+                       entry[0][23:21], first, entry[1][23:21], second, step_seen, gap, period));
+      ptm_tb_model::info($sformatf("tick stamps of services %0d and %0d differ by %0d for %0d cycles", first, second, step_seen, gap));
     endtask
 
     static task automatic check_counters();
