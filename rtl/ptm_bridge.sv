@@ -187,6 +187,10 @@ module ptm_bridge
   logic [15:0] s3_sequence;
   logic [15:0] s3_sequence_next;
   logic [31:0] s3_count_next;
+  logic [15:0] s3_count_low_next;
+  logic [15:0] s3_count_high;
+  logic [15:0] s3_count_high_next;
+  logic        s3_count_carry;
   logic        s3_clk;
 
   // write-back register
@@ -224,13 +228,12 @@ module ptm_bridge
     s2_match_write_back <= s1_match_write_back;
   end
 
-  // Increment with the carries formed as a log-depth prefix AND, because the count
-  // sits behind the read data and the forwarding mux.
-  function automatic logic [31:0] bump(input logic [31:0] value, input logic enable);
-    logic [31:0] carry;
-    carry = {value[30:0], enable};
-    for (int span = 1; span < 32; span = span * 2) begin
-      for (int i = 31; i >= span; i--) begin
+  // increment a 16-bit field when enabled
+  function automatic logic [15:0] bump(input logic [15:0] value, input logic enable);
+    logic [15:0] carry;
+    carry = {value[14:0], enable};
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 15; i >= span; i--) begin
         carry[i] = carry[i] & carry[i - span];
       end
     end
@@ -288,9 +291,17 @@ module ptm_bridge
     s3_wport <= svc_rd_data[SVC_WPORT_BIT];
     s3_class <= svc_rd_data[SVC_CLASS_BIT];
     s3_sequence <= sequence_now;
-    s3_sequence_next <= 16'(bump({16'd0, sequence_now}, provisioned));
-    s3_count_next <= bump(count_now, provisioned);
+    s3_sequence_next <= bump(sequence_now, provisioned);
+    s3_count_low_next <= bump(count_now[15:0], provisioned);
+    s3_count_high <= count_now[31:16];
+    s3_count_high_next <= bump(count_now[31:16], 1'b1);
+    s3_count_carry <= provisioned & (&count_now[15:0]);
   end
+
+  // Select the upper half of the count after the register. Synthesis maps a
+  // 32-bit carry as one ripple, too slow behind the bank select of the read
+  // data, so each half is incremented on its own.
+  assign s3_count_next = {s3_count_carry ? s3_count_high_next : s3_count_high, s3_count_low_next};
 
   // sequence and frame count write-back, in the slot reserved by the read
   assign svc_wr_valid = s3_valid & s3_write & (s3_killed != 2'b11);

@@ -433,12 +433,14 @@ module ptm_bse
   logic [9:0] tbl_service_q;
 
   logic [1:0] prov_bank;
-  logic [7:0] prov_row;
   logic       prov_active;
   logic       prov_bridged;
   logic       prov_hold;
   logic       prov_issue;
   logic [7:0] prov_distance;
+  logic [9:0] prov_service_next;
+  logic [1:0] prov_bank_next;
+  logic       prov_near;
 
   logic [1:0] tbl_bank;
   logic       tbl_credit;
@@ -481,14 +483,28 @@ module ptm_bse
 
   // arbitrate: provisioning first, then table reads, then the sweep
   assign prov_bank     = prov_service_q[1:0];
-  assign prov_row      = prov_service_q[9:2];
   assign prov_active   = active[prov_wport_q];
   assign prov_bridged  = (prov_mode_q == MODE_1TO1) & bridge_q[prov_wport_q] & prov_active;
-  assign prov_distance = sweep_row - prov_row;
 
   // Hold a provisioning write while one of the sweep's last three rows of that
-  // bank is still in flight, so the sweep's later writes cannot undo it.
-  assign prov_hold  = (outstanding[prov_bank] != 2'd0) & (prov_distance <= 8'd3);
+  // bank is still in flight, so the sweep's later writes cannot undo it. The
+  // hold is registered to keep the row distance off the command path, so it is
+  // taken from the state a cycle earlier and widened to cover that cycle: one
+  // more sweep read of the bank, and one more row.
+  assign prov_service_next = (prov_req & ~prov_pending) ? prov_service : prov_service_q;
+  assign prov_bank_next    = prov_service_next[1:0];
+  assign prov_distance     = sweep_row + 8'd1 - prov_service_next[9:2];
+  assign prov_near         = (outstanding[prov_bank_next] != 2'd0)
+                             | (sweep_issuing & (sweep_bank == prov_bank_next));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prov_hold <= 1'b0;
+    end else begin
+      prov_hold <= prov_near & (prov_distance <= 8'd4);
+    end
+  end
+
   assign prov_issue = prov_pending & ~prov_issued & ~prov_hold & core_ready
                       & svc_available[prov_bank] & wq_available[prov_bank]
                       & pq_available[prov_bank] & sel_available[prov_bank];

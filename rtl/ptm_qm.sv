@@ -183,9 +183,9 @@ module ptm_qm
   logic        load_from_store;
   logic        load_from_input;
   logic        enq_head_clk;
-  logic [9:0]  next_service;
-  logic        next_working;
-  logic        next_protection;
+  logic [9:0]  fresh_service;
+  logic        fresh_working;
+  logic        fresh_protection;
   logic [3:0]  enq_count;
   logic [3:0]  enq_count_next;
 
@@ -235,20 +235,19 @@ module ptm_qm
     enq_head <= load_from_store ? enq_store_head : enq_in;
   end
 
-  // Give the pipes the head of the next cycle, for their issue registers.
+  // Give the pipes both heads of the next cycle, the one loaded if the head
+  // opens and the one held, and let head_open pick at the end of their issue
+  // logic. The open decision is a few gates from registers but has to cross
+  // to the pipes, so it only steers their final mux.
   always_comb begin
-    if (load_from_store) begin
-      next_service = enq_store_head.service;
-      next_working = enq_store_head.working;
-      next_protection = enq_store_head.protection;
-    end else if (load_from_input) begin
-      next_service = enq_in.service;
-      next_working = enq_working;
-      next_protection = enq_protection;
+    if (enq_store_empty) begin
+      fresh_service = enq_in.service;
+      fresh_working = enq_valid && enq_working;
+      fresh_protection = enq_valid && enq_protection;
     end else begin
-      next_service = enq_head.service;
-      next_working = enq_head_valid && need_working;
-      next_protection = enq_head_valid && need_protection;
+      fresh_service = enq_store_head.service;
+      fresh_working = enq_store_head.working;
+      fresh_protection = enq_store_head.protection;
     end
   end
 
@@ -608,8 +607,10 @@ module ptm_qm
     .scan_en(scan_en),
     .depth_limit(depth_limit),
     .enq_valid(enq_head_valid && need_working),
-    .enq_next_valid(next_working),
-    .enq_next_service(next_service),
+    .enq_next_open(head_open),
+    .enq_fresh_valid(fresh_working),
+    .enq_fresh_service(fresh_service),
+    .enq_held_service(enq_head.service),
     .enq_handle(enq_head.handle),
     .enq_two(enq_head.two),
     .enq_port(enq_head.wport),
@@ -673,8 +674,10 @@ module ptm_qm
     .scan_en(scan_en),
     .depth_limit(depth_limit),
     .enq_valid(enq_head_valid && need_protection),
-    .enq_next_valid(next_protection),
-    .enq_next_service(next_service),
+    .enq_next_open(head_open),
+    .enq_fresh_valid(fresh_protection),
+    .enq_fresh_service(fresh_service),
+    .enq_held_service(enq_head.service),
     .enq_handle(enq_head.handle),
     .enq_two(enq_head.two),
     .enq_port(!enq_head.wport),

@@ -10,10 +10,13 @@ module ptm_qm_pipe
   input  logic              scan_en,
   input  logic [11:0]       depth_limit,
 
-  // enqueue candidate, and the one of the next cycle
+  // enqueue candidate, and the two it can be in the next cycle: the head
+  // held, or the one loaded when the head opens
   input  logic              enq_valid,
-  input  logic              enq_next_valid,
-  input  logic [9:0]        enq_next_service,
+  input  logic              enq_next_open,
+  input  logic              enq_fresh_valid,
+  input  logic [9:0]        enq_fresh_service,
+  input  logic [9:0]        enq_held_service,
   input  logic [15:0]       enq_handle,
   input  logic              enq_two,
   input  logic              enq_port,
@@ -216,12 +219,14 @@ module ptm_qm_pipe
   logic        is_dequeue;
   logic        enq_room;
   logic        deq_room;
-  logic        head_wait;
-  logic [1:0]  head_wait_bank;
-  logic [2:0]  ready;
+  logic [1:0]  head_wait;
+  logic [1:0][1:0] head_wait_bank;
+  logic [1:0][1:0] deq_ready;
+  logic [1:0][1:0] enq_ready;
+  logic [1:0][9:0] enq_next_service;
   logic        issue_hold;
-  logic [3:0][2:0] outcome_held;
-  logic [3:0][2:0] outcome_after;
+  logic [1:0][3:0][1:0][2:0] outcome_held;
+  logic [1:0][3:0][1:0][2:0] outcome_after;
   logic [1:0]  turn;
   logic [1:0]  turn_after;
   logic [1:0]  choice;
@@ -269,25 +274,48 @@ module ptm_qm_pipe
     end
   end
 
-  // Keep off the bank of the head write that waits in the next cycle.
-  assign head_wait = head_from_fifo || head_from_input || (head_request && !hw_gnt);
-  assign head_wait_bank = head_from_fifo  ? head_fifo_out.service[1:0] :
-                          head_from_input ? head_service[1:0] :
+  // Keep off the bank of the head write that waits in the next cycle, worked
+  // out for both answers of the head-write grant, which comes back from the
+  // table late in the cycle.
+  for (genvar g = 0; g < 2; g++) begin : g_head_wait
+    logic open;
+    logic from_fifo;
+    logic from_input;
+
+    assign open = !head_request || 1'(g);
+    assign from_fifo = open && !head_fifo_empty;
+    assign from_input = open && head_fifo_empty && head_valid;
+    assign head_wait[g] = from_fifo || from_input || (head_request && !1'(g));
+    assign head_wait_bank[g] = from_fifo  ? head_fifo_out.service[1:0] :
+                               from_input ? head_service[1:0] :
                                             head_next.service[1:0];
+  end
 
   // A port accepts a dequeue only while it holds none, so a candidate is
   // either held or arriving.
-  assign candidate_service[0] = enq_next_service;
+  assign enq_next_service[0] = enq_held_service;
+  assign enq_next_service[1] = enq_fresh_service;
+  assign candidate_service[0] = enq_next_open ? enq_fresh_service : enq_held_service;
   assign candidate_service[1] = deq_valid[0] ? deq_service[0] : deq_arrive_service[0];
   assign candidate_service[2] = deq_valid[1] ? deq_service[1] : deq_arrive_service[1];
 
+  // Check the bank of the held and the loaded enqueue head apart, so that the
+  // open decision picks one bit.
   always_comb begin
-    ready[0] = enq_next_valid && enq_room;
-    ready[1] = (deq_valid[0] || deq_arrive[0]) && deq_room;
-    ready[2] = (deq_valid[1] || deq_arrive[1]) && deq_room;
-    for (int i = 0; i < 3; i++) begin
-      if (head_wait && candidate_service[i][1:0] == head_wait_bank) begin
-        ready[i] = 1'b0;
+    for (int g = 0; g < 2; g++) begin
+      enq_ready[g][0] = enq_valid && enq_room;
+      enq_ready[g][1] = enq_fresh_valid && enq_room;
+      deq_ready[g][0] = (deq_valid[0] || deq_arrive[0]) && deq_room;
+      deq_ready[g][1] = (deq_valid[1] || deq_arrive[1]) && deq_room;
+      for (int o = 0; o < 2; o++) begin
+        if (head_wait[g] && enq_next_service[o][1:0] == head_wait_bank[g]) begin
+          enq_ready[g][o] = 1'b0;
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (head_wait[g] && candidate_service[p+1][1:0] == head_wait_bank[g]) begin
+          deq_ready[g][p] = 1'b0;
+        end
       end
     end
   end
@@ -295,21 +323,26 @@ module ptm_qm_pipe
   // Holds stop every candidate, so they only clear the request at the end.
   assign issue_hold = (head_count >= 4'(HEAD_BLOCK)) || update_stop;
 
-  // Choose for every outcome of the two late inputs: this cycle's grant, and
-  // the table of each arriving dequeue, which comes from the working-port
-  // vector. Both then only steer the final mux.
+  // Choose for every outcome of the late inputs: this cycle's read grant, the
+  // table of each arriving dequeue, which comes from the working-port vector,
+  // whether the enqueue head opens, and the head-write grant. They then only
+  // steer the final mux.
   assign turn_after = next_turn(request_choice);
 
-  for (genvar a = 0; a < 4; a++) begin : g_outcome
-    logic [2:0] want;
+  for (genvar g = 0; g < 2; g++) begin : g_grant
+    for (genvar a = 0; a < 4; a++) begin : g_arrive
+      for (genvar o = 0; o < 2; o++) begin : g_open
+        logic [2:0] want;
 
-    assign want = ready & ~{deq_arrive[1] && !a[1], deq_arrive[0] && !a[0], 1'b0};
-    assign outcome_held[a] = pick(want, turn);
-    assign outcome_after[a] = pick(want & ~(3'b001 << request_choice), turn_after);
+        assign want = {deq_ready[g], enq_ready[g][o]} & ~{deq_arrive[1] && !a[1], deq_arrive[0] && !a[0], 1'b0};
+        assign outcome_held[g][a][o] = pick(want, turn);
+        assign outcome_after[g][a][o] = pick(want & ~(3'b001 << request_choice), turn_after);
+      end
+    end
   end
 
-  assign {chosen, choice} = outcome_held[deq_arrive_here];
-  assign {chosen_after, choice_after} = outcome_after[deq_arrive_here];
+  assign {chosen, choice} = outcome_held[hw_gnt][deq_arrive_here][enq_next_open];
+  assign {chosen_after, choice_after} = outcome_after[hw_gnt][deq_arrive_here][enq_next_open];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -64,14 +64,23 @@ module ptm_queue_tbl
   logic [47:0] mnt_in_mask;
   logic        mnt_in_clk;
 
+  // Keep this controller's own copy. Synthesis would otherwise merge the four
+  // controllers' identical init registers into one, whose net spans the die.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_q <= 1'b0;
       init_row_q <= '0;
-      mnt_in_valid <= 1'b0;
     end else begin
       init_q <= init_active;
       init_row_q <= init_row;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mnt_in_valid <= 1'b0;
+    end else begin
       mnt_in_valid <= mnt_valid;
     end
   end

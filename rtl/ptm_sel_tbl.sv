@@ -56,6 +56,9 @@ module ptm_sel_tbl
   logic       init_q;
   logic [7:0] init_row_q;
 
+  // Keep this controller's own copy. Synthesis would otherwise merge the four
+  // controllers' identical init registers into one, whose net spans the die.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_q <= 1'b0;
