@@ -11,7 +11,7 @@ include flow/flow.mk
 
 # function checks on the RTL and bench
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/test
 
 # constraints and taps on the placed database
 early: build/ptm/5_place_global.odb
