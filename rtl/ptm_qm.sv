@@ -342,6 +342,9 @@ module ptm_qm
   // ------------------------------------------------------------------
   // Dequeue requests, table chosen by the working-port vector on the way in
 
+  // Register each dequeue with its table before it competes for a read. The
+  // vector lookup is a NUM_SERVICES-way mux fed from the scheduler across the
+  // die, too long to also steer the issue in the same cycle.
   logic [1:0]      deq_in_valid;
   logic [1:0][9:0] deq_in_service;
   logic [1:0]      deq_in_class;
@@ -353,8 +356,6 @@ module ptm_qm
   logic [1:0]      look_taken;
   logic [1:0]      working_taken;
   logic [1:0]      protection_taken;
-  logic [1:0]      deq_arrive;
-  logic [1:0]      deq_arrive_table;
 
   assign deq_in_valid = {deq1_valid, deq0_valid};
   assign deq_in_service = {deq1_service, deq0_service};
@@ -369,8 +370,6 @@ module ptm_qm
 
     assign accept = deq_in_valid[p] && deq_ready_q[p];
     assign look_valid_next = accept || (look_valid[p] && !look_taken[p]);
-    assign deq_arrive[p] = accept;
-    assign deq_arrive_table[p] = (wport_lookup[deq_in_service[p]] != 1'(p));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -387,7 +386,7 @@ module ptm_qm
       if (accept) begin
         look_service[p] <= deq_in_service[p];
         look_class[p] <= deq_in_class[p];
-        look_table[p] <= deq_arrive_table[p];
+        look_table[p] <= (wport_lookup[deq_in_service[p]] != 1'(p));
       end
     end
   end
@@ -623,9 +622,6 @@ module ptm_qm
     .deq_service(look_service),
     .deq_class(look_class),
     .deq_taken(working_taken),
-    .deq_arrive(deq_arrive),
-    .deq_arrive_here(~deq_arrive_table),
-    .deq_arrive_service(deq_in_service),
     .rd_req(wq_rd_req),
     .rd_service(wq_rd_service),
     .rd_gnt(wq_rd_gnt),
@@ -690,9 +686,6 @@ module ptm_qm
     .deq_service(look_service),
     .deq_class(look_class),
     .deq_taken(protection_taken),
-    .deq_arrive(deq_arrive),
-    .deq_arrive_here(deq_arrive_table),
-    .deq_arrive_service(deq_in_service),
     .rd_req(pq_rd_req),
     .rd_service(pq_rd_service),
     .rd_gnt(pq_rd_gnt),

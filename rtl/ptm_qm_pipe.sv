@@ -26,14 +26,11 @@ module ptm_qm_pipe
   input  logic [15:0]       enq_tag,
   output logic              enq_taken,
 
-  // dequeue candidates, one per line port, and those arriving
+  // dequeue candidates, one per line port
   input  logic [1:0]        deq_valid,
   input  logic [1:0][9:0]   deq_service,
   input  logic [1:0]        deq_class,
   output logic [1:0]        deq_taken,
-  input  logic [1:0]        deq_arrive,
-  input  logic [1:0]        deq_arrive_here,
-  input  logic [1:0][9:0]   deq_arrive_service,
 
   // queue table
   output logic              rd_req,
@@ -225,8 +222,8 @@ module ptm_qm_pipe
   logic [1:0][1:0] enq_ready;
   logic [1:0][9:0] enq_next_service;
   logic        issue_hold;
-  logic [1:0][3:0][1:0][2:0] outcome_held;
-  logic [1:0][3:0][1:0][2:0] outcome_after;
+  logic [1:0][1:0][2:0] outcome_held;
+  logic [1:0][1:0][2:0] outcome_after;
   logic [1:0]  turn;
   logic [1:0]  turn_after;
   logic [1:0]  choice;
@@ -291,13 +288,11 @@ module ptm_qm_pipe
                                             head_next.service[1:0];
   end
 
-  // A port accepts a dequeue only while it holds none, so a candidate is
-  // either held or arriving.
   assign enq_next_service[0] = enq_held_service;
   assign enq_next_service[1] = enq_fresh_service;
   assign candidate_service[0] = enq_next_open ? enq_fresh_service : enq_held_service;
-  assign candidate_service[1] = deq_valid[0] ? deq_service[0] : deq_arrive_service[0];
-  assign candidate_service[2] = deq_valid[1] ? deq_service[1] : deq_arrive_service[1];
+  assign candidate_service[1] = deq_service[0];
+  assign candidate_service[2] = deq_service[1];
 
   // Check the bank of the held and the loaded enqueue head apart, so that the
   // open decision picks one bit.
@@ -305,8 +300,8 @@ module ptm_qm_pipe
     for (int g = 0; g < 2; g++) begin
       enq_ready[g][0] = enq_valid && enq_room;
       enq_ready[g][1] = enq_fresh_valid && enq_room;
-      deq_ready[g][0] = (deq_valid[0] || deq_arrive[0]) && deq_room;
-      deq_ready[g][1] = (deq_valid[1] || deq_arrive[1]) && deq_room;
+      deq_ready[g][0] = deq_valid[0] && deq_room;
+      deq_ready[g][1] = deq_valid[1] && deq_room;
       for (int o = 0; o < 2; o++) begin
         if (head_wait[g] && enq_next_service[o][1:0] == head_wait_bank[g]) begin
           enq_ready[g][o] = 1'b0;
@@ -323,26 +318,23 @@ module ptm_qm_pipe
   // Holds stop every candidate, so they only clear the request at the end.
   assign issue_hold = (head_count >= 4'(HEAD_BLOCK)) || update_stop;
 
-  // Choose for every outcome of the late inputs: this cycle's read grant, the
-  // table of each arriving dequeue, which comes from the working-port vector,
+  // Choose for every outcome of the late inputs: this cycle's read grant,
   // whether the enqueue head opens, and the head-write grant. They then only
   // steer the final mux.
   assign turn_after = next_turn(request_choice);
 
   for (genvar g = 0; g < 2; g++) begin : g_grant
-    for (genvar a = 0; a < 4; a++) begin : g_arrive
-      for (genvar o = 0; o < 2; o++) begin : g_open
-        logic [2:0] want;
+    for (genvar o = 0; o < 2; o++) begin : g_open
+      logic [2:0] want;
 
-        assign want = {deq_ready[g], enq_ready[g][o]} & ~{deq_arrive[1] && !a[1], deq_arrive[0] && !a[0], 1'b0};
-        assign outcome_held[g][a][o] = pick(want, turn);
-        assign outcome_after[g][a][o] = pick(want & ~(3'b001 << request_choice), turn_after);
-      end
+      assign want = {deq_ready[g], enq_ready[g][o]};
+      assign outcome_held[g][o] = pick(want, turn);
+      assign outcome_after[g][o] = pick(want & ~(3'b001 << request_choice), turn_after);
     end
   end
 
-  assign {chosen, choice} = outcome_held[hw_gnt][deq_arrive_here][enq_next_open];
-  assign {chosen_after, choice_after} = outcome_after[hw_gnt][deq_arrive_here][enq_next_open];
+  assign {chosen, choice} = outcome_held[hw_gnt][enq_next_open];
+  assign {chosen_after, choice_after} = outcome_after[hw_gnt][enq_next_open];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -364,7 +356,6 @@ module ptm_qm_pipe
       assert (!request_valid || request_choice != 2'd0 || enq_valid);
       assert (!request_valid || request_choice == 2'd0 || deq_valid[request_choice[1]]);
       assert (!request_valid || request_choice == 2'd0 || request_service == deq_service[request_choice[1]]);
-      assert (!(deq_valid[0] && deq_arrive[0]) && !(deq_valid[1] && deq_arrive[1]));
     end
   end
 

@@ -79,14 +79,59 @@ module ptm_sched #(
   end
 
   // ------------------------------------------------------------------
+  // Bitmap update input register
+
+  // Register the update on arrival. It comes from the queue manager's merge
+  // queue across the die, which leaves no time for the word and summary
+  // update in the same cycle.
+  logic       update_valid;
+  logic       update_set;
+  logic       update_class;
+  logic [9:0] update_service;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+      update_set <= 1'b0;
+      update_class <= 1'b0;
+      update_service <= '0;
+    end else begin
+      update_valid <= upd_valid;
+      update_set <= upd_set;
+      update_class <= upd_class;
+      update_service <= upd_service;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Occupancy bitmaps
+
+  // Clear a picked bit here a cycle after the pick, ahead of the clear that
+  // its dequeue sends back. Otherwise the summary keeps showing a word whose
+  // only bits are in flight, and the empty picks that follow can hold off
+  // class 1. The dequeue always clears the bit, so the bitmap ends the same.
+  // The early clear waits while updates take the write port and is dropped
+  // after three tries, well before the dequeue's own clear can arrive.
+  logic        pick_clear;
+  logic [1:0]  pick_clear_tries;
+  logic        pick_clear_class;
+  logic [9:0]  pick_clear_service;
+  logic        write_valid;
+  logic        write_set;
+  logic        write_class;
+  logic [9:0]  write_service;
+
+  assign write_valid = update_valid || pick_clear;
+  assign write_set = update_valid && update_set;
+  assign write_class = update_valid ? update_class : pick_clear_class;
+  assign write_service = update_valid ? update_service : pick_clear_service;
 
   logic [31:0] touch;
   logic [1:0][31:0] summary;
   logic [1:0][31:0] summary_next;
   logic [1:0][WORDS-1:0][31:0] bitmap;
 
-  assign touch = 32'd1 << upd_service[4:0];
+  assign touch = 32'd1 << write_service[4:0];
 
   for (genvar c = 0; c < 2; c++) begin : g_class
     for (genvar w = 0; w < WORDS; w++) begin : g_word
@@ -96,10 +141,10 @@ module ptm_sched #(
       logic [31:0] word_next;
 
       // Only the word that is hit gets a clock, so one mux a bit suffices.
-      assign hit = upd_valid && upd_class == 1'(c) && upd_service[9:5] == 5'(w);
+      assign hit = write_valid && write_class == 1'(c) && write_service[9:5] == 5'(w);
 
       for (genvar b = 0; b < 32; b++) begin : g_bit
-        assign word_next[b] = touch[b] ? upd_set : word_q[b];
+        assign word_next[b] = touch[b] ? write_set : word_q[b];
       end
 
       ptm_clock_gate u_gate (
@@ -237,7 +282,7 @@ module ptm_sched #(
       recent_service <= '0;
     end else begin
       for (int i = 0; i < RECENT; i++) begin
-        if (upd_valid && !upd_set && recent_class[i] == upd_class && recent_service[i] == upd_service) begin
+        if (update_valid && !update_set && recent_class[i] == update_class && recent_service[i] == update_service) begin
           recent_valid[i] <= 1'b0;
         end
         if (pick_load && recent_free[i]) begin
@@ -305,6 +350,23 @@ module ptm_sched #(
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_clear <= 1'b0;
+      pick_clear_tries <= '0;
+      pick_clear_class <= 1'b0;
+      pick_clear_service <= '0;
+    end else if (pick_load) begin
+      pick_clear <= 1'b1;
+      pick_clear_tries <= '0;
+      pick_clear_class <= pick_class;
+      pick_clear_service <= {pick_word, pick_bit};
+    end else if (pick_clear) begin
+      pick_clear <= update_valid && pick_clear_tries != 2'd2;
+      pick_clear_tries <= pick_clear_tries + 2'd1;
     end
   end
 
