@@ -228,8 +228,9 @@ FIFO:
      - Cycles
    * - pick (three registered steps)
      - 3
-   * - dequeue request to queue manager input register
-     - 1
+   * - dequeue request to queue manager input register, with the
+       working-port lookup
+     - 2
    * - queue bank read, data capture, ``lnk_wr`` register
      - 3
    * - packet buffer round trip, release to answer (bound)
@@ -237,10 +238,10 @@ FIFO:
    * - answer input register, FIFO write, line output register
      - 3
    * - total
-     - 42
+     - 43
 
-At one descriptor every six cycles a port needs 42 / 6 = 7 credits. Each FIFO
-has 8 entries, which cover a 48-cycle loop, a margin of 6 cycles.
+At one descriptor every six cycles a port needs 43 / 6, so 8 credits. Each
+FIFO has 8 entries, which cover a 48-cycle loop, a margin of 5 cycles.
 
 Receive: edge 0 input registers, 1 arbitration and selector bank address, 2
 read data captured, 3 accept decision registered, 4 write-back and ``cli_rx``
@@ -256,7 +257,9 @@ Each bitmap is 32 words of 32 bits (at 1,024 services) with a 32-bit summary
 of non-empty words. A pick takes three registered steps: round-robin
 find-next over the summary from the pointer, word select, find-next within
 the word. A port can pick every three cycles, twice its line rate, so a stale
-pick costs only headroom. Class 0 has strict priority over class 1, with
+pick costs only headroom. Bitmap updates are registered on arrival at the
+scheduler, and the scheduler clears a picked bit itself one cycle after the
+pick; the dequeue's own update follows and leaves the same value. Class 0 has strict priority over class 1, with
 round robin within each class. The bitmaps hold 2 ports x 2 classes x
 ``NUM_SERVICES`` bits (4,096 flip-flops at 1,024) and dominate the cell count,
 so ``NUM_SERVICES`` is the sizing parameter.
