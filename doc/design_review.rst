@@ -170,7 +170,7 @@ Second round
        credit return is at least 40 cycles, so line transmit falls below the
        rate with a buffer that meets its 32-cycle bound.
      - serious
-     - Eight entries per answer FIFO, from the whole loop (42 cycles); the
+     - Eight entries per answer FIFO, from the whole loop (43 cycles); the
        throughput run uses the 32-cycle round trip.
      - ``workload``
    * - 5
