@@ -838,7 +838,7 @@ module ptm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // design review 1: enqueue against a depth-1 dequeue, round trip up to 32
+  // review finding 1: enqueue against a depth-1 dequeue, round trip up to 32
 
   task automatic run_release_race();
     int round_trips [5];
@@ -896,7 +896,7 @@ module ptm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // design review 2: skew between the two copies, with engine writes
+  // review finding 2: skew between the two copies, with engine writes
 
   task automatic run_copy_skew();
     int list [4];
@@ -958,7 +958,7 @@ module ptm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // design review 3 and the restart rule
+  // review finding 3 and the restart rule
 
   localparam int AGE_CYCLES = 128;
 
@@ -1051,7 +1051,7 @@ module ptm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // design reviews 4 and 9: one line port stalled
+  // review findings 4 and 9: one line port stalled
 
   task automatic run_line_stall();
     int list [$];
@@ -1059,7 +1059,7 @@ module ptm_tb;
     longint start;
     longint count;
     logic [31:0] value;
-    watchdog = 90000;
+    watchdog = 300000;
     step::start_up();
     step::configure(99, 255, 5);
     for (int i = 0; i < 16; i++) begin
@@ -1130,11 +1130,68 @@ module ptm_tb;
     ptm_tb_model::round_trip = 2;
     ptm_tb_model::sink_stalled[2] = 0;
     step::drain(20000);
+    step::provision(300, 1, 0, 1, 1);
+    check_count_wrap(300);
     step::check_counters();
   endtask
 
+  // Descriptors dropped at a full queue are still stamped and counted. With DEPTH_LIMIT at 0 a service
+  // reaches the sequence wrap at one descriptor per 3 cycles, the rate at which the block takes one service.
+  localparam int WRAP_FIRST_SENT = 65528;
+  localparam int WRAP_SENT = 16;
+
+  task automatic check_count_wrap(input int s);
+    int sent;
+    int total;
+    int list [$];
+    logic [63:0] entry;
+    sent = ptm_tb_model::services[s].next_sequence;
+    total = ptm_tb_model::services[s].stamped + WRAP_FIRST_SENT - sent + WRAP_SENT;
+    ptm_tb_model::info($sformatf("line_stall: service %0d from sequence %0d past the wrap, %0d frames in all", s, sent, total));
+    step::reg_write(ADDR_DEPTH_LIMIT, 0);
+
+    // back-to-back drops, fed a few at a time to keep the handle pool small
+    ptm_tb_model::idle_noise = 0;
+    while (sent < WRAP_FIRST_SENT) begin
+      while (sent < WRAP_FIRST_SENT && ptm_tb_model::source_pending(PORT_CLI_TX) < 32) begin
+        void'(step::tx_item(s, step::now()));
+        sent++;
+      end
+      step::cycles(16);
+    end
+    step::drain(2000);
+    ptm_tb_model::idle_noise = 1;
+    step::check_table(TABLE_SERVICE, s);
+
+    // sequences 65,528 to 65,535 and 0 to 7 on line 1
+    step::reg_write(ADDR_DEPTH_LIMIT, 1024);
+    for (int k = 0; k < WRAP_SENT; k++) begin
+      list.push_back(step::tx_item(s, step::now() + 2 * k));
+    end
+    step::drain(2000);
+    foreach (list[k]) begin
+      int h;
+      h = list[k];
+      if (ptm_tb_model::handles[h].sent != 2'b01 || ptm_tb_model::handles[h].seq != ((WRAP_FIRST_SENT + k) & 16'hffff))
+        fail($sformatf("handle %s of service %0d went out with sequence %0d on paths %b, expected sequence %0d on the working path",
+                       hex16(h), s, ptm_tb_model::handles[h].seq, ptm_tb_model::handles[h].sent,
+                       (WRAP_FIRST_SENT + k) & 16'hffff));
+    end
+
+    // frame count exact, and kept by provisioning
+    step::read_table(TABLE_SERVICE, s, entry);
+    if (entry[63:32] != total || entry[21:6] != ((WRAP_FIRST_SENT + WRAP_SENT) & 16'hffff))
+      fail($sformatf("service %0d counts %0d frames with next sequence %0d, expected %0d and %0d",
+                     s, entry[63:32], entry[21:6], total, (WRAP_FIRST_SENT + WRAP_SENT) & 16'hffff));
+    step::check_table(TABLE_SERVICE, s);
+    step::provision(s, 1, 0, 1, 1);
+    step::check_table(TABLE_SERVICE, s);
+    ptm_tb_model::info($sformatf("line_stall: service %0d counts %0d frames, sequence wrapped to %0d",
+                                 s, entry[63:32], entry[21:6]));
+  endtask
+
   // ---------------------------------------------------------------------------
-  // design reviews 5, 6 and 13: provisioning on a switched group, stalls
+  // review findings 5, 6 and 13: provisioning on a switched group, stalls
 
   task automatic run_provision();
     int h;

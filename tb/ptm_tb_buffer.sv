@@ -32,8 +32,10 @@ module ptm_tb_buffer (
         lnk_rd_data <= ptm_tb_model::answer_data(ptm_tb_model::answer_current.handle, ptm_tb_model::answer_current.path);
       else
         lnk_rd_data <= ptm_tb_model::answer_current.stale_data;
-    end else if (!ptm_tb_model::answer_presenting) begin
+    end else if (!ptm_tb_model::answer_presenting && ptm_tb_model::idle_noise) begin
       lnk_rd_data <= {$urandom(), $urandom(), $urandom()};
+    end else if (!ptm_tb_model::answer_presenting) begin
+      lnk_rd_data <= '0;
     end
     lnk_rd_valid <= ptm_tb_model::answer_presenting;
 

@@ -184,6 +184,9 @@ package ptm_tb_model;
     longint      not_before;
   } item_t;
 
+  // Inputs without a transfer carry random data. A long stretch holds them at 0, which simulates faster.
+  bit     idle_noise = 1;
+
   item_t  source_items [4][$];
   item_t  source_current [3];
   bit     source_presenting [3] = '{0, 0, 0};

@@ -38,8 +38,12 @@ module ptm_tb_source #(
         ptm_tb_model::source_presenting[PORT] = 1;
       end
       valid <= ptm_tb_model::source_presenting[PORT];
-      desc <= ptm_tb_model::source_presenting[PORT] ? ptm_tb_model::source_current[PORT].desc
-                                                     : {$urandom(), $urandom(), $urandom()};
+      if (ptm_tb_model::source_presenting[PORT])
+        desc <= ptm_tb_model::source_current[PORT].desc;
+      else if (ptm_tb_model::idle_noise)
+        desc <= {$urandom(), $urandom(), $urandom()};
+      else
+        desc <= '0;
     end
   end
 
