@@ -11,7 +11,7 @@ CLK_PERIODS := 7.407 7.143
 export FLOW_THREADS
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place_global place_detail place flow-ci check-floorplan check-floorplan-bad check-ci-bad flow-clean FORCE
+.PHONY: synth floorplan scan pdn place_global place_detail place scan_stitch cts route_global route_detail finish route flow-ci check-floorplan check-floorplan-bad check-ci-bad check-final check-final-bad flow-clean FORCE
 
 # RTL sources from the design description
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))')
@@ -35,10 +35,10 @@ define run_openroad
 	seconds=$$(( $$(date +%s) - start )); echo "$(1) $$seconds" >> $(PTM_REPORTS)/runtime.txt; echo "flow: $(1) took $$seconds s"
 endef
 
-# Report placed timing at both clock periods
+# Report timing at both clock periods; after the tree, with propagated clocks and the settings in $(2)
 define report_timing
 	@for period in $(CLK_PERIODS); do \
-		STAGE=$(1) CLK_PERIOD=$$period $(OPENROAD) -no_init -exit flow/timing.tcl > $(PTM_LOGS)/$(1)_timing_$$period.log 2>&1 || { tail -30 $(PTM_LOGS)/$(1)_timing_$$period.log; exit 1; }; \
+		$(2) STAGE=$(1) CLK_PERIOD=$$period $(OPENROAD) -no_init -exit flow/timing.tcl > $(PTM_LOGS)/$(1)_timing_$$period.log 2>&1 || { tail -30 $(PTM_LOGS)/$(1)_timing_$$period.log; exit 1; }; \
 		echo "flow: $(1) at $$period ns: $$(head -2 $(PTM_REPORTS)/$(1)_timing_$$period.txt | tr '\n' ' ')"; \
 	done
 endef
@@ -50,6 +50,12 @@ pdn: $(PTM_BUILD)/4_pdn.odb
 place_global: $(PTM_BUILD)/5_place_global.odb
 place_detail: $(PTM_BUILD)/6_place_detail.odb
 place: place_detail
+scan_stitch: $(PTM_BUILD)/7_scan_stitch.odb
+cts: $(PTM_BUILD)/8_cts.odb
+route_global: $(PTM_BUILD)/9_route_global.odb
+route_detail: $(PTM_BUILD)/10_route_detail.odb
+finish: $(PTM_BUILD)/final.gds
+route: finish
 
 # Synthesis
 $(PTM_BUILD)/.synth.hash: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/setup.tcl FORCE
@@ -91,8 +97,54 @@ $(PTM_BUILD)/6_place_detail.odb: $(PTM_BUILD)/.place_detail.hash
 	$(call run_openroad,place_detail,QT_QPA_PLATFORM=offscreen)
 	$(call report_timing,6_place_detail)
 
+# Scan chains and clock tree
+$(PTM_BUILD)/.scan_stitch.hash: $(PTM_BUILD)/.place_detail.hash flow/scan_stitch.tcl flow/setup.tcl FORCE | $(PTM_BUILD)/6_place_detail.odb
+	$(stamp)
+$(PTM_BUILD)/7_scan_stitch.odb: $(PTM_BUILD)/.scan_stitch.hash
+	$(call run_openroad,scan_stitch)
+
+$(PTM_BUILD)/.cts.hash: $(PTM_BUILD)/.scan_stitch.hash flow/cts.tcl flow/timing.tcl flow/setup.tcl constraints/func.sdc FORCE | $(PTM_BUILD)/7_scan_stitch.odb
+	$(stamp)
+$(PTM_BUILD)/8_cts.odb: $(PTM_BUILD)/.cts.hash
+	$(call run_openroad,cts)
+	$(call report_timing,8_cts,CLOCK_TREE=1)
+
+# Routing
+$(PTM_BUILD)/.route_global.hash: $(PTM_BUILD)/.cts.hash flow/route_global.tcl flow/timing.tcl flow/setup.tcl constraints/func.sdc FORCE | $(PTM_BUILD)/8_cts.odb
+	$(stamp)
+$(PTM_BUILD)/9_route_global.odb: $(PTM_BUILD)/.route_global.hash
+	$(call run_openroad,route_global)
+	$(call report_timing,9_route_global,CLOCK_TREE=1)
+
+$(PTM_BUILD)/.route_detail.hash: $(PTM_BUILD)/.route_global.hash flow/route_detail.tcl flow/setup.tcl FORCE | $(PTM_BUILD)/9_route_global.odb
+	$(stamp)
+$(PTM_BUILD)/10_route_detail.odb: $(PTM_BUILD)/.route_detail.hash
+	$(call run_openroad,route_detail)
+
+# Final database, DEF, netlist, parasitics and GDS
+KLAYOUT ?= klayout
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2
+GDS_LEFS = $(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach master,$(call design_list,macros),$(KIT_DIR)/libs.ref/sg13g2_sram/lef/$(master).lef)
+GDS_CELLS = $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach master,$(call design_list,macros),$(KIT_DIR)/libs.ref/sg13g2_sram/gds/$(master).gds)
+
+$(PTM_BUILD)/.finish.hash: $(PTM_BUILD)/.route_detail.hash flow/finish.tcl flow/final_checks.tcl flow/stream_gds.py flow/timing.tcl flow/setup.tcl constraints/func.sdc FORCE | $(PTM_BUILD)/10_route_detail.odb
+	$(stamp)
+$(PTM_BUILD)/final.gds: $(PTM_BUILD)/.finish.hash
+	$(call run_openroad,finish,QT_QPA_PLATFORM=offscreen)
+	@$(OPENROAD) -no_init -exit flow/final_checks.tcl > $(PTM_LOGS)/final_checks.log 2>&1; \
+	status=$$?; $(check_filter) $(PTM_LOGS)/final_checks.log; exit $$status
+	$(call report_timing,final,CLOCK_TREE=1 SPEF=$(PTM_BUILD)/final.spef)
+	@echo "flow: gds"
+	@start=$$(date +%s); \
+	$(KLAYOUT) -b -r flow/stream_gds.py -rd top=ptm -rd def_file=$(PTM_BUILD)/final.def -rd gds_file=$@ \
+		-rd tech_file=$(KIT_DIR)/libs.tech/klayout/tech/sg13g2.lyt -rd map_file=$(KIT_DIR)/libs.tech/klayout/tech/sg13g2.map \
+		-rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" > $(PTM_LOGS)/gds.log 2>&1 || { tail -30 $(PTM_LOGS)/gds.log; exit 1; }; \
+	seconds=$$(( $$(date +%s) - start )); echo "gds $$seconds" >> $(PTM_REPORTS)/runtime.txt; echo "flow: gds took $$seconds s"
+
 # Checks
-check_filter = grep -E '^(PASS|FAIL|OPEN|    |ci_checks:|check_floorplan:)'
+check_filter = grep -E '^(PASS|FAIL|OPEN|    |ci_checks:|check_floorplan:|final_checks:)'
 
 flow-ci: place_global check-floorplan-bad check-ci-bad
 	@echo "flow: CI checks on 5_place_global"
@@ -106,8 +158,12 @@ check-floorplan: place_detail
 	@$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(PTM_LOGS)/check_floorplan.log 2>&1; \
 	status=$$?; $(check_filter) $(PTM_LOGS)/check_floorplan.log; exit $$status
 
-# Bad cases: each edits a copy of the placed database or writes a bad SDC, and names on its first
-# line the failure that the check must report
+check-final: finish
+	@$(OPENROAD) -no_init -exit flow/final_checks.tcl > $(PTM_LOGS)/final_checks.log 2>&1; \
+	status=$$?; $(check_filter) $(PTM_LOGS)/final_checks.log; exit $$status
+
+# Bad cases: each edits a copy of a database (the placed one unless named) or writes a bad SDC, and
+# names on its first line the failure that the check must report
 define run_cases
 	@mkdir -p $(PTM_BUILD)/cases
 	@for case in tests/cases/$(1)_*.tcl; do \
@@ -115,7 +171,7 @@ define run_cases
 		expect=$$(sed -n 's/^# expect: //p' $$case | head -1); \
 		[ -n "$$expect" ] || { echo "$(1): $$case names no expected failure"; exit 1; }; \
 		cp constraints/func.sdc $$sdc; \
-		BAD_IN=$(PTM_BUILD)/5_place_global.odb BAD_OUT=$$odb BAD_SDC=$$sdc $(OPENROAD) -no_init -exit $$case \
+		BAD_IN=$(or $(3),$(PTM_BUILD)/5_place_global.odb) BAD_OUT=$$odb BAD_SDC=$$sdc $(OPENROAD) -no_init -exit $$case \
 			> $(PTM_LOGS)/$$name.log 2>&1 || { tail -20 $(PTM_LOGS)/$$name.log; echo "$(1): $$case did not apply"; exit 1; }; \
 		CHECK_ODB=$$odb CHECK_SDC=$$sdc $(OPENROAD) -no_init -exit $(2) > $(PTM_LOGS)/$$name.check.log 2>&1; \
 		status=$$?; \
@@ -132,6 +188,9 @@ check-floorplan-bad: place_global
 
 check-ci-bad: place_global
 	$(call run_cases,ci,flow/ci_checks.tcl)
+
+check-final-bad: finish
+	$(call run_cases,final,flow/final_checks.tcl,$(PTM_BUILD)/final.odb)
 
 flow-clean:
 	rm -rf $(PTM_BUILD)

@@ -13,6 +13,7 @@ set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set cell_lib_slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 set sram_masters {
     RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -21,9 +22,11 @@ set sram_masters {
 }
 set sram_lefs {}
 set sram_libs_slow {}
+set sram_libs_fast {}
 foreach master $sram_masters {
     lappend sram_lefs $kit_dir/sg13g2_sram/lef/$master.lef
     lappend sram_libs_slow $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    lappend sram_libs_fast $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
 # Synthesis
@@ -63,9 +66,10 @@ set pin_plan {
 }
 set pin_depth 1.0
 
-# Logic bands in front of macro pins, gaps between macros, west edges of the macro columns
+# Logic bands in front of macro pins, gaps between macros, west edges of the macro columns. The gaps
+# are 100 um because global routing overflowed at the west end of the queue banks with 60 um.
 set pin_band 110.0
-set macro_channel 60.0
+set macro_channel 100.0
 set service_x 300.0
 set selector_x 150.0
 
@@ -89,12 +93,49 @@ set strap_tm1_pitch 75.6
 set place_density 0.62
 set routing_adjustment 0.3
 
+# Clock tree. The kit's fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks at most.
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_4}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set sram_clock_lead 0.5
+
+# Repair after the tree. Latches, the plain clock gates and the cells that synthesis keeps out
+# stay out of repair too, but delay cells are free for hold.
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dllr* sg13g2_dlh*}
+set hold_margin 0.05
+set setup_margin 0.0
+
+# Routing stages
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Metal4 keeps its whole capacity in global routing, because north-south routes pass the SRAMs on
+# Metal2 and Metal4 alone.
+set global_route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.0 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Open a stage checkpoint with the kit's slow views
 proc open_stage {odb} {
     global cell_lib_slow sram_libs_slow flow_threads
     set_thread_count $flow_threads
     foreach lib [concat [list $cell_lib_slow] $sram_libs_slow] { read_liberty $lib }
     read_db $odb
+}
+
+# Open a stage checkpoint with the slow and fast views, for hold repair and reports
+proc open_stage_corners {odb} {
+    global cell_lib_slow sram_libs_slow cell_lib_fast sram_libs_fast flow_threads
+    set_thread_count $flow_threads
+    define_corners slow fast
+    foreach lib [concat [list $cell_lib_slow] $sram_libs_slow] { read_liberty -corner slow $lib }
+    foreach lib [concat [list $cell_lib_fast] $sram_libs_fast] { read_liberty -corner fast $lib }
+    read_db $odb
+}
+
+# Worst slack of one corner in ns
+proc corner_slack {corner min_max} {
+    expr {[sta::worst_slack_scene [sta::find_scene $corner] $min_max] * 1e9}
 }
 
 # Read an SDC and stop on any name that matches nothing

@@ -1,10 +1,18 @@
-# PTM placed timing report
+# PTM timing report
 source flow/setup.tcl
 set stage $::env(STAGE)
 set ::CLK_PERIOD $::env(CLK_PERIOD)
 open_stage $build_dir/$stage.odb
+
+# Time the built tree with propagated clocks, and routed stages with their extracted parasitics
+if {[info exists ::env(CLOCK_TREE)]} { set ::clock_tree_built 1 }
 read_constraints constraints/func.sdc
-estimate_wires
+if {[info exists ::env(CLOCK_TREE)]} { set_propagated_clock [all_clocks] }
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_wires
+}
 
 set report $reports_dir/${stage}_timing_$::CLK_PERIOD.txt
 puts "timing: $stage at clk $::CLK_PERIOD ns into $report"

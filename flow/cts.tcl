@@ -1,0 +1,199 @@
+# PTM clock tree
+source flow/setup.tcl
+open_stage_corners $build_dir/7_scan_stitch.odb
+read_constraints constraints/func.sdc
+set_wire_model
+set_dont_use $repair_dont_use
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off clk. The tree builder ignores latencies set on pins, so the macros
+# are hung on an earlier tap of the finished tree instead, to clock them ahead of their registers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set pin [$inst findITerm A_CLK]
+    if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "clk"} {
+        error "cts: [$inst getName]/A_CLK is not on clk"
+    }
+    $pin disconnect
+    lappend sram_clocks $pin
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins set aside"
+
+# Build both trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the tree's buffer outputs that clk reaches through buffers alone, never through a clock gate
+proc ungated_taps {port} {
+    set taps {}
+    set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+                set output [$inst findITerm X]
+                if {[$output getNet] eq "NULL"} continue
+                lappend taps $output
+                lappend next [$output getNet]
+            }
+        }
+        set front $next
+    }
+    return $taps
+}
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+proc arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    get_property $pin arrival_max_rise
+}
+
+# Hang each SRAM on the tap nearest in time to the registers' mean arrival less the lead, among
+# taps close enough that the wire adds little. The wire's delay is first estimated from its length,
+# then corrected by what the timer reports, for a few rounds.
+set register_mean [mean_clock_arrival clk slow]
+set target [expr {$register_mean - $sram_clock_lead}]
+set dbu [$block getDbUnitsPerMicron]
+set wire_delay_per_um 0.0004
+set tap_reach 250.0
+set lead_tolerance 0.1
+set taps {}
+foreach tap [ungated_taps clk] {
+    lappend taps [list $tap [arrival $tap] {*}[pin_location $tap]]
+}
+puts [format "cts: registers on clk at %.3f ns mean, SRAMs aimed at %.3f ns, %d taps" $register_mean $target [llength $taps]]
+
+proc hang_sram {pin correction reach} {
+    global taps dbu wire_delay_per_um target clock_cluster_size
+    lassign [pin_location $pin] pin_x pin_y
+    set best ""
+    set best_error 1e9
+    foreach entry $taps {
+        lassign $entry tap time x y
+        if {[llength [[$tap getNet] getITerms]] > $clock_cluster_size} continue
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance > $reach} continue
+        set estimate [expr {$time + $distance * $wire_delay_per_um + $correction}]
+        set error [expr {abs($estimate - $target)}]
+        if {$error < $best_error} {
+            set best $tap
+            set best_error $error
+            set best_estimate $estimate
+        }
+    }
+    if {$best eq ""} { return "" }
+    if {[$pin getNet] ne "NULL"} { $pin disconnect }
+    $pin connect [$best getNet]
+    return [expr {$best_estimate - $correction}]
+}
+
+# Widen the reach of an SRAM whose taps nearby are all too late or too early
+proc place_sram {pin} {
+    global estimates corrections reaches
+    while {[set estimate [hang_sram $pin [dict get $corrections $pin] [dict get $reaches $pin]]] eq ""} {
+        if {[dict get $reaches $pin] > 4000} { error "cts: no clock tap for [[$pin getInst] getName]" }
+        dict set reaches $pin [expr {2 * [dict get $reaches $pin]}]
+    }
+    dict set estimates $pin $estimate
+}
+
+set estimates [dict create]
+set corrections [dict create]
+set reaches [dict create]
+foreach pin $sram_clocks {
+    dict set corrections $pin 0.0
+    dict set reaches $pin $tap_reach
+    place_sram $pin
+}
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach pin $sram_clocks {
+        set measured [arrival $pin]
+        if {abs($measured - $target) <= $lead_tolerance} continue
+        if {$round > 1} { dict set reaches $pin [expr {2 * [dict get $reaches $pin]}] }
+        dict set corrections $pin [expr {$measured - [dict get $estimates $pin]}]
+        place_sram $pin
+        incr moved
+    }
+    puts "cts: round $round moved $moved SRAM clocks"
+    if {!$moved} break
+}
+estimate_parasitics -placement
+
+# Re-read the constraints so that port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc report_sram_lead {label} {
+    global sram_clocks reports_dir
+    set mean [mean_clock_arrival clk slow]
+    set handle [open $reports_dir/cts_sram_clocks.txt [expr {$label eq "tree" ? "w" : "a"}]]
+    puts $handle [format "%s: registers on clk at %.3f ns mean (slow)" $label $mean]
+    set leads {}
+    foreach pin $sram_clocks {
+        set lead [expr {$mean - [arrival $pin]}]
+        lappend leads $lead
+        puts $handle [format "    %-50s lead %.3f ns" [[$pin getInst] getName] $lead]
+    }
+    close $handle
+    puts [format "cts: %s, SRAMs lead their registers by %.3f to %.3f ns" $label \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+report_sram_lead tree
+report_clock_latency -clocks {clk mgmt_clk} -digits 3 > $reports_dir/cts_latency.txt
+
+# Repair setup at the slow corner, then hold at both
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict incr cells_before [[$inst getMaster] getName] }
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+
+# Legalize, then mend the hold that legalizing undid
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+set cells_after [dict create]
+foreach inst [$block getInsts] { dict incr cells_after [[$inst getMaster] getName] }
+report_sram_lead repaired
+
+# Record what hold repair added and the slack left at each corner
+set handle [open $reports_dir/cts_hold.txt w]
+dict for {master count} $cells_after {
+    set added [expr {$count - ([dict exists $cells_before $master] ? [dict get $cells_before $master] : 0)}]
+    if {$added} { puts $handle "added $master $added" }
+}
+foreach corner {slow fast} {
+    puts $handle "hold_slack_$corner [format %.3f [corner_slack $corner min]]"
+    puts $handle "setup_slack_$corner [format %.3f [corner_slack $corner max]]"
+}
+close $handle
+puts "cts: [string trim [read [set handle [open $reports_dir/cts_hold.txt]]]][close $handle]"
+
+report_design_area
+write_db $build_dir/8_cts.odb

@@ -1,0 +1,77 @@
+# PTM global routing
+source flow/setup.tcl
+open_stage_corners $build_dir/8_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_wire_model
+set_dont_use $repair_dont_use
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Put a diode beside each SRAM input and each gate that an SRAM drives. The macros' abstracts carry
+# no antenna values, so check_antennas can't see the gate area behind their pins.
+set diode_master [$db findMaster $antenna_diode]
+set protected 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+        if {[$iterm isInputSignal]} {
+            set targets [list $iterm]
+        } else {
+            set targets {}
+            foreach load [$net getITerms] { if {[$load isInputSignal] && [$load getInst] ne $inst} { lappend targets $load } }
+        }
+        foreach target $targets {
+            set diode [odb::dbInst_create $block $diode_master "sram_antenna_$protected"]
+            lassign [$target getAvgXY] found x y
+            if {!$found} { lassign [[[$target getInst] getBBox] ll] x y }
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr protected
+        }
+    }
+}
+puts "route_global: $protected diodes at SRAM inputs and the gates they drive"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Set the congestion model, more headroom on the crowded lower layers
+foreach {layer adjustment} $global_route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+
+# Route, keeping the result even when congested so that it can be judged
+utl::redirectStringBegin
+global_route -congestion_iterations 50 -congestion_report_file $reports_dir/9_route_global_congestion.rpt -allow_congestion -verbose
+set routing_log [utl::redirectStringEnd]
+puts $routing_log
+set overflow -1
+regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/} $routing_log -> overflow
+if {$overflow < 0} { error "route_global: no overflow total in the router's report" }
+
+# Repair antennas and route the diodes in
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $reports_dir/9_route_global_antennas.txt
+
+# Report timing on the routed estimate at both corners
+estimate_parasitics -global_routing
+set report $reports_dir/9_route_global_summary.txt
+set handle [open $report w]
+puts $handle "overflow $overflow"
+foreach corner {slow fast} {
+    puts $handle "setup_slack_$corner [format %.3f [corner_slack $corner max]]"
+    puts $handle "hold_slack_$corner [format %.3f [corner_slack $corner min]]"
+}
+close $handle
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "route_global: [string trim [exec head -5 $report]]"
+
+report_design_area
+write_db $build_dir/9_route_global.odb
+if {$overflow > 0} { error "route_global: $overflow overflow left, detailed routing would not converge" }
