@@ -89,15 +89,47 @@ Utilization is 52.80% over the L and 39.60% over the bounding box at the
 floorplan, and 61.67% over the L after placement repair. The floorplan
 check passes with one open item (scan chains not stitched yet).
 
+Later commits
+-------------
+
+Commits dbb5cf1 and 534803f took the remaining paths off the list (the
+queue pipeline's head bank check, the engine's provisioning hold, the
+bridge's frame-count increment, merged init registers, and the working-port
+lookup on the dequeue path, which now waits a cycle in a register). CI runs
+from clean clones then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Macro gaps
+     - Detailed placement WNS at 7.407 / 7.143 (ns)
+     - TNS (ns)
+     - Utilization over the L / box
+   * - 139778f
+     - 60 um
+     - +0.329 / +0.210
+     - 0
+     - 52.91% / 39.68%
+   * - cd7b2e3
+     - 100 um
+     - +0.267 / +0.148
+     - 0
+     - 52.91% / 39.68%
+
+At cd7b2e3 the outline is 3,126.72 x 1,844.64 um with the notch corner at
+(1,563.36, 922.32), from 1,108,491 um2 of standard cells after synthesis
+(55,559 logic cells, 15,044 flip-flops). The worst endpoints are the line
+transmit ready inputs into the answer FIFO counters (+0.148 ns), which the
+interface wants registered at the pin, and the protection pipeline's
+request (+0.262 ns). CI took 15 minutes in all.
+
 Open
 ----
 
-- The three paths above: the queue manager's next-request logic (about 25
-  gate levels), the engine's provisioning row to the protection-table
-  command bus, and the service table's bank select into the bridge's
-  write-back data. They fit the 5% target but not yet the routed margin that
-  the plan expects placement to lose (about 0.6 ns on IHP).
+- The placed margin of +0.148 ns at 7.143 ns is below the 0.6 ns that the
+  plan expects routing and extraction to take on IHP.
+- ``line0_tx_ready`` and ``line1_tx_ready`` reach the answer FIFO logic
+  before any register.
 - Hold is not repaired before the clock tree; the placed database reads
   -0.559 ns at the slow corner with ideal clocks.
-- Yosys merges the identical init registers of the four table controllers
-  into one flip-flop whose net spans the die (seen at -0.084 ns in one run).

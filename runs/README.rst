@@ -49,3 +49,33 @@ something are beside this table.
      - not routed
      - 1,098,841 at synthesis
      - trial-placement
+   * - placement after the queue-manager fixes
+     - 139778f
+     - detailed placement
+     - +0.329 / +0.210
+     - 0
+     - -0.529, not repaired
+     - not routed
+     - not routed
+     - 1,108,491 at synthesis
+     - trial-placement
+   * - clock tree and global route (by hand)
+     - older than dbb5cf1
+     - detailed routing started, not judged
+     - -0.859 / -0.978 after the tree
+     - -36.3 after the tree
+     - +0.108 slow, +0.045 fast after repair; -0.142 fast with global-route parasitics
+     - 12,103 (60 um gaps), 0 (100 um gaps)
+     - not judged
+     - not recorded
+     - route-trial
+   * - CI placement, 100 um macro gaps
+     - cd7b2e3
+     - detailed placement
+     - +0.267 / +0.148
+     - 0
+     - -0.517, not repaired
+     - not routed
+     - not routed
+     - 1,108,491 at synthesis
+     - trial-placement

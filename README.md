@@ -11,29 +11,38 @@ revision and 140 MHz after a timing ECO.
 
 ## Status
 
-Figures come from commit c318a31 (CI run from a clean clone) unless a row
+Figures come from commit cd7b2e3 (CI run from a clean clone) unless a row
 says otherwise; `runs/` has the records.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | placed WNS +0.081 ns, TNS 0 | placed only, open |
-| core clock, ECO | 140 MHz (7.143 ns) | placed WNS -0.183 ns, TNS -2.42 ns | placed only, open |
-| hold | 50 ps uncertainty, slow and fast | not repaired before the clock tree | open |
+| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | placed WNS +0.267 ns, TNS 0 | placed only, open |
+| core clock, ECO | 140 MHz (7.143 ns) | placed WNS +0.148 ns, TNS 0 | placed only, open |
+| hold | 50 ps uncertainty, slow and fast | after a trial clock tree +0.108 / +0.045 ns, -0.142 ns fast with global-route parasitics | open |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
 | receive throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
-| line 0 / line 1 transmit | 6,000 cycles per 1,000 | 5,649 / 5,787 | met (bench) |
+| line 0 / line 1 transmit | 6,000 cycles per 1,000 | 5,380 / 5,386 | met (bench) |
 | bulk switch | 2,048 cycles | 1,554 | met (bench) |
 | transmit to link-write latency | 9 cycles | 9 | met (bench) |
-| cells | about 31,000; ceiling 62,000 | 54,662 logic cells at `NUM_SERVICES` = 768 | under the ceiling, above the estimate |
-| utilization | 53% over the L at the floorplan | 52.80% over the L, 39.60% over the box | met |
-| outline | fixed at RTL freeze | 3,120.00 x 1,844.64 um, notch 1,560.00 x 922.32 um | not frozen |
-| mutants | 26 of 30, 14 of 20 in control logic | 21 of 30, 16 of 20 | open |
+| cells | about 31,000; ceiling 62,000 | 55,559 logic cells at `NUM_SERVICES` = 768 | under the ceiling, above the estimate |
+| utilization | 53% over the L at the floorplan | 52.91% over the L, 39.68% over the box | met |
+| outline | fixed at RTL freeze | 3,126.72 x 1,844.64 um, notch 1,563.36 x 922.32 um | not frozen |
+| coverage | 90% of lines and branches | 99.4% / 98.0% (commit 139778f) | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 16 of 20 | open |
+| global routing | no overflow | 0 with 100 um macro gaps (trial by hand) | detailed routing open |
 | static IR drop | 3% per rail | not run | open |
 | ECO | at most 1,500 instances | not started | open |
 
-Not signed off. The design has reached detailed placement; clock tree,
-routing, GDS and the whole sign-off run are open. Open items stand in
-`signoff/pending` and `tb/pending`.
+Not signed off. The design has reached detailed placement in CI; scan
+chains, a clock tree and global routing exist as flow stages and were run
+once by hand, while detailed routing, GDS and the whole sign-off run are
+open. Open items stand in `signoff/pending`. Other known weaknesses: the
+line transmit ready inputs reach logic before a register, and the
+selector's age stamp can alias after a silence of a multiple of eight ticks
+(see the specification's model findings).
+
+The design is one flat level, so there is no flat-timing script across a
+hierarchy.
 
 ## Using the repository
 
