@@ -59,6 +59,7 @@ check also on a bad input that it must reject.
 | command | what it does |
 |---|---|
 | `make synth` ... `make place` | flow stages, each saving a checkpoint in `build/ptm/` |
+| `make scan_stitch`, `make cts`, `make route` | scan chains, clock tree, routing and the final views (run once by hand so far, not through to the end) |
 | `make test` | lock, design, bench and mutant checks of the sign-off tool |
 | `make early` | sign-off's constraint and tap checks on the placed database |
 | `make check-floorplan` | the project's floorplan and scan target check |
