@@ -66,7 +66,7 @@ var
   led : array [path_t] of boolean;
   quiet_ticks : 0 .. 2;
 
--- helpers
+-- functions
 
 function age(stamp : stamp_t) : stamp_t;
 begin

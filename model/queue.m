@@ -79,7 +79,7 @@ var
   reference_pending : boolean;
   emptied_last_cycle : boolean;
 
--- helpers
+-- functions
 
 function idle() : boolean;
 begin

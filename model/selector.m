@@ -70,7 +70,7 @@ var
   deliveries : array [service_t] of 0 .. 2;
   touched : array [service_t] of boolean;
 
--- helpers
+-- functions
 
 function path_of(entry : entry_t; port : port_t) : path_t;
 begin
