@@ -151,8 +151,25 @@ proc read_constraints {sdc} {
 }
 
 # Model wires on the layers that signals and clocks will use
+# Wire parasitics for the estimates before extraction. The technology LEF gives about 0.092 fF per
+# um of minimum-width wire on Metal2 to Metal5, while extraction of the first routed database with
+# the kit's OpenRCX rules averaged 0.187 fF per um, coupling included (first-route run record,
+# section Timing). Each routing layer's capacitance is the LEF figure times 2.03; resistance stays
+# at the LEF figure (0.515 ohm per um), which the extraction rules' 0.44 ohm per um confirms. The
+# first full run estimated with the LEF alone: -0.033 ns at global route, -4.42 ns extracted.
+set wire_rc_per_um {
+    Metal1 8.44e-4 1.397e-4
+    Metal2 5.15e-4 1.888e-4
+    Metal3 5.15e-4 1.868e-4
+    Metal4 5.15e-4 1.864e-4
+    Metal5 5.15e-4 1.803e-4
+}
 proc set_wire_model {} {
-    global signal_layer_min signal_layer_max
+    global signal_layer_min signal_layer_max wire_rc_per_um
+    # kohm per um and pF per um; set_layer_rc needs both, since a resistance left out becomes zero
+    foreach {layer resistance capacitance} $wire_rc_per_um {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
     set_wire_rc -signal -layer Metal3
     set_wire_rc -clock -layer Metal4
     set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
