@@ -58,13 +58,21 @@ foreach inst [$block getInsts] {
         dict set touched_nets [$net getName] $net
     }
 }
-dict for {name net} $touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: $touched_cells cells added, resized or moved, [dict size $touched_nets] nets to route again"
+puts "eco: $touched_cells cells added, resized or moved, [dict size $touched_nets] nets touched"
 global_connect
 global_route -end_incremental
+
+# Take the wires off every signal net and route them all again along their guides. The first run
+# of this stage removed only the touched nets' wires, and the router then stopped with DRT-1010
+# (non-orthogonal wire) on 85 untouched nets whose stored wires join off-grid SRAM pins and ports:
+# the router can't read back the wires it wrote there.
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unwired }
+}
+puts "eco: wires taken off $unwired nets"
 
 # Route the changes, then fill and connect supplies
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
@@ -78,12 +86,31 @@ if {[file exists $reports_dir/11_eco_drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
 }
+# One round of antenna repair, as after the first detailed route
+set antenna_before [check_antennas -report_file $reports_dir/11_eco_antennas_before.txt]
+puts "eco: $antenna_before nets over the antenna ratio after routing"
+if {$antenna_before > 0} {
+    remove_fillers
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $reports_dir/11_eco_drc.rpt -verbose 1
+    set violations 0
+    if {[file exists $reports_dir/11_eco_drc.rpt]} {
+        set handle [open $reports_dir/11_eco_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+    }
+}
 set antenna_nets [check_antennas -report_file $reports_dir/11_eco_antennas.txt]
 
 set handle [open $reports_dir/11_eco_summary.txt w]
 puts $handle [format "before setup_slow %.3f hold_slow %.3f hold_fast %.3f" {*}$before]
 puts $handle "touched_cells $touched_cells"
-puts $handle "rerouted_nets [dict size $touched_nets]"
+puts $handle "touched_nets [dict size $touched_nets]"
+puts $handle "rerouted_nets $unwired"
+puts $handle "antenna_nets_before_repair $antenna_before"
 puts $handle "router_violations $violations"
 puts $handle "antenna_nets $antenna_nets"
 close $handle
