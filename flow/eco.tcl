@@ -86,23 +86,10 @@ if {[file exists $reports_dir/11_eco_drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
 }
-# One round of antenna repair, as after the first detailed route
-set antenna_before [check_antennas -report_file $reports_dir/11_eco_antennas_before.txt]
-puts "eco: $antenna_before nets over the antenna ratio after routing"
-if {$antenna_before > 0} {
-    remove_fillers
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
-    filler_placement $filler_cells
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $reports_dir/11_eco_drc.rpt -verbose 1
-    set violations 0
-    if {[file exists $reports_dir/11_eco_drc.rpt]} {
-        set handle [open $reports_dir/11_eco_drc.rpt]
-        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-        close $handle
-    }
-}
+# No antenna repair here. With one round, as after the first detailed route (64 nets),
+# the router's tail did not converge: 73, 68, 67 violations, 17 minutes an iteration on one
+# thread, and the run was stopped after 80 minutes. The diodes that the detailed-route stage put in
+# stay; the nets still over the ratio are reported below and by sign-off.
 set antenna_nets [check_antennas -report_file $reports_dir/11_eco_antennas.txt]
 
 set handle [open $reports_dir/11_eco_summary.txt w]
@@ -110,7 +97,6 @@ puts $handle [format "before setup_slow %.3f hold_slow %.3f hold_fast %.3f" {*}$
 puts $handle "touched_cells $touched_cells"
 puts $handle "touched_nets [dict size $touched_nets]"
 puts $handle "rerouted_nets $unwired"
-puts $handle "antenna_nets_before_repair $antenna_before"
 puts $handle "router_violations $violations"
 puts $handle "antenna_nets $antenna_nets"
 close $handle
