@@ -100,7 +100,10 @@ averages 0.187 fF per um of wire (1,338 pF over 7.16 m, coupling included),
 and sign-off reads 1,399 pins over the slew limit and 312 over the
 capacitance limit at the slow corner.
 
-The cause is not settled. Commit 95e4ade scaled every layer's capacitance by
+The cause was found afterwards (base sign-off record, section Wire model):
+the estimates used the LEF's 0.092 fF per um, and the reading below that
+they used 0.78 was wrong. The rest of this paragraph is kept as it was
+written. The cause is not settled. Commit 95e4ade scaled every layer's capacitance by
 2.03 on the reading that the estimates used the technology LEF's 0.092 fF per
 um. That reading was wrong. A later run of that commit placed at -34.8 ns,
 and ``report_layer_rc`` showed 1.58 fF per um on Metal2, so the unscaled

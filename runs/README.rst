@@ -5,6 +5,9 @@ Each row is one run of the flow on a committed state; figures are at the slow
 corner with 5% derates and 0.2 ns uncertainty, ideal clocks before the clock
 tree. Hold is not repaired before the tree. Records of the runs that decided
 something are beside this table.
+``signoff.csv`` is generated: ``signoff run --record`` writes it in
+``make signoff``, and it holds the figures of the latest sign-off run (the
+base sign-off below, commit f4c8d1e).
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +102,23 @@ something are beside this table.
      - not routed
      - not recorded
      - first-route (Timing)
+   * - global-route adjustments of the tool guide (0.65, 0.5, 0.15, 0.15)
+     - 8a680c0 with the adjustments changed
+     - global route, stopped after 20 minutes of congestion iterations
+     - 
+     - 
+     - 
+     - not finished
+     - not routed
+     - not recorded
+     - base-signoff (Routing)
+   * - base sign-off
+     - 8a680c0 to f4c8d1e (stage inputs of f4c8d1e)
+     - GDS and whole sign-off, SIGNOFF FAIL
+     - -1.940 sign-off, -1.627 / -1.891 flow, extracted after the ECO (-0.537 before it)
+     - -244.1
+     - +0.108 slow, +0.041 fast (sign-off)
+     - 0
+     - 0 router violations; sign-off 14,891 markers
+     - 1,831,764
+     - base-signoff

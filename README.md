@@ -11,42 +11,48 @@ revision and 140 MHz after a timing ECO.
 
 ## Status
 
-Figures come from commit cd7b2e3 (CI run from a clean clone) unless a row
-names another run; `runs/` has the records. The RTL and the outline are
-frozen at commit 2ce4885 (see the specification's RTL freeze section).
+Not signed off. The base revision went through every stage and the whole
+sign-off in both modes (`make signoff`, final database and sign-off from
+commit f4c8d1e; run record `runs/2026-12-22-base-signoff.rst`). The verdict
+is SIGNOFF FAIL, with six checks missing: slack, electrical, clocks,
+antenna, drc and rtl. Their figures and causes stand in `signoff/pending`.
+Figures below come from that run unless a row names another. The RTL and
+the outline are frozen at commit 2ce4885 (see the specification's RTL
+freeze section).
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | first route (0e03e60): -0.033 ns at global route, -4.423 ns extracted, TNS -3,707 ns | open, cause of the extracted miss not found |
-| core clock, ECO | 140 MHz (7.143 ns) | first route (0e03e60): -4.687 ns extracted, TNS -4,495 ns | open |
-| hold | 50 ps uncertainty, slow and fast | first route (0e03e60): +0.112 / +0.044 ns after the tree, -0.136 / -0.148 ns extracted | open |
+| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -1.940 ns in func, 406 of 48,235 endpoints, TNS -139.3 ns; -0.537 ns extracted before the ECO | open: the ECO's fanout buffers, sized without wire estimates, drive up to 0.45 pF |
+| core clock, ECO | 140 MHz (7.143 ns) | flow: -1.891 ns extracted, 541 endpoints missing | open |
+| hold | 50 ps uncertainty, slow and fast | sign-off: +0.108 ns slow, +0.041 ns fast, both modes | met |
+| shift mode | scan timing | sign-off: setup +0.985 ns, hold +0.041 ns | met |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
 | receive throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
-| line 0 / line 1 transmit | 6,000 cycles per 1,000 | 5,380 / 5,386 | met (bench) |
+| line 0 / line 1 transmit | 6,000 cycles per 1,000 | 5,355 / 5,379 | met (bench) |
 | bulk switch | 2,048 cycles | 1,554 | met (bench) |
 | transmit to link-write latency | 9 cycles | 9 | met (bench) |
-| cells | about 31,000; ceiling 62,000 | 55,559 logic cells at `NUM_SERVICES` = 768 at synthesis; 92,299 after routing (first route) | under the ceiling, above the estimate |
-| utilization | 53% over the L at the floorplan | 52.91% over the L, 39.68% over the box | met |
+| cells | about 31,000; ceiling 62,000 | 55,749 at synthesis (`NUM_SERVICES` = 768); 95,410 placed after the ECO | under the ceiling, above the estimate |
+| utilization | 53% over the L at the floorplan | 69.44% over the L after routing, 52.08% over the core's box (sign-off's `utilisation_pct`) | recorded |
 | outline | fixed at RTL freeze | 3,136.32 x 1,852.20 um, notch 1,568.16 x 926.10 um | frozen at 2ce4885 |
-| coverage | 90% of lines and branches | 99.4% / 98.0% (commit 139778f) | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (reset latency test) | met |
-| global routing | no overflow | 0 (first route) | met |
-| detailed routing | no violations | 0 after 11 iterations (first route) | met |
-| antenna | kit rules | 142 nets over the ratio (first route); repair moved and added in d9af58a, not yet run | open |
-| slew and load | Liberty limits | 1,399 slew and 312 load misses at the slow corner (first route) | open |
-| static IR drop | 3% per rail | not measured | open |
-| ECO | at most 1,500 instances | stage written (9e0bb2e), not yet run | open |
+| coverage | 90% of lines and branches | 99.4% / 98.1% | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | met |
+| global routing | no overflow | 0 | met |
+| detailed routing | no violations | 0 (router); sign-off DRC 14,891 markers (M2.b, M4.b, NW.b1) | open |
+| antenna | kit rules | 64 nets over the ratio, worst 319.56 on Metal4 | open |
+| slew, load, fanout | Liberty limits | 124 slew, 77 load, 1 fanout misses at the slow corner | open |
+| clocks | skew and slew limits | port skew 0.545 ns against 0.5; clock slew 401.8 ps against 150 at the typical corner | open |
+| RTL against netlist | register by register | 200 of 19,033 registers unmatched, cause not read | open |
+| LVS | clean | matched | met |
+| static IR drop | 3% per rail | 0.243% VDD, 0.203% VSS | met |
+| power | workload | 67.0 mW (clock 28.8, macros 11.1) | recorded |
+| ECO | at most 1,500 instances | 453 cells added, resized or moved | met in count; made setup worse |
 
-Not signed off. The first route (commit 0e03e60) went from an empty build
-folder to GDS with no overflow and no router violations, but the machine
-was replaced while its sign-off run was going, so no complete sign-off
-report exists yet and `runs/signoff.csv` has not been written. A second
-full run (commit d9af58a) was stopped at placement because the wire
-capacitance scaling of commit 95e4ade was wrong; that scaling is taken
-out again in 48c1ecb. Open items stand in `signoff/pending`. Other known
-weaknesses: the selector's age stamp can alias after a silence of a
-multiple of eight ticks (see the specification's model findings), and the
-strict antenna deck for SRAM pins has not been run.
+The first route (commit 0e03e60) missed by 4.4 ns once extracted because every
+estimate used the technology LEF's wire capacitance, half of what extraction
+gives. Commit 8a680c0 corrects the estimate. Other known weaknesses: the
+selector's age stamp can alias after a silence of a multiple of eight ticks
+(see the specification's model findings). The strict antenna check of the
+SRAM edges (`make check-antenna-strict`) is in `make signoff`; its result on this run is in the run record.
 
 The design is one flat level, so there is no flat-timing script across a
 hierarchy.
@@ -57,7 +63,7 @@ The test command, which CI runs on every landing, is
 
     make -j2 ci
 
-It runs `signoff run signoff/ptm.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/ptm.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (failing on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, and the floorplan check, each
@@ -67,8 +73,8 @@ check also on a bad input that it must reject.
 |---|---|
 | `make synth` ... `make place` | flow stages, each saving a checkpoint in `build/ptm/` |
 | `make scan_stitch`, `make cts`, `make route_global`, `make route_detail`, `make eco`, `make route` | scan chains, clock tree, routing, the timing ECO and the final database, netlist, parasitics and GDS |
-| `make signoff` | rebuilds to GDS, runs `signoff run` with `--record`, then the project's own checks (targets, feed points, scan shift and four-state reset simulations, hand-off views), each also on a bad input |
-| `make test` | lock, design, bench and mutant checks of the sign-off tool |
+| `make signoff` | rebuilds to GDS, runs `signoff run` with `--record`, then the project's own checks (targets, feed points, scan shift and four-state reset simulations, the strict antenna check of the GDS, hand-off views), each also on a bad input |
+| `make test` | lock, design, bench, coverage and mutant checks of the sign-off tool |
 | `make early` | sign-off's constraint and tap checks on the placed database |
 | `make check-floorplan` | the project's floorplan and scan target check |
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
