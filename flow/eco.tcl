@@ -24,10 +24,12 @@ foreach inst [$block getInsts] {
     dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew and load, setup, then hold
+# Repair setup, then hold
 remove_fillers
 global_route -start_incremental
-repair_design
+# No repair_design here. On the read SPEF it has no wire estimate for the nets that it creates
+# (EST-0027), and in the base run its fanout buffers (sg13g2_buf_1) drove up to 0.45 pF once
+# routed and made setup worse, -0.537 ns before the ECO and -1.627 ns after it.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 
