@@ -210,16 +210,23 @@ misses:
      - 64 nets over the ratio, worst 319.56 on Metal4 (``_05329_`` at
        ``_41080_/B``) against 200
    * - drc
-     - 3 of 6 items; M2.b 7,744 markers, M4.b 832, NW.b1 6,315, the first of
-       each in rows at y = 1,623.26 um (not read further)
+     - 3 of 6 items; M2.b 7,744 markers, M4.b 832, NW.b1 6,315. Every M2.b
+       and M4.b marker, and 7,867 of the 9,419 NW.b1 items in the deck's
+       wells report, lie on the five seams where two SRAMs stack top edge to
+       top edge, 0.08 um apart (y = 239.78, 268.76, 656.84, 1,175.54 and
+       1,623.26 um): the macros' edge shapes on Metal2 and Metal4 and their
+       wells come within the spacing across the seam. The other NW.b1 items
+       lie about 45 um above the bottom of SRAMs, at their sides (not read
+       further). The stacking is a floorplan matter, for the next run
    * - rtl
      - 5 of 6 items; 200 of 19,033 registers unmatched (the schedulers'
        ``pointer_bit``, ``pointer_from`` and ``pick_clear_service``,
        ``deq0_service`` and ``deq1_service``, the tables' maintenance
        response service) and ``u_bse.prov_hold`` undecided; 58 RTL registers
-       have no partner (constant top bits that synthesis removed). Equiv
-       against the synthesis netlist passed, and so did gatesim. Cause not
-       read
+       that synthesis removed have no partner, among them the schedulers'
+       ``start_from[31]``, ``pointer_from[31]`` and ``pointer_from[63]``.
+       Equiv against the synthesis netlist passed, and so did gatesim. The
+       cause of the mismatch was not read
 
 Figures from the same report: 95,410 placed cells (55,749 at synthesis),
 cell area 1,831,764 um2 and macros 1,137,475 um2, ``utilisation_pct``

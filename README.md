@@ -37,7 +37,7 @@ freeze section).
 | coverage | 90% of lines and branches | 99.4% / 98.1% | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | met |
 | global routing | no overflow | 0 | met |
-| detailed routing | no violations | 0 (router); sign-off DRC 14,891 markers (M2.b, M4.b, NW.b1) | open |
+| detailed routing | no violations | 0 (router); sign-off DRC 14,891 markers (M2.b, M4.b, NW.b1), nearly all on the seams where SRAM pairs stack 0.08 um apart | open: floorplan |
 | antenna | kit rules | 64 nets over the ratio, worst 319.56 on Metal4 | open |
 | slew, load, fanout | Liberty limits | 124 slew, 77 load, 1 fanout misses at the slow corner | open |
 | clocks | skew and slew limits | port skew 0.545 ns against 0.5; clock slew 401.8 ps against 150 at the typical corner | open |
