@@ -24,11 +24,10 @@ foreach inst [$block getInsts] {
     dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup, then hold
+# Repair slew and load, setup, then hold
 remove_fillers
-# No repair_design here. On the read SPEF it has no wire estimate for the nets that it creates
-# (EST-0027), and in the base run its fanout buffers (sg13g2_buf_1) drove up to 0.45 pF once
-# routed and made setup worse, -0.537 ns before the ECO and -1.627 ns after it.
+global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 
@@ -61,12 +60,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $touched_cells cells added, resized or moved, [dict size $touched_nets] nets touched"
 global_connect
-
-# Route globally again, all nets, for fresh guides. With global_route -start_incremental ahead of
-# the repair, repair_timing stopped with RSZ-0074 (no tree from the global routes of a net) once
-# repair_design no longer ran first.
-foreach {layer adjustment} $global_route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
-global_route -congestion_iterations 50 -allow_congestion
+global_route -end_incremental
 
 # Take the wires off every signal net and route them all again along their guides. The first run
 # of this stage removed only the touched nets' wires, and the router then stopped with DRT-1010
