@@ -177,6 +177,12 @@ did what it should: sign-off reads hold met at every corner (fast
 a global-route estimate after its incremental route followed by a second
 repair pass. Without that, it should not run repair_design on fanout.
 
+Two tries without ``repair_design`` failed before routing (commits 6b6a88c
+and 5cb1810). With ``global_route -start_incremental`` ahead of the repair,
+``repair_timing`` stopped with RSZ-0074 (no tree from the global routes of
+net ``_24451_``). Without the incremental route, it crashed (signal 11) in
+its first pass. Commit 8aadcc2 puts the stage back as this run made it.
+
 Sign-off
 --------
 
