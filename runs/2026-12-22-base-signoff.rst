@@ -252,8 +252,17 @@ instances (finding 10). The feed-point fragment matched the grid. The scan
 shift simulation on the final netlist passed through all eight chains
 (2,166 or 2,167 flops on chains 0 to 6 on ``clk``, 137 on chain 7 on
 ``mgmt_clk``). Each of these checks also failed on its bad case. The four-state reset
-simulation, the strict antenna check and the hand-off views were still
-running when this record was written.
+simulation passed: the 10 control outputs are known in reset and after its
+release, and the descriptor ports rise ready on the 267th clk edge. The
+hand-off views were written: an abstract, timing views at the slow, typical
+and fast corners (one session each), netlist, parasitics, GDS and both SDC
+files, 9 files with their sums. The strict antenna check of the GDS
+failed. It found 14 items on Metal2, 126 on Metal3 and 154 on each of
+Metal4 to TopMetal2, 756 in all. Its ratios are cumulative, so the higher
+layers repeat items of the lower ones; which nets they are was not read.
+``make signoff`` therefore ended in failure: sign-off's verdict and the
+strict antenna check. Its bad case (an inverter input on 800 um of Metal2)
+failed as it must.
 
 Run time
 --------
