@@ -16,7 +16,9 @@ sign-off in both modes (`make signoff`, final database and sign-off from
 commit f4c8d1e; run record `runs/2026-12-22-base-signoff.rst`). The verdict
 is SIGNOFF FAIL, with six checks missing: slack, electrical, clocks,
 antenna, drc and rtl. Their figures and causes stand in `signoff/pending`.
-Figures below come from that run unless a row names another. The RTL and
+Figures below come from that run unless a row names another. The later
+commits change only records and `signoff/pending`; the flow, constraints,
+RTL and sign-off configuration are those of f4c8d1e. The RTL and
 the outline are frozen at commit 2ce4885 (see the specification's RTL
 freeze section).
 
