@@ -259,7 +259,9 @@ and fast corners (one session each), netlist, parasitics, GDS and both SDC
 files, 9 files with their sums. The strict antenna check of the GDS
 failed. It found 14 items on Metal2, 126 on Metal3 and 154 on each of
 Metal4 to TopMetal2, 756 in all. Its ratios are cumulative, so the higher
-layers repeat items of the lower ones; which nets they are was not read.
+layers repeat items of the lower ones. Only 37 of the 154 Metal4 items
+lie within 15 um of an SRAM's pin edge, so most are ordinary nets whose
+diode joins only through a higher metal; which nets they are was not read.
 ``make signoff`` therefore ended in failure: sign-off's verdict and the
 strict antenna check. Its bad case (an inverter input on 800 um of Metal2)
 failed as it must.

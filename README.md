@@ -54,7 +54,7 @@ estimate used the technology LEF's wire capacitance, half of what extraction
 gives. Commit 8a680c0 corrects the estimate. Other known weaknesses: the
 selector's age stamp can alias after a silence of a multiple of eight ticks
 (see the specification's model findings). The strict antenna check of the
-SRAM edges (`make check-antenna-strict`) is in `make signoff` and failed on this run: 756 items, 154 of them on each of Metal4 and above (cumulative ratios), not yet read by net.
+SRAM edges (`make check-antenna-strict`) is in `make signoff` and failed on this run: 756 items, 154 of them on each of Metal4 and above (cumulative ratios), 37 of those within 15 um of an SRAM's pin edge; not yet read by net.
 
 The design is one flat level, so there is no flat-timing script across a
 hierarchy.
