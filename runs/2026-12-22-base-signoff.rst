@@ -120,9 +120,10 @@ Metal3, none above) routed in 51 seconds without overflow::
     Metal5          984334        179108           18.20%             0 /  0 /  0
     Total          3447345        969445           28.12%             0 /  0 /  0
 
-Beside it, the same database was routed with the adjustments that the tool
-guide gives for this kit at size (0.65 on Metal2, 0.5 on Metal3, 0.15 on
-Metal4 and Metal5). It had not finished global routing after 20 minutes of
+Beside it, the same database was routed with the adjustments that the
+sign-off tool's closing notes give for this kit at size (section
+ihp-sg13g2, at size: 0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and
+Metal5). It had not finished global routing after 20 minutes of
 congestion iterations and was stopped: north-south routes pass the SRAMs on
 Metal2 and Metal4 alone, and those adjustments take capacity from both.
 

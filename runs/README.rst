@@ -102,7 +102,7 @@ base sign-off below, commit f4c8d1e).
      - not routed
      - not recorded
      - first-route (Timing)
-   * - global-route adjustments of the tool guide (0.65, 0.5, 0.15, 0.15)
+   * - global-route adjustments of the sign-off tool's closing notes, section ihp-sg13g2 at size (0.65, 0.5, 0.15, 0.15)
      - 8a680c0 with the adjustments changed
      - global route, stopped after 20 minutes of congestion iterations
      - 
