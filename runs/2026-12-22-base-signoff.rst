@@ -124,8 +124,9 @@ Beside it, the same database was routed with the adjustments that the
 sign-off tool's closing notes give for this kit at size (section
 ihp-sg13g2, at size: 0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and
 Metal5). It had not finished global routing after 20 minutes of
-congestion iterations and was stopped: north-south routes pass the SRAMs on
-Metal2 and Metal4 alone, and those adjustments take capacity from both.
+congestion iterations and was stopped. The likely reason, not confirmed, is
+that north-south routes pass the SRAMs on Metal2 and Metal4 alone, and those
+adjustments take capacity from both.
 
 Detailed routing (14 threads) converged in seven iterations, from 55,372
 violations to none, in about 25 minutes; 7.15 m of signal wire (Metal2
@@ -149,7 +150,7 @@ back the wires that it wrote there. From commit 94fad68 the stage takes the
 wires off every signal net and routes all of them along their guides, then
 runs one round of antenna repair.
 
-The second run (commit 94fad68) routed to 0 violations in nine iterations,
+The second run (commit 94fad68) routed to 0 violations in twelve iterations,
 found 64 nets over the antenna ratio, and after one round of repair its
 detailed routing stalled at 73, 68 and 67 violations, 17 minutes an iteration
 on one thread; it was stopped after 80 minutes. From commit f4c8d1e the ECO
