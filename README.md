@@ -7,7 +7,7 @@ built in IHP SG13G2 as one flat block with 16 SRAM macros on an L-shaped
 outline around the packet buffer, for a 135 MHz core clock in the base
 revision and 140 MHz after a timing ECO.
 
-![Placed block](runs/images/placed.png)
+![Routed block, base sign-off run (commit f4c8d1e)](runs/images/base-routed.png)
 
 ## Status
 
