@@ -203,6 +203,8 @@ module ptm_sched #(
   logic [31:0] pick_bits;
   logic [31:0] word_from;
   logic [31:0] start_from;
+  logic [30:0] word_from_low;
+  logic [30:0] start_from_low;
   logic        pick_found;
   logic [4:0]  pick_bit;
   logic        pick_more;
@@ -388,10 +390,16 @@ module ptm_sched #(
     assign chosen_word = (int'(pick_word) < WORDS) ? bitmap[pick_class][pick_word] : '0;
   end
 
+  // Register only the low bits of the masks. Bit 31 of a mask from any
+  // position is always set, and a register with a constant input and no
+  // reset would leave synthesis free to drop it.
   always_ff @(posedge read_clk) begin
     pick_bits <= chosen_word & ~recent_mask;
-    word_from <= '1 << pick_word;
-    start_from <= '1 << pick_start;
+    word_from_low <= 31'({32{1'b1}} << pick_word);
+    start_from_low <= 31'({32{1'b1}} << pick_start);
   end
+
+  assign word_from = {1'b1, word_from_low};
+  assign start_from = {1'b1, start_from_low};
 
 endmodule

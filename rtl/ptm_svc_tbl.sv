@@ -160,7 +160,7 @@ module ptm_svc_tbl
     logic [W-1:0] answer_next;
     logic         answer_clk;
     logic [W-1:0] answer_q;
-    logic [9:0]   answer_service_q;
+    logic [7:0]   answer_row_q;
     logic [W-1:0] read_q;
     logic         enable;
     logic         write;
@@ -302,11 +302,11 @@ module ptm_svc_tbl
 
     always_ff @(posedge answer_clk) begin
       answer_q <= answer_next;
-      answer_service_q <= {exec_row, 2'(b)};
+      answer_row_q <= exec_row;
     end
 
     assign answer_data[b] = answer_q;
-    assign answer_service[b] = answer_service_q;
+    assign answer_service[b] = {answer_row_q, 2'(b)};
     assign answer_set[b] = mnt_read[1];
 
     // bank port, init first, then maintenance, then traffic
