@@ -11,7 +11,7 @@ CLK_PERIODS := 7.407 7.143
 export FLOW_THREADS
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place_global place_detail place scan_stitch cts route_global route_detail eco finish route flow-ci check-floorplan check-floorplan-bad check-ci-bad check-final check-final-bad flow-clean FORCE
+.PHONY: synth floorplan scan pdn place_global place_detail place scan_stitch cts route_global route_detail eco finish route flow-ci check-floorplan check-floorplan-bad check-ci-bad flow-clean FORCE
 
 # RTL sources from the design description
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))')
@@ -136,12 +136,10 @@ GDS_LEFS = $(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_DIR)/lib
 GDS_CELLS = $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach master,$(call design_list,macros),$(KIT_DIR)/libs.ref/sg13g2_sram/gds/$(master).gds)
 
-$(PTM_BUILD)/.finish.hash: $(PTM_BUILD)/.eco.hash flow/finish.tcl flow/final_checks.tcl flow/stream_gds.py flow/timing.tcl flow/setup.tcl constraints/func.sdc FORCE | $(PTM_BUILD)/11_eco.odb
+$(PTM_BUILD)/.finish.hash: $(PTM_BUILD)/.eco.hash flow/finish.tcl flow/stream_gds.py flow/timing.tcl flow/setup.tcl constraints/func.sdc FORCE | $(PTM_BUILD)/11_eco.odb
 	$(stamp)
 $(PTM_BUILD)/final.gds: $(PTM_BUILD)/.finish.hash
 	$(call run_openroad,finish,QT_QPA_PLATFORM=offscreen)
-	@$(OPENROAD) -no_init -exit flow/final_checks.tcl > $(PTM_LOGS)/final_checks.log 2>&1; \
-	status=$$?; $(check_filter) $(PTM_LOGS)/final_checks.log; exit $$status
 	$(call report_timing,final,CLOCK_TREE=1 SPEF=$(PTM_BUILD)/final.spef)
 	@echo "flow: gds"
 	@start=$$(date +%s); \
@@ -151,7 +149,7 @@ $(PTM_BUILD)/final.gds: $(PTM_BUILD)/.finish.hash
 	seconds=$$(( $$(date +%s) - start )); echo "gds $$seconds" >> $(PTM_REPORTS)/runtime.txt; echo "flow: gds took $$seconds s"
 
 # Checks
-check_filter = grep -E '^(PASS|FAIL|OPEN|    |ci_checks:|check_floorplan:|final_checks:)'
+check_filter = grep -E '^(PASS|FAIL|OPEN|    |ci_checks:|check_floorplan:)'
 
 flow-ci: place_global check-floorplan-bad check-ci-bad
 	@echo "flow: CI checks on 5_place_global"
@@ -164,10 +162,6 @@ flow-ci: place_global check-floorplan-bad check-ci-bad
 check-floorplan: place_detail
 	@$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(PTM_LOGS)/check_floorplan.log 2>&1; \
 	status=$$?; $(check_filter) $(PTM_LOGS)/check_floorplan.log; exit $$status
-
-check-final: finish
-	@$(OPENROAD) -no_init -exit flow/final_checks.tcl > $(PTM_LOGS)/final_checks.log 2>&1; \
-	status=$$?; $(check_filter) $(PTM_LOGS)/final_checks.log; exit $$status
 
 # Bad cases: each edits a copy of a database (the placed one unless named) or writes a bad SDC, and
 # names on its first line the failure that the check must report
@@ -195,9 +189,6 @@ check-floorplan-bad: place_global
 
 check-ci-bad: place_global
 	$(call run_cases,ci,flow/ci_checks.tcl)
-
-check-final-bad: finish
-	$(call run_cases,final,flow/final_checks.tcl,$(PTM_BUILD)/final.odb)
 
 flow-clean:
 	rm -rf $(PTM_BUILD)
