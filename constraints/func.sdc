@@ -74,14 +74,15 @@ set_output_delay {*}$on_clk -min 0 [get_ports lnk_rd_ready]
 
 ## clk: scan
 # Scan ports carry no functional budget. They are timed loosely against their chain's clock so that no
-# endpoint is left open. Chain 7 holds the mgmt_clk registers and is timed on that clock.
-set_input_delay {*}$on_clk -max [budget $clk_period 20] [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# endpoint is left open. Chain 7 holds the mgmt_clk registers and is timed on that clock. Inputs take
+# 5%, since scan_en has to reach every flop and clock gate through its own buffer tree.
+set_input_delay {*}$on_clk -max [budget $clk_period 5] [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$on_clk -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_output_delay {*}$on_clk -max [budget $clk_period 20] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$on_clk -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 ## mgmt_clk: scan chain 7
-set_input_delay {*}$on_mgmt -max [budget $mgmt_period 20] [get_ports {scan_in[7]}]
+set_input_delay {*}$on_mgmt -max [budget $mgmt_period 5] [get_ports {scan_in[7]}]
 set_input_delay {*}$on_mgmt -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$on_mgmt -max [budget $mgmt_period 20] [get_ports {scan_out[7]}]
 set_output_delay {*}$on_mgmt -min 0 [get_ports {scan_out[7]}]
@@ -109,3 +110,6 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks mgmt_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
+# Scan enable, timed on clk, also reaches the register front end's scan flops. It changes only on
+# entering or leaving test, so those registers get one of their own periods, as any of their inputs.
+set_max_delay -ignore_clock_latency $mgmt_period -from [get_ports scan_en] -to [get_clocks mgmt_clk]

@@ -30,11 +30,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Scan ports carry no functional budget; timed loosely against clk
+# Scan ports carry no functional budget; timed loosely against clk. Inputs get 5%, since
+# scan_en reaches every flop and the clock gates through a tree of its own.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0, 20]
+input_pct = [0, 5]
 output_pct = [0, 20]
 driver = "sg13g2_buf_4"
 load_ff = 20
