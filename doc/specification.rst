@@ -386,7 +386,9 @@ L-shaped. No pin goes on the outer north or east edge.
 Link write leaves on the notch's west edge near the inner corner, link read on
 its south edge. The macros' pins are all on their bottom edge (Metal2), so
 each macro faces a logic band of at least 100 um: a pair is placed back to
-back (MX above R0) with bands above and below. The SRAMs block Metal1 to
+back (MX above R0), 2.6 um apart, with bands above and below. The gap is
+wider than the kit's 1.8 um NWell space, since abutted banks break the well
+and metal spacing rules along their seam. The SRAMs block Metal1 to
 Metal4, so north-south routing passes only beside them. The bottom 100 um of
 the west arm and every vertical channel stay free of macros. Soft placement
 blockages keep logic out of the 100 um channels between banks that stand
@@ -435,8 +437,24 @@ reason from a report, a review or a failing test, and its commit names it.
    * - pin plan
      - the edges and stretches in the PTM integration notes, Signal pins
 
-At the frozen outline the floorplan's utilization is 52.88% over the L and
-39.66% over the bounding box.
+At the frozen outline the floorplan's utilization is 52.82% over the L and
+39.61% over the bounding box (commit ab34a6c).
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ab34a6c
+     - The schedulers register bits 30 to 0 of their word and start masks,
+       and the table controllers register the row of a maintenance answer
+       without the bank number.
+     - The base sign-off's RTL comparison left 200 registers unmatched.
+       Those bits were registers without a reset and with a constant input,
+       which synthesis replaces by the constant.
 
 Decisions
 ---------

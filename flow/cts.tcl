@@ -30,6 +30,76 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Put repeaters on long clock wires
+repair_clock_nets -max_wire_length $clock_wire_max
+estimate_parasitics -placement
+
+# Split every clock net that drives more than eight pins. The tree builder gives the root buffer of
+# a small gated tree up to 16 branches. Each load gets one more buffer, so the branches stay balanced.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+proc is_clock_net {net} {
+    global clock_buffers clock_root_buffer
+    if {[$net getSigType] eq "CLOCK"} { return 1 }
+    set driver [clock_driver $net]
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getInst] getMaster]
+    expr {[$master getName] in [concat $clock_buffers $clock_root_buffer] && [string match clk* [[$driver getInst] getName]]}
+}
+proc split_loads {loads limit} {
+    if {[llength $loads] <= $limit} { return [list $loads] }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]
+}
+set block [ord::get_db_block]
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+    if {![is_clock_net $net]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= $clock_cluster_size} continue
+    incr split_nets
+    foreach group [split_loads $loads $clock_cluster_size] {
+        set x [expr {round([::tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+        set y [expr {round([::tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+        set buffer [odb::dbInst_create $block $split_master clksplit_$split_buffers]
+        set branch [odb::dbNet_create $block clksplit_net_$split_buffers]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr split_buffers
+    }
+}
+global_connect
+puts "cts: $split_nets clock nets over $clock_cluster_size loads split with $split_buffers buffers"
+estimate_parasitics -placement
+
 # Find the tree's buffer outputs that clk reaches through buffers alone, never through a clock gate
 proc ungated_taps {port} {
     set taps {}
@@ -163,7 +233,7 @@ report_sram_lead tree
 report_clock_latency -clocks {clk mgmt_clk} -digits 3 > $reports_dir/cts_latency.txt
 
 # Repair setup at the slow corner, then hold at both
-repair_design
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
 set cells_before [dict create]
 foreach inst [$block getInsts] { dict incr cells_before [[$inst getMaster] getName] }

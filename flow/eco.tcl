@@ -5,7 +5,11 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_wire_model
-set_dont_use $repair_dont_use
+
+# Keep the weakest buffers out. New nets get no parasitics in this session (EST-0027), so repair
+# sizes their drivers as if they had no wire, and the first ECO's sg13g2_buf_1 fanout buffers
+# drove up to 0.45 pF once routed.
+set_dont_use [concat $repair_dont_use sg13g2_buf_1 sg13g2_buf_2]
 
 set block [ord::get_db_block]
 
@@ -17,6 +21,21 @@ foreach corner {slow fast} { read_spef -corner $corner $build_dir/11_eco_before.
 set before [list [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
 puts [format "eco: before, setup slow %.3f, hold slow %.3f, hold fast %.3f" {*}$before]
 
+# Stop when the routed block already meets timing and the electrical limits, since every repair
+# costs a full detailed route and brings antenna misses back
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "eco: before, $electrical slew, load and fanout violations"
+if {[tcl::mathfunc::min {*}$before] >= 0.0 && $electrical == 0} {
+    set handle [open $reports_dir/11_eco_summary.txt w]
+    puts $handle [format "before setup_slow %.3f hold_slow %.3f hold_fast %.3f" {*}$before]
+    puts $handle "electrical_violations 0"
+    puts $handle "touched_cells 0"
+    close $handle
+    puts "eco: nothing to repair"
+    write_db $build_dir/11_eco.odb
+    exit
+}
+
 # Note each cell's master and place, to find what the repair touched
 set state [dict create]
 foreach inst [$block getInsts] {
@@ -27,8 +46,8 @@ foreach inst [$block getInsts] {
 # Repair slew and load, setup, then hold
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 
 # Lock the cells that repair left alone, so that legalizing moves only new and resized ones
@@ -65,7 +84,9 @@ global_route -end_incremental
 # Take the wires off every signal net and route them all again along their guides. The first run
 # of this stage removed only the touched nets' wires, and the router then stopped with DRT-1010
 # (non-orthogonal wire) on 85 untouched nets whose stored wires join off-grid SRAM pins and ports:
-# the router can't read back the wires it wrote there.
+# the router can't read back the wires it wrote there. A later trial that also took the wires off
+# every net at an SRAM pin or a port (4,514 nets) left 1.28 million violations after the router's
+# first pass, against 56,000 when every net is routed again.
 set unwired 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -73,6 +94,12 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unwired }
 }
 puts "eco: wires taken off $unwired nets"
+
+# Put diodes in on the global routes, as the global-route stage does. A repair round after the
+# detailed route did not converge here: the router's tail stayed at 73, 68 and 67 violations,
+# 17 minutes an iteration, and the run was stopped after 80 minutes.
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+check_placement -verbose
 
 # Route the changes, then fill and connect supplies
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
@@ -86,14 +113,12 @@ if {[file exists $reports_dir/11_eco_drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
 }
-# No antenna repair here. With one round, as after the first detailed route (64 nets),
-# the router's tail did not converge: 73, 68, 67 violations, 17 minutes an iteration on one
-# thread, and the run was stopped after 80 minutes. The diodes that the detailed-route stage put in
-# stay; the nets still over the ratio are reported below and by sign-off.
+# Report the nets still over the antenna ratio, with the diodes of the global-route repair in
 set antenna_nets [check_antennas -report_file $reports_dir/11_eco_antennas.txt]
 
 set handle [open $reports_dir/11_eco_summary.txt w]
 puts $handle [format "before setup_slow %.3f hold_slow %.3f hold_fast %.3f" {*}$before]
+puts $handle "electrical_violations $electrical"
 puts $handle "touched_cells $touched_cells"
 puts $handle "touched_nets [dict size $touched_nets]"
 puts $handle "rerouted_nets $unwired"

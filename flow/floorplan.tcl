@@ -118,8 +118,8 @@ expect_count $queue 8 queue
 expect_count $selector 4 selector
 lassign [master_size RM_IHPSG13_1P_256x48_c2_bm_bist] queue_width macro_height
 lassign [master_size RM_IHPSG13_1P_256x32_c2_bm_bist] selector_width
-set pair_height [snap_up [expr {2 * $macro_height}] $track_pitch_y]
-set mx_offset [snap_up $macro_height $track_pitch_y]
+set mx_offset [snap_up [expr {$macro_height + $macro_seam}] $track_pitch_y]
+set pair_height [snap_up [expr {$mx_offset + $macro_height}] $track_pitch_y]
 
 # Keep logic out of the channels between banks that stand side by side. They carry the only
 # north-south routes past the banks, and global routing overflowed at their mouths once the

@@ -17,7 +17,7 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 
 # Repair slew, capacitance and fanout
 estimate_wires
-repair_design
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 
 # Pull repair buffers out of the notch. Buffers on nets that run past the notch can land inside it,
 # and the legalizer would have to carry them far, so move each to the nearer edge of the notch.

@@ -74,6 +74,11 @@ set macro_channel 100.0
 set service_x 300.0
 set selector_x 150.0
 
+# Space between the two banks of a back-to-back pair. Abutted to within 0.08 um, their edge
+# Metal2, Metal4 and NWell shapes broke M2.b, M4.b and NW.b1 along every seam, so the pair is
+# opened by more than the 1.8 um NW.b1 space.
+set macro_seam 2.5
+
 # Routing
 set signal_layer_min Metal2
 set signal_layer_max Metal5
@@ -95,18 +100,35 @@ set place_density 0.62
 set routing_adjustment 0.3
 
 # Clock tree. The kit's fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks at most.
+# Trunk buffers stand 250 um apart. At 100 um the tree reached 4.4 ns of insertion delay, and the
+# clock gates, hung early by the depth of their own trees, lost 2 ns on their enable paths.
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_4}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 100
+set clock_buffer_distance 250
 set sram_clock_lead 0.5
+
+# Clock nets longer than this get repeaters. The tree builder left trunk nets of up to 2.2 mm on
+# one sg13g2_buf_8, whose pins saw 400 ps of slew at the typical corner against 150.
+set clock_wire_max 400
 
 # Repair after the tree. Latches, the plain clock gates and the cells that synthesis keeps out
 # stay out of repair too, but delay cells are free for hold.
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dllr* sg13g2_dlh*}
 set hold_margin 0.05
+
+# Repair slew to 80% of each limit. The SRAMs' typical views allow 0.476 ns on their inputs against
+# 0.6 ns in the slow views, and repair sees only the slow corner.
+set slew_margin 20
+
+# Buffer every net longer than this. Repair left sg13g2_nor3_1 and sg13g2_buf_1 drivers on 0.1 to
+# 0.15 pF of wire to clock-gate enables across the queue manager, at 0.7 to 1.6 ns a stage.
+set max_wire_length 400
 set setup_margin 0.0
+
+# The timing ECO repairs to a margin, since its new nets are timed without wires
+set eco_setup_margin 0.1
 
 # Routing stages
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
