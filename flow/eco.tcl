@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 # Repair slew and load, setup, then hold
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 

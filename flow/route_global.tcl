@@ -58,7 +58,10 @@ if {$overflow < 0} { error "route_global: no overflow total in the router's repo
 estimate_parasitics -global_routing
 set before_repair [list [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+
+# No wire-length limit here: long nets were buffered at placement and after the tree, and with
+# the limit the incremental router made repair run past 30 minutes before its first pass ended.
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 detailed_placement
