@@ -22,8 +22,11 @@ set before [list [corner_slack slow max] [corner_slack slow min] [corner_slack f
 puts [format "eco: before, setup slow %.3f, hold slow %.3f, hold fast %.3f" {*}$before]
 
 # Stop when the routed block already meets timing and the electrical limits, since every repair
-# costs a full detailed route and brings antenna misses back
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+# costs a full detailed route and brings antenna misses back. The violations are counted from the
+# report, because sta::max_fanout_violation_count stopped this stage with signal 11.
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [regexp -all -line {\(VIOLATED\)} [utl::redirectStringEnd]]
 puts "eco: before, $electrical slew, load and fanout violations"
 if {[tcl::mathfunc::min {*}$before] >= 0.0 && $electrical == 0} {
     set handle [open $reports_dir/11_eco_summary.txt w]
