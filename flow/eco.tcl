@@ -98,11 +98,10 @@ foreach net [$block getNets] {
 }
 puts "eco: wires taken off $unwired nets"
 
-# Put diodes in on the global routes, as the global-route stage does. A repair round after the
-# detailed route did not converge here: the router's tail stayed at 73, 68 and 67 violations,
-# 17 minutes an iteration, and the run was stopped after 80 minutes.
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
-check_placement -verbose
+# No antenna repair here. A round after the detailed route did not converge (the router's tail
+# stayed at 73, 68 and 67 violations, 17 minutes an iteration, stopped after 80 minutes), and a
+# repair on the global routes put in 671 diodes and then stopped with GRT-0232 (congestion too
+# high). The diodes of the detailed-route stage stay.
 
 # Route the changes, then fill and connect supplies
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
@@ -116,7 +115,7 @@ if {[file exists $reports_dir/11_eco_drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
 }
-# Report the nets still over the antenna ratio, with the diodes of the global-route repair in
+# Report the nets still over the antenna ratio
 set antenna_nets [check_antennas -report_file $reports_dir/11_eco_antennas.txt]
 
 set handle [open $reports_dir/11_eco_summary.txt w]
