@@ -7,7 +7,7 @@ tree. Hold is not repaired before the tree. Records of the runs that decided
 something are beside this table.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in
 ``make signoff``, and it holds the figures of the latest sign-off run (the
-base sign-off below, commit f4c8d1e).
+second sign-off below, commit 529e65b).
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,13 @@ base sign-off below, commit f4c8d1e).
      - 0 router violations; sign-off 14,891 markers
      - 1,831,764
      - base-signoff
+   * - second sign-off
+     - 734715a to 529e65b (stage inputs of 529e65b)
+     - GDS and whole sign-off, SIGNOFF FAIL
+     - -1.235 sign-off, -0.883 / -1.147 flow, extracted after the ECO (-0.945 before it)
+     - -80.0 (flow)
+     - +0.149 slow, +0.051 fast (sign-off)
+     - 0
+     - 0 router violations; sign-off 0 markers
+     - 1,877,893 (sign-off's cell area)
+     - second-signoff

@@ -7,54 +7,59 @@ built in IHP SG13G2 as one flat block with 16 SRAM macros on an L-shaped
 outline around the packet buffer, for a 135 MHz core clock in the base
 revision and 140 MHz after a timing ECO.
 
-![Routed block, base sign-off run (commit f4c8d1e)](runs/images/base-routed.png)
+![Routed block, second sign-off run (commit 529e65b)](runs/images/second-routed.png)
 
 ## Status
 
-Not signed off. The base revision went through every stage and the whole
-sign-off in both modes (`make signoff`, final database and sign-off from
-commit f4c8d1e; run record `runs/2026-12-22-base-signoff.rst`). The verdict
-is SIGNOFF FAIL, with six checks missing: slack, electrical, clocks,
-antenna, drc and rtl. Their figures and causes stand in `signoff/pending`.
-Figures below come from that run unless a row names another. The later
-commits change only records and `signoff/pending`; the flow, constraints,
-RTL and sign-off configuration are those of f4c8d1e. The RTL and
-the outline are frozen at commit 2ce4885 (see the specification's RTL
+Not signed off. The base revision has been through every stage and the
+whole sign-off in both modes twice. The latest run (`make signoff`, stage
+inputs, final database and sign-off from commit 529e65b; run record
+`runs/2026-12-23-second-signoff.rst`) gives SIGNOFF FAIL. Four checks miss:
+slack, clocks, electrical and antenna. Their figures and causes stand in
+`signoff/pending`. The rtl and drc checks failed only on their pending rows,
+which that run made stale, and which are taken out in the commit that
+records it: the RTL comparison now matches every register, and DRC reads no
+marker. Figures below come from that run unless a row names another. The
+RTL and the outline were frozen at commit 2ce4885; one RTL change has been
+made since, with its reason (commit ab34a6c, see the specification's RTL
 freeze section).
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -1.940 ns in func, 406 of 48,235 endpoints, TNS -139.3 ns; -0.537 ns extracted before the ECO | open: the ECO's fanout buffers, sized without wire estimates, drive up to 0.45 pF |
-| core clock, ECO | 140 MHz (7.143 ns) | flow: -1.891 ns extracted, 541 endpoints missing | open |
-| hold | 50 ps uncertainty, slow and fast | sign-off: +0.108 ns slow, +0.041 ns fast, both modes | met |
-| shift mode | scan timing | sign-off: setup +0.985 ns, hold +0.041 ns | met |
+| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -1.235 ns in func, 366 of 48,235 endpoints, TNS -92.0 ns; -0.945 ns extracted before the ECO, -0.883 after it (flow) | open: the table read data to link-write path across the south arm needs an RTL change |
+| core clock, ECO | 140 MHz (7.143 ns) | flow: -1.147 ns extracted, 386 endpoints missing | open |
+| hold | 50 ps uncertainty, slow and fast | sign-off: +0.149 ns slow, +0.051 ns fast, both modes | met |
+| shift mode | scan timing | sign-off: setup +0.936 ns, hold +0.051 ns | met |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
 | receive throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
 | line 0 / line 1 transmit | 6,000 cycles per 1,000 | 5,355 / 5,379 | met (bench) |
 | bulk switch | 2,048 cycles | 1,554 | met (bench) |
 | transmit to link-write latency | 9 cycles | 9 | met (bench) |
-| cells | about 31,000; ceiling 62,000 | 55,749 at synthesis (`NUM_SERVICES` = 768); 95,410 placed after the ECO | under the ceiling, above the estimate |
-| utilization | 53% over the L at the floorplan | 69.44% over the L after routing, 52.08% over the core's box (sign-off's `utilisation_pct`) | recorded |
+| cells | about 31,000; ceiling 62,000 | 55,638 at synthesis (`NUM_SERVICES` = 768); 97,705 placed after the ECO | under the ceiling, above the estimate |
+| utilization | 53% over the L at the floorplan | 52.82% over the L at the floorplan; 52.89% over the core's box after routing (sign-off's `utilisation_pct`) | recorded |
 | outline | fixed at RTL freeze | 3,136.32 x 1,852.20 um, notch 1,568.16 x 926.10 um | frozen at 2ce4885 |
 | coverage | 90% of lines and branches | 99.4% / 98.1% | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | met |
 | global routing | no overflow | 0 | met |
-| detailed routing | no violations | 0 (router); sign-off DRC 14,891 markers (M2.b, M4.b, NW.b1), nearly all on the seams where SRAM pairs stack 0.08 um apart | open: floorplan |
-| antenna | kit rules | 64 nets over the ratio, worst 319.56 on Metal4 | open |
-| slew, load, fanout | Liberty limits | 124 slew, 77 load, 1 fanout misses at the slow corner | open |
-| clocks | skew and slew limits | port skew 0.545 ns against 0.5; clock slew 401.8 ps against 150 at the typical corner | open |
-| RTL against netlist | register by register | 200 of 19,033 registers unmatched, cause not read | open |
+| detailed routing | no violations | 0 (router); sign-off DRC 0 markers | met |
+| antenna | kit rules | 27 nets over the ratio, worst 275.28 on Metal2 | open |
+| slew, load, fanout | Liberty limits | 69 SRAM outputs over their 64 fF load, 11 SRAM inputs over their slew limit at the slow corner; no fanout miss | open |
+| clocks | skew and slew limits | port skew 0.788 ns against 0.5; clock slew 354.5 ps against 150 at the typical corner (58 pins) | open |
+| RTL against netlist | register by register | every register matched | met |
 | LVS | clean | matched | met |
-| static IR drop | 3% per rail | 0.243% VDD, 0.203% VSS | met |
-| power | workload | 67.0 mW (clock 28.8, macros 11.1) | recorded |
-| ECO | at most 1,500 instances | 453 cells added, resized or moved | met in count; made setup worse |
+| static IR drop | 3% per rail | 0.205% VDD, 0.198% VSS | met |
+| power | workload | 66.3 mW (clock 26.9, macros 11.1) | recorded |
+| ECO | at most 1,500 instances | 427 cells added, resized or moved | met in count |
 
 The first route (commit 0e03e60) missed by 4.4 ns once extracted because every
 estimate used the technology LEF's wire capacitance, half of what extraction
 gives. Commit 8a680c0 corrects the estimate. Other known weaknesses: the
 selector's age stamp can alias after a silence of a multiple of eight ticks
 (see the specification's model findings). The strict antenna check of the
-SRAM edges (`make check-antenna-strict`) is in `make signoff` and failed on this run: 756 items, 154 of them on each of Metal4 and above (cumulative ratios), 37 of those within 15 um of an SRAM's pin edge; not yet read by net.
+SRAM edges (`make check-antenna-strict`) is in `make signoff`; on the base
+sign-off run it failed with 756 items, 154 of them on Metal4 and above
+(cumulative ratios), 37 of those within 15 um of an SRAM's pin edge. On the
+latest run it failed with 277 items, 55 of them on Metal4 and above.
 
 The design is one flat level, so there is no flat-timing script across a
 hierarchy.
