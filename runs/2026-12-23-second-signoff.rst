@@ -274,6 +274,11 @@ written (9 files). The strict antenna check of the GDS failed with 277 items
 (base run 756): Ant.b on Metal2 14, Metal3 43, and 55 on each of Metal4 to
 TopMetal2 (cumulative ratios, base run 154); not read by net.
 
+Sign-off's setup misses also hold a second kind: scan_en to the test
+enable of the clock gate ``u_pq_tbl.g_bank[1].u_read_gate`` at -0.983 ns.
+Repair builds scan_en's tree of sg13g2_buf_1 and sg13g2_buf_2 cells, and the
+flow's final report reads down to -0.7 ns on scan_en paths. Not read further.
+
 The SRAM read outputs' load misses are new. Repair left them although the
 slow views carry the same 64 fF limit; they were not read further. Port skew
 grew
