@@ -216,6 +216,7 @@ module ptm_qm
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .load(enq_valid && !load_from_input),
     .push(enq_valid && !load_from_input),
     .push_data(enq_in),
     .pop(load_from_store),
@@ -485,6 +486,7 @@ module ptm_qm
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
+      .load(arrive && !(fifo_empty && take)),
       .push(arrive && !(fifo_empty && take)),
       .push_data(answer_in),
       .pop(!fifo_empty && take),
@@ -573,6 +575,7 @@ module ptm_qm
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .load(rxf_valid),
     .push(rxf_valid),
     .push_data(rxf_in),
     .pop(take_rxf),
@@ -797,8 +800,21 @@ module ptm_qm
   logic        discard_turn;
   logic        rel_turn;
   logic        message_valid;
+  logic        message_claim;
+  logic [9:0]  pick;
   logic [95:0] message;
   logic        discard_sent;
+
+  localparam int PICK_APP0 = 0;
+  localparam int PICK_APP1 = 1;
+  localparam int PICK_DISCARD0 = 2;
+  localparam int PICK_DISCARD1 = 3;
+  localparam int PICK_REL0 = 4;
+  localparam int PICK_REL1 = 5;
+  localparam int PICK_DROP0 = 6;
+  localparam int PICK_DROP1 = 7;
+  localparam int PICK_UNPROV = 8;
+  localparam int PICK_RXF = 9;
 
   for (genvar p = 0; p < 2; p++) begin : g_discard_message
     always_comb begin
@@ -843,55 +859,60 @@ module ptm_qm
   // or an ignored dequeue stays empty for a cycle.
   always_comb begin
     logic [1:0] discard_valid;
-    app_take = '0;
-    take_discard = '0;
-    rel_take = '0;
-    drop_take = '0;
-    taken_free = 1'b0;
-    take_rxf = 1'b0;
-    message_valid = 1'b1;
-    message = '0;
     discard_valid[0] = out_valid[0] && out_answer[0].discard;
     discard_valid[1] = out_valid[1] && out_answer[1].discard;
-
+    pick = '0;
     if (app_claim[0] && (!app_claim[1] || !app_turn)) begin
-      app_take[0] = wr_load;
-      message_valid = app_valid[0];
-      message = app_data[0];
+      pick[PICK_APP0] = 1'b1;
     end else if (app_claim[1]) begin
-      app_take[1] = wr_load;
-      message_valid = app_valid[1];
-      message = app_data[1];
+      pick[PICK_APP1] = 1'b1;
     end else if (discard_valid[0] && (!discard_valid[1] || !discard_turn)) begin
-      take_discard[0] = wr_load;
-      message = discard_data[0];
+      pick[PICK_DISCARD0] = 1'b1;
     end else if (discard_valid[1]) begin
-      take_discard[1] = wr_load;
-      message = discard_data[1];
+      pick[PICK_DISCARD1] = 1'b1;
     end else if (rel_claim[0] && (!rel_claim[1] || !rel_turn)) begin
-      rel_take[0] = wr_load;
-      message_valid = rel_valid[0];
-      message = rel_data[0];
+      pick[PICK_REL0] = 1'b1;
     end else if (rel_claim[1]) begin
-      rel_take[1] = wr_load;
-      message_valid = rel_valid[1];
-      message = rel_data[1];
+      pick[PICK_REL1] = 1'b1;
     end else if (drop_valid[0]) begin
-      drop_take[0] = wr_load;
-      message = drop_data[0];
+      pick[PICK_DROP0] = 1'b1;
     end else if (drop_valid[1]) begin
-      drop_take[1] = wr_load;
-      message = drop_data[1];
+      pick[PICK_DROP1] = 1'b1;
     end else if (unprov_valid) begin
-      taken_free = wr_load;
-      message = unprov_data;
+      pick[PICK_UNPROV] = 1'b1;
     end else if (!rxf_empty) begin
-      take_rxf = wr_load;
-      message = rxf_data;
-    end else begin
-      message_valid = 1'b0;
+      pick[PICK_RXF] = 1'b1;
     end
   end
+
+  // The op results qualify the chosen message last, since they arrive late
+  // from the queue tables' read data.
+  assign message_claim = |pick;
+  assign message_valid = (pick[PICK_APP0] && app_valid[0])
+                      || (pick[PICK_APP1] && app_valid[1])
+                      || (pick[PICK_REL0] && rel_valid[0])
+                      || (pick[PICK_REL1] && rel_valid[1])
+                      || pick[PICK_DISCARD0] || pick[PICK_DISCARD1]
+                      || pick[PICK_DROP0] || pick[PICK_DROP1]
+                      || pick[PICK_UNPROV] || pick[PICK_RXF];
+
+  assign message = ({96{pick[PICK_APP0]}} & app_data[0])
+                 | ({96{pick[PICK_APP1]}} & app_data[1])
+                 | ({96{pick[PICK_DISCARD0]}} & discard_data[0])
+                 | ({96{pick[PICK_DISCARD1]}} & discard_data[1])
+                 | ({96{pick[PICK_REL0]}} & rel_data[0])
+                 | ({96{pick[PICK_REL1]}} & rel_data[1])
+                 | ({96{pick[PICK_DROP0]}} & drop_data[0])
+                 | ({96{pick[PICK_DROP1]}} & drop_data[1])
+                 | ({96{pick[PICK_UNPROV]}} & unprov_data)
+                 | ({96{pick[PICK_RXF]}} & rxf_data);
+
+  assign app_take = {pick[PICK_APP1], pick[PICK_APP0]} & {2{wr_load}};
+  assign take_discard = {pick[PICK_DISCARD1], pick[PICK_DISCARD0]} & {2{wr_load}};
+  assign rel_take = {pick[PICK_REL1], pick[PICK_REL0]} & {2{wr_load}};
+  assign drop_take = {pick[PICK_DROP1], pick[PICK_DROP0]} & {2{wr_load}};
+  assign taken_free = pick[PICK_UNPROV] && wr_load;
+  assign take_rxf = pick[PICK_RXF] && wr_load;
 
   assign discard_sent = |take_discard;
 
@@ -922,10 +943,12 @@ module ptm_qm
   logic wr_spare_clk;
   logic wr_data_clk;
 
-  // hold a message while the link stalls
+  // Hold a message while the link stalls. Both gates open on the claim
+  // alone, to keep the op results off their enables; a claimed message that
+  // turns out empty is loaded but never marked valid.
   ptm_clock_gate u_wr_spare_gate (
     .clk(clk),
-    .enable(wr_enter),
+    .enable(wr_load && message_claim),
     .scan_en(scan_en),
     .gated_clk(wr_spare_clk)
   );
@@ -937,7 +960,7 @@ module ptm_qm
   // refill the output register, spare entry first
   ptm_clock_gate u_wr_data_gate (
     .clk(clk),
-    .enable(wr_free && (wr_spare_valid || wr_enter)),
+    .enable(wr_free && (wr_spare_valid || message_claim)),
     .scan_en(scan_en),
     .gated_clk(wr_data_clk)
   );

@@ -9,6 +9,7 @@ module ptm_qm_fifo #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
+  input  logic                  load,
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
@@ -51,17 +52,21 @@ module ptm_qm_fifo #(
       count <= pop ? count_if_pop : count_if_stay;
       assert (!(push && !pop && count == COUNT_BITS'(DEPTH)));
       assert (!(pop && empty));
+      assert (!(push && !load));
+      assert (!(load && !push && !pop && count == COUNT_BITS'(DEPTH)));
     end
   end
 
-  // storage, one clock gate per entry
+  // Storage, one clock gate per entry. The gate opens on load, an early
+  // superset of push, so a late push decision stays off the enables; a load
+  // without a push writes the free entry at the write pointer.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] entry_q;
 
     ptm_clock_gate u_gate (
       .clk(clk),
-      .enable(push && write_pointer == POINTER_BITS'(i)),
+      .enable(load && write_pointer == POINTER_BITS'(i)),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );

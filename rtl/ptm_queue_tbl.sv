@@ -156,6 +156,7 @@ module ptm_queue_tbl
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
+      .load(mnt_in_valid && mnt_in_service[1:0] == 2'(b)),
       .push(mnt_in_valid && mnt_in_service[1:0] == 2'(b)),
       .push_data(command_in),
       .pop(maintenance_go[b]),
