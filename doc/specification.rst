@@ -455,6 +455,14 @@ Changes after the freeze:
      - The base sign-off's RTL comparison left 200 registers unmatched.
        Those bits were registers without a reset and with a constant input,
        which synthesis replaces by the constant.
+   * - 37f500f
+     - The clock gates of the link-write output and spare registers open on
+       the registered claims, and those of the queue manager's message
+       FIFO entries on an early load signal, a superset of the push. The
+       link-write choice is a one-hot pick from the claims.
+     - The second sign-off's setup miss (-1.235 ns) ran from the queue
+       tables' read data through the depth compare into those enables,
+       whose clock arrives ahead of the registers'.
 
 Decisions
 ---------

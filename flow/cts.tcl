@@ -3,7 +3,7 @@ source flow/setup.tcl
 open_stage_corners $build_dir/7_scan_stitch.odb
 read_constraints constraints/func.sdc
 set_wire_model
-set_dont_use $repair_dont_use
+set_dont_use [concat $repair_dont_use $buffer_dont_use]
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -150,8 +150,8 @@ foreach tap [ungated_taps clk] {
 }
 puts [format "cts: registers on clk at %.3f ns mean, SRAMs aimed at %.3f ns, %d taps" $register_mean $target [llength $taps]]
 
-proc hang_sram {pin correction reach} {
-    global taps dbu wire_delay_per_um target clock_cluster_size
+proc hang_clock_pin {pin target correction reach} {
+    global taps dbu wire_delay_per_um clock_cluster_size
     lassign [pin_location $pin] pin_x pin_y
     set best ""
     set best_error 1e9
@@ -176,17 +176,102 @@ proc hang_sram {pin correction reach} {
 
 # Widen the reach of an SRAM whose taps nearby are all too late or too early
 proc place_sram {pin} {
-    global estimates corrections reaches
-    while {[set estimate [hang_sram $pin [dict get $corrections $pin] [dict get $reaches $pin]]] eq ""} {
+    global estimates corrections reaches target
+    while {[set estimate [hang_clock_pin $pin $target [dict get $corrections $pin] [dict get $reaches $pin]]] eq ""} {
         if {[dict get $reaches $pin] > 4000} { error "cts: no clock tap for [[$pin getInst] getName]" }
         dict set reaches $pin [expr {2 * [dict get $reaches $pin]}]
     }
     dict set estimates $pin $estimate
 }
 
+# Hang each clock gate so that its gated registers land on the registers' mean. The tree builder
+# counts a gate as one sink, so its registers came late by the depth of the gate's own tree, up to
+# 0.79 ns over the mean at the second sign-off against 0.5 ns of port skew. Gates whose registers
+# are off by more than the tolerance move to a tap that much earlier or later, as the SRAMs do.
+proc gated_sinks {gate} {
+    set sinks {}
+    set front [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm X] getNet]
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        set front $next
+    }
+    return $sinks
+}
+proc gated_mean {gate} {
+    set sinks [gated_sinks $gate]
+    if {![llength $sinks]} { return "" }
+    expr {[tcl::mathop::+ {*}[lmap sink $sinks { arrival $sink }]] / double([llength $sinks])}
+}
+proc place_gate {pin} {
+    global gate_targets corrections reaches estimates
+    set target [dict get $gate_targets $pin]
+    while {[set estimate [hang_clock_pin $pin $target [dict get $corrections $pin] [dict get $reaches $pin]]] eq ""} {
+        if {[dict get $reaches $pin] > 4000} { error "cts: no clock tap for [[$pin getInst] getName]" }
+        dict set reaches $pin [expr {2 * [dict get $reaches $pin]}]
+    }
+    dict set estimates $pin $estimate
+}
+
+set gate_tolerance 0.15
 set estimates [dict create]
 set corrections [dict create]
 set reaches [dict create]
+set tap_nets [dict create]
+foreach entry $taps { dict set tap_nets [[lindex $entry 0] getNet] 1 }
+set gate_clocks {}
+set gate_targets [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set pin [$inst findITerm CLK]
+    if {![dict exists $tap_nets [$pin getNet]]} continue
+    set mean [gated_mean $inst]
+    if {$mean eq ""} continue
+    set offset [expr {$mean - $register_mean}]
+    if {abs($offset) <= $gate_tolerance} continue
+    lappend gate_clocks $pin
+    dict set gate_targets $pin [expr {[arrival $pin] - $offset}]
+    dict set corrections $pin 0.0
+    dict set reaches $pin $tap_reach
+}
+puts "cts: [llength $gate_clocks] clock gates off the register mean by more than $gate_tolerance ns"
+foreach pin $gate_clocks { place_gate $pin }
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach pin $gate_clocks {
+        set measured [arrival $pin]
+        if {abs($measured - [dict get $gate_targets $pin]) <= $gate_tolerance} continue
+        if {$round > 1} { dict set reaches $pin [expr {2 * [dict get $reaches $pin]}] }
+        dict set corrections $pin [expr {$measured - [dict get $estimates $pin]}]
+        place_gate $pin
+        incr moved
+    }
+    puts "cts: round $round moved $moved clock gates"
+    if {!$moved} break
+}
+set offsets [lmap pin $gate_clocks { expr {[gated_mean [$pin getInst]] - $register_mean} }]
+if {[llength $offsets]} {
+    puts [format "cts: moved gates' registers now %.3f to %.3f ns off the mean" \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+estimate_parasitics -placement
+
+# Aim the SRAMs at the registers' mean as the gates left it
+set register_mean [mean_clock_arrival clk slow]
+set target [expr {$register_mean - $sram_clock_lead}]
+puts [format "cts: registers on clk at %.3f ns mean after the gates, SRAMs aimed at %.3f ns" $register_mean $target]
 foreach pin $sram_clocks {
     dict set corrections $pin 0.0
     dict set reaches $pin $tap_reach
@@ -237,6 +322,7 @@ repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
 set cells_before [dict create]
 foreach inst [$block getInsts] { dict incr cells_before [[$inst getMaster] getName] }
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 
 # Legalize, then mend the hold that legalizing undid

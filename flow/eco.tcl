@@ -9,15 +9,15 @@ set_wire_model
 # Keep the weakest buffers out. New nets get no parasitics in this session (EST-0027), so repair
 # sizes their drivers as if they had no wire, and the first ECO's sg13g2_buf_1 fanout buffers
 # drove up to 0.45 pF once routed.
-set_dont_use [concat $repair_dont_use sg13g2_buf_1 sg13g2_buf_2]
+set_dont_use [concat $repair_dont_use $buffer_dont_use]
 
 set block [ord::get_db_block]
 
 # Time on extracted parasitics, as the final stage does
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/11_eco_before.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/11_eco_before.spef }
+write_corner_spefs $build_dir/11_eco_before
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/11_eco_before_$corner.spef }
 set before [list [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
 puts [format "eco: before, setup slow %.3f, hold slow %.3f, hold fast %.3f" {*}$before]
 
@@ -51,6 +51,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 
 # Lock the cells that repair left alone, so that legalizing moves only new and resized ones

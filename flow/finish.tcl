@@ -18,8 +18,8 @@ write_verilog -remove_cells $filler_cells $build_dir/final.v
 # Extract and report timing at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
+write_corner_spefs $build_dir/final
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/final_$corner.spef }
 set report $reports_dir/final_summary.txt
 set handle [open $report w]
 foreach corner {slow fast} {

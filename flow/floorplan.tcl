@@ -167,7 +167,7 @@ foreach {west_lower east_lower west_upper east_upper} $queue {
 }
 
 # Cut rows under the macros and the notch
-cut_rows -halo_width_x 10 -halo_width_y 10
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Place pins by edge, spread over their planned stretch
 proc port_names {patterns} {

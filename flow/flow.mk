@@ -140,7 +140,7 @@ $(PTM_BUILD)/.finish.hash: $(PTM_BUILD)/.eco.hash flow/finish.tcl flow/stream_gd
 	$(stamp)
 $(PTM_BUILD)/final.gds: $(PTM_BUILD)/.finish.hash
 	$(call run_openroad,finish,QT_QPA_PLATFORM=offscreen)
-	$(call report_timing,final,CLOCK_TREE=1 SPEF=$(PTM_BUILD)/final.spef)
+	$(call report_timing,final,CLOCK_TREE=1 SPEF=$(PTM_BUILD)/final_slow.spef)
 	@echo "flow: gds"
 	@start=$$(date +%s); \
 	$(KLAYOUT) -b -r flow/stream_gds.py -rd top=ptm -rd def_file=$(PTM_BUILD)/final.def -rd gds_file=$@ \

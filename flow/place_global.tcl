@@ -7,6 +7,8 @@ read_constraints constraints/func.sdc
 set_wire_model
 foreach layer [lrange $track_layers 1 end] { set_global_routing_layer_adjustment $layer $routing_adjustment }
 
+set_dont_use [concat $repair_dont_use $buffer_dont_use]
+
 # Buffer ports and give each tie load its own cell, ahead of placement so the placer spreads them
 buffer_ports -buffer_cell sg13g2_buf_4
 repair_tie_fanout sg13g2_tielo/L_LO
@@ -14,6 +16,44 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 
 # Place, timing driven and routability aware
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Put each SRAM read register in the rows beside its output pin. A read output may drive 64 fF,
+# and the placer, pulled by the logic behind the registers, had left 69 of them at up to 93 fF.
+# Even bits take the first row past the macro's halo, odd bits the second, so that the 16.8 um
+# registers fit the 11.24 um pin pitch. Repair then buffers the wires on from the registers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_step [expr {round($row_height * $dbu)}]
+set halo_step [expr {round($macro_halo * $dbu)}]
+set pulled 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { lappend loads [$load getInst] }
+        }
+        if {[llength $loads] != 1 || ![regexp {^sg13g2_s?df} [[[lindex $loads 0] getMaster] getName]]} {
+            error "place_global: [$inst getName]/A_DOUT\[$bit\] does not drive one read register"
+        }
+        set register [lindex $loads 0]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$pin_x - [[$register getMaster] getWidth] / 2}]
+        set row [expr {$bit % 2}]
+        if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+            set y [expr {[$box yMin] - $halo_step - ($row + 1) * $row_step}]
+        } else {
+            set y [expr {[$box yMax] + $halo_step + $row * $row_step}]
+        }
+        $register setLocation $x $y
+        incr pulled
+    }
+}
+puts "place_global: $pulled SRAM read registers placed at their pins"
 
 # Repair slew, capacitance and fanout
 estimate_wires

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_wire_model
-set_dont_use $repair_dont_use
+set_dont_use [concat $repair_dont_use $buffer_dont_use]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -63,6 +63,7 @@ global_route -start_incremental
 # the limit the incremental router made repair run past 30 minutes before its first pass ended.
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 detailed_placement
 check_placement -verbose

@@ -50,6 +50,8 @@ set site_width 0.48
 # Core margins keep the rows on the track grid, 21 sites across and 3 rows up
 set core_margin_x 10.08
 set core_margin_y 11.34
+# Rows stop this far from every macro
+set macro_halo 10
 
 # Pin plan: ports, edge, and the stretch of that edge as fractions of its length. The notch edges
 # run from the inner corner outwards.
@@ -116,6 +118,13 @@ set clock_wire_max 400
 # Repair after the tree. Latches, the plain clock gates and the cells that synthesis keeps out
 # stay out of repair too, but delay cells are free for hold.
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dllr* sg13g2_dlh*}
+
+# Buffering and setup repair leave out the delay cells, which hold repair takes, and the two
+# weakest buffers. Placement had built the scan-enable and reset trees from sg13g2_buf_1 and
+# sg13g2_buf_2 with a delay cell among them, at up to 1.7 ns of slew, and the second sign-off read
+# -0.983 ns from scan_en to a clock gate's test enable.
+set buffer_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+set hold_cells {sg13g2_dlygate*}
 set hold_margin 0.05
 
 # Repair slew to 80% of each limit. The SRAMs' typical views allow 0.476 ns on their inputs against
@@ -138,9 +147,17 @@ set global_route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.0}
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Wire capacitance at each corner against the kit's extraction rules. Sign-off times the slow
+# corner at maximum RC and the fast one at minimum RC, with 12% more and 12% less capacitance than
+# the rules give (its slow SPEF carries C_UNIT 1.12 PF). The second run's routed block read
+# -0.883 ns on nominal wires and -1.348 ns with the slow corner's.
+set corner_cap_scale {slow 1.12 fast 0.88}
+set stage_corners {slow}
+
 # Open a stage checkpoint with the kit's slow views
 proc open_stage {odb} {
-    global cell_lib_slow sram_libs_slow flow_threads
+    global cell_lib_slow sram_libs_slow flow_threads stage_corners
+    set stage_corners {slow}
     set_thread_count $flow_threads
     foreach lib [concat [list $cell_lib_slow] $sram_libs_slow] { read_liberty $lib }
     read_db $odb
@@ -148,7 +165,8 @@ proc open_stage {odb} {
 
 # Open a stage checkpoint with the slow and fast views, for hold repair and reports
 proc open_stage_corners {odb} {
-    global cell_lib_slow sram_libs_slow cell_lib_fast sram_libs_fast flow_threads
+    global cell_lib_slow sram_libs_slow cell_lib_fast sram_libs_fast flow_threads stage_corners
+    set stage_corners {slow fast}
     set_thread_count $flow_threads
     define_corners slow fast
     foreach lib [concat [list $cell_lib_slow] $sram_libs_slow] { read_liberty -corner slow $lib }
@@ -187,14 +205,29 @@ set wire_rc_per_um {
     Metal5 5.15e-4 1.803e-4
 }
 proc set_wire_model {} {
-    global signal_layer_min signal_layer_max wire_rc_per_um
+    global signal_layer_min signal_layer_max wire_rc_per_um corner_cap_scale stage_corners
     # kohm per um and pF per um; set_layer_rc needs both, since a resistance left out becomes zero
-    foreach {layer resistance capacitance} $wire_rc_per_um {
-        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    foreach corner $stage_corners {
+        set scale [dict get $corner_cap_scale $corner]
+        set target [expr {[llength $stage_corners] > 1 ? [list -corner $corner] : {}}]
+        foreach {layer resistance capacitance} $wire_rc_per_um {
+            set_layer_rc {*}$target -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        set_wire_rc {*}$target -signal -layer Metal3
+        set_wire_rc {*}$target -clock -layer Metal4
     }
-    set_wire_rc -signal -layer Metal3
-    set_wire_rc -clock -layer Metal4
     set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+}
+
+# Extracted parasitics, written once for each corner. Only the capacitance unit differs.
+proc write_corner_spefs {base} {
+    global corner_cap_scale
+    write_spef $base.spef
+    foreach {corner scale} $corner_cap_scale {
+        exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $base.spef > ${base}_$corner.spef
+        set unit [exec grep -m1 {^\*C_UNIT} ${base}_$corner.spef]
+        if {$unit ne "*C_UNIT $scale PF"} { error "write_corner_spefs: ${base}_$corner.spef has '$unit'" }
+    }
 }
 proc estimate_wires {} {
     set_wire_model

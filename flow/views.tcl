@@ -42,15 +42,18 @@ if {$view eq "abstract"} {
 switch $view {
     slow {
         set corner slow_1p08V_125C
+        set spef $final_dir/final_slow.spef
         set libs [concat [list $cell_lib_slow] $sram_libs_slow]
     }
     typ {
         set corner typ_1p20V_25C
+        set spef $final_dir/final.spef
         set libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
         foreach master $sram_masters { lappend libs $kit_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }
     }
     fast {
         set corner fast_1p32V_m40C
+        set spef $final_dir/final_fast.spef
         set libs [concat [list $cell_lib_fast] $sram_libs_fast]
     }
     default { error "views: no corner $view" }
@@ -70,7 +73,7 @@ set_thread_count $flow_threads
 foreach lib $libs { read_liberty $lib }
 read_db $final_dir/final.odb
 set block [ord::get_db_block]
-read_spef $final_dir/final.spef
+read_spef $spef
 set ::clock_tree_built 1
 read_constraints $views_sdc
 set_propagated_clock [all_clocks]
@@ -85,7 +88,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 set nets [llength [$block getNets]]
 if {$unannotated > 0.01 * $nets} {
-    error "views: $unannotated drivers have no parasitics in $final_dir/final.spef, more than 1% of $nets nets"
+    error "views: $unannotated drivers have no parasitics in $spef, more than 1% of $nets nets"
 }
 
 # Write the model

@@ -53,10 +53,10 @@ targets_filter = grep -E '^(PASS|FAIL|OPEN|FIGURE|    |check_final:)'
 
 check-targets: $(FINAL_MADE)
 	@mkdir -p $(PTM_LOGS)
-	@CHECK_ODB=$(FINAL_DIR)/final.odb CHECK_SPEF=$(FINAL_DIR)/final.spef $(OPENROAD) -no_init -exit scripts/check_final.tcl \
+	@CHECK_ODB=$(FINAL_DIR)/final.odb CHECK_SPEF=$(FINAL_DIR)/final_slow.spef $(OPENROAD) -no_init -exit scripts/check_final.tcl \
 		> $(PTM_LOGS)/check_final.log 2>&1; \
 	status=$$?; $(targets_filter) $(PTM_LOGS)/check_final.log; exit $$status
 
-check-targets-bad: export CHECK_SPEF = $(FINAL_DIR)/final.spef
+check-targets-bad: export CHECK_SPEF = $(FINAL_DIR)/final_slow.spef
 check-targets-bad: $(FINAL_MADE)
 	$(call run_cases,targets,scripts/check_final.tcl,$(FINAL_DIR)/final.odb)
