@@ -134,7 +134,9 @@ The SRAM's clock-to-output at the slow corner is 5.15 to 5.40 ns. With 5%
 derate and 0.2 ns uncertainty about 1.3 ns of the 7.407 ns cycle (1.1 ns at
 7.143 ns) remain for the wire from the macro pin to the capturing flip-flop.
 Each read port therefore feeds a register placed at the macro's pin edge,
-with no logic in between. Address, data and mask need at most 0.85 ns of
+with no logic in between. The placement stage puts each of these registers in
+the first or second row beside its pin, because a read output may drive only
+64 fF. Address, data and mask need at most 0.85 ns of
 setup, so they come from a register through at most a small multiplexer.
 
 Bank slots
@@ -353,6 +355,19 @@ Timing budget
 - SRAM clocks: the macros are clocked about 0.5 ns ahead of their registers.
   The read path gains that margin, and the macros' input hold of 0.5 to
   1.1 ns at the slow corner is met with few delay cells.
+- Wires: the slow corner is timed at maximum RC and the fast corner at
+  minimum RC, with 12% more and 12% less wire capacitance than the kit's
+  extraction rules give. The flow's wire estimates and extracted parasitics
+  carry the same factors. At nominal capacitance the second routed block
+  read 0.45 ns better than at the slow corner's, so repair had stopped short.
+- Clock gates: a gate is clocked earlier than its registers by the depth of
+  its own tree, so its enable must come from registers through little logic.
+  The queue results, which arrive late from the tables' read data, therefore
+  only qualify valid bits and never reach an enable. In the functional mode
+  ``scan_en`` reaches every flip-flop, so every register counts as a port
+  register and the whole tree must stay within 0.5 ns of the register mean.
+  The clock tree stage moves each gate whose registers are more than 0.15 ns
+  off that mean to a tap that corrects it.
 
 Floorplan
 ---------
