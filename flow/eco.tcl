@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 

@@ -61,8 +61,11 @@ global_route -start_incremental
 
 # No wire-length limit here: long nets were buffered at placement and after the tree, and with
 # the limit the incremental router made repair run past 30 minutes before its first pass ended.
+# Repair keeps the buffers it finds. On the third run's first start, a buffer removal under the
+# incremental router stopped the stage at once with GRT-0228 (edge usage 65534, a count taken
+# below zero).
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 detailed_placement
