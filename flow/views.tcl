@@ -1,5 +1,6 @@
 # PTM hand-off views
 source flow/setup.tcl
+source flow/annotation.tcl
 set view $::env(VIEW)
 set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : $build_dir}]
 set views_sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "$build_dir/views/func_views.sdc"}]
@@ -79,16 +80,13 @@ read_constraints $views_sdc
 set_propagated_clock [all_clocks]
 
 # Stop on a SPEF that misses part of the netlist
-utl::redirectStringBegin
-report_parasitic_annotation
-set annotation [utl::redirectStringEnd]
-puts -nonewline $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+set unannotated [unannotated_loaded_drivers]
+if {$unannotated eq ""} {
     error "views: no parasitic annotation report"
 }
 set nets [llength [$block getNets]]
 if {$unannotated > 0.01 * $nets} {
-    error "views: $unannotated drivers have no parasitics in $spef, more than 1% of $nets nets"
+    error "views: $unannotated drivers with loads have no parasitics in $spef, more than 1% of $nets nets"
 }
 
 # Write the model
@@ -143,4 +141,4 @@ foreach name [dict keys $pins] { lappend problems "$name is no port" }
 if {[llength $problems]} {
     error "views: $model disagrees with the ports: [lrange $problems 0 9]"
 }
-puts "views: $view model in $model ($pin_count pins, $unannotated drivers without parasitics)"
+puts "views: $view model in $model ($pin_count pins, $unannotated drivers with loads and without parasitics)"

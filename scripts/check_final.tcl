@@ -1,5 +1,6 @@
 # PTM final targets check
 source flow/setup.tcl
+source flow/annotation.tcl
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/final.odb"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$build_dir/final_slow.spef"}]
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/func.sdc"}]
@@ -255,14 +256,12 @@ set eco_cap 1500
 set problems {}
 set note ""
 read_spef $spef
-utl::redirectStringBegin
-report_parasitic_annotation
-set annotation [utl::redirectStringEnd]
+set unannotated [unannotated_loaded_drivers]
 set nets [llength [$block getNets]]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {$unannotated eq ""} {
     lappend problems "no parasitic annotation report"
 } elseif {$unannotated > 0.01 * $nets} {
-    lappend problems "$unannotated drivers have no parasitics in $spef, more than 1% of $nets nets"
+    lappend problems "$unannotated drivers with loads have no parasitics in $spef, more than 1% of $nets nets"
 } else {
     set ::CLK_PERIOD $eco_period
     set ::clock_tree_built 1

@@ -36,7 +36,7 @@ $(VIEWS_WORK)/func_views.sdc: constraints/func.sdc
 $(HANDOFF)/ptm.lef: $(FINAL_MADE) flow/views.tcl flow/setup.tcl
 	$(call run_view,abstract)
 
-$(HANDOFF)/ptm_%.lib: $(FINAL_MADE) $(VIEWS_WORK)/func_views.sdc flow/views.tcl flow/setup.tcl
+$(HANDOFF)/ptm_%.lib: $(FINAL_MADE) $(VIEWS_WORK)/func_views.sdc flow/views.tcl flow/annotation.tcl flow/setup.tcl
 	$(call run_view,$(firstword $(subst _, ,$*)))
 
 # Netlist, parasitics, GDS and constraints as they stand
