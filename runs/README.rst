@@ -7,7 +7,7 @@ tree. Hold is not repaired before the tree. Records of the runs that decided
 something are beside this table.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in
 ``make signoff``, and it holds the figures of the latest sign-off run (the
-second sign-off below, commit 529e65b).
+third run's sign-off before its ECO below, commit 028273d).
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,15 @@ second sign-off below, commit 529e65b).
      - 0 router violations; sign-off 0 markers
      - 1,877,893 (sign-off's cell area)
      - second-signoff
+   * - third run, signed off before its ECO
+     - 37f500f to 028273d (stage inputs of 028273d)
+     - detailed route; final stage, GDS and whole sign-off on that database,
+       SIGNOFF OPEN
+     - -1.074 sign-off; -1.271 flow, extracted; -1.535 at 7.143 (757
+       endpoints miss)
+     - -200.2 at 7.407 (sign-off)
+     - +0.154 slow, +0.018 fast (sign-off)
+     - 0
+     - 0 router violations; sign-off 0 markers
+     - 2,103,574 (sign-off's cell area)
+     - third-run

@@ -7,49 +7,48 @@ built in IHP SG13G2 as one flat block with 16 SRAM macros on an L-shaped
 outline around the packet buffer, for a 135 MHz core clock in the base
 revision and 140 MHz after a timing ECO.
 
-![Routed block, second sign-off run (commit 529e65b)](runs/images/second-routed.png)
+![Routed block, third run before its ECO (commit 028273d)](runs/images/third-routed.png)
 
 ## Status
 
 Not signed off. The base revision has been through every stage and the
-whole sign-off in both modes twice. The latest run (`make signoff`, stage
-inputs, final database and sign-off from commit 529e65b; run record
-`runs/2026-12-23-second-signoff.rst`) gives SIGNOFF FAIL. Four checks miss:
-slack, clocks, electrical and antenna. Their figures and causes stand in
-`signoff/pending`. The rtl and drc checks failed only on their pending rows,
-which that run made stale, and which are taken out in the commit that
-records it: the RTL comparison now matches every register, and DRC reads no
-marker. Figures below come from that run unless a row names another. The
-RTL and the outline were frozen at commit 2ce4885; one RTL change has been
-made since, with its reason (commit ab34a6c, see the specification's RTL
-freeze section).
+whole sign-off in both modes three times. The latest sign-off ran on the
+third run's routed database before its ECO stage (stage inputs of commit
+028273d, final stage and GDS from that database; run record
+`runs/2026-12-23-third-run.rst`) and gives SIGNOFF OPEN: 24 checks pass,
+and slack, clocks, electrical and antenna miss. Their figures and causes
+stand in `signoff/pending`. The ECO stage of that run is not signed off.
+Figures below come from that sign-off unless a row names another. The RTL
+and the outline were frozen at commit 2ce4885; two RTL changes have been
+made since, each with its reason (commits ab34a6c and 37f500f, see the
+specification's RTL freeze section).
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -1.235 ns in func, 366 of 48,235 endpoints, TNS -92.0 ns; -0.945 ns extracted before the ECO, -0.883 after it (flow) | open: the table read data to link-write path across the south arm needs an RTL change |
-| core clock, ECO | 140 MHz (7.143 ns) | flow: -1.147 ns extracted, 386 endpoints missing | open |
-| hold | 50 ps uncertainty, slow and fast | sign-off: +0.149 ns slow, +0.051 ns fast, both modes | met |
-| shift mode | scan timing | sign-off: setup +0.936 ns, hold +0.051 ns | met |
+| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -1.074 ns in func, 431 of 48,235 endpoints, TNS -200.2 ns; flow -1.271 ns extracted | open: the queue tables' write-back in the cycle of the read needs an RTL change |
+| core clock, ECO | 140 MHz (7.143 ns) | flow: -1.535 ns extracted, 757 endpoints missing | open |
+| hold | 50 ps uncertainty, slow and fast | sign-off: +0.154 ns slow, +0.018 ns fast, both modes | met |
+| shift mode | scan timing | sign-off: setup +1.357 ns, hold +0.018 ns | met |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
 | receive throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
 | line 0 / line 1 transmit | 6,000 cycles per 1,000 | 5,355 / 5,379 | met (bench) |
 | bulk switch | 2,048 cycles | 1,554 | met (bench) |
 | transmit to link-write latency | 9 cycles | 9 | met (bench) |
-| cells | about 31,000; ceiling 62,000 | 55,638 at synthesis (`NUM_SERVICES` = 768); 97,705 placed after the ECO | under the ceiling, above the estimate |
-| utilization | 53% over the L at the floorplan | 52.82% over the L at the floorplan; 52.89% over the core's box after routing (sign-off's `utilisation_pct`) | recorded |
+| cells | about 31,000; ceiling 62,000 | 55,268 at synthesis (`NUM_SERVICES` = 768); 92,596 placed after routing, besides 4,339 diodes | under the ceiling, above the estimate |
+| utilization | 53% over the L at the floorplan | 52.82% over the L at the floorplan; after routing 75.80% over the L and 56.85% over the core's box (project's target check) | recorded |
 | outline | fixed at RTL freeze | 3,136.32 x 1,852.20 um, notch 1,568.16 x 926.10 um | frozen at 2ce4885 |
 | coverage | 90% of lines and branches | 99.4% / 98.1% | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | met |
 | global routing | no overflow | 0 | met |
 | detailed routing | no violations | 0 (router); sign-off DRC 0 markers | met |
-| antenna | kit rules | 27 nets over the ratio, worst 275.28 on Metal2 | open |
-| slew, load, fanout | Liberty limits | 69 SRAM outputs over their 64 fF load, 11 SRAM inputs over their slew limit at the slow corner; no fanout miss | open |
-| clocks | skew and slew limits | port skew 0.788 ns against 0.5; clock slew 354.5 ps against 150 at the typical corner (58 pins) | open |
+| antenna | kit rules | 1 net over the ratio, 238.15 on Metal2 | open |
+| slew, load, fanout | Liberty limits | 7 SRAM inputs over their slew limit and 18 register outputs over 300 fF at the slow corner, one SRAM write enable over its slew limit at typical and fast; no SRAM output over its load, no fanout miss | open |
+| clocks | skew and slew limits | port skew 0.694 ns against 0.5 (356 registers); clock slew 244.7 ps against 150 at the typical corner (15 pins) | open |
 | RTL against netlist | register by register | every register matched | met |
 | LVS | clean | matched | met |
-| static IR drop | 3% per rail | 0.205% VDD, 0.198% VSS | met |
-| power | workload | 66.3 mW (clock 26.9, macros 11.1) | recorded |
-| ECO | at most 1,500 instances | 427 cells added, resized or moved | met in count |
+| static IR drop | 3% per rail | 0.193% VDD, 0.197% VSS | met |
+| power | workload | 69.7 mW | recorded |
+| ECO | at most 1,500 instances | second run: 427 cells added, resized or moved; third run's ECO not signed off | met in count (second run) |
 
 The first route (commit 0e03e60) missed by 4.4 ns once extracted because every
 estimate used the technology LEF's wire capacitance, half of what extraction
