@@ -291,6 +291,28 @@ for {set round 1} {$round <= 4} {incr round} {
     puts "cts: round $round moved $moved SRAM clocks"
     if {!$moved} break
 }
+
+# Take out the tree buffers that the moves left without a load. The third run kept 69 of them.
+set removed 0
+while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || ![is_clock_net $net]} continue
+        set loads 0
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        if {!$loads && ![llength [$net getBTerms]]} { lappend idle [list $inst $net] }
+    }
+    if {![llength $idle]} break
+    foreach entry $idle {
+        lassign $entry inst net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "cts: $removed clock buffers without a load taken out"
 estimate_parasitics -placement
 
 # Re-read the constraints so that port budgets follow the tree
