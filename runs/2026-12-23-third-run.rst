@@ -245,8 +245,11 @@ loaded-driver count (757 endpoints miss 7.143 ns, worst -1.535 ns, against
 the cap of 1,500). Each of these also failed on its bad input. The target
 check had first failed there with the old count (956 unannotated drivers
 against 930), which 16dab13 replaced. The hand-off views were written
-(9 files). Utilization over the L reads 75.80% after routing (cells and
-macros, 4,275,808 um2 of core) and 56.85% over the core's box.
+(9 files). The strict antenna check of the GDS failed with 12 items (Ant.b,
+two on each layer from Metal2 to TopMetal2, cumulative ratios; 277 at the
+second sign-off) and rejected its bad case; not read by net. Utilization
+over the L reads 75.80% after routing (cells and macros, 4,275,808 um2 of
+core) and 56.85% over the core's box.
 
 Found and not changed
 ---------------------
@@ -256,8 +259,9 @@ Found and not changed
   global-route stage put 4,240 diodes in beside the SRAM inputs and the gates
   they drive. Not read further.
 - 69 clock buffers were left driving nothing once their gates had moved, and
-  the tree's 733 dummy loads drive nothing too. The moves should take those
-  buffers out.
+  the tree's 733 dummy loads drive nothing too. After this run the tree
+  stage takes out clock buffers without a load, in rounds; a trial of the
+  stage on this run's scan-stitched database took out 147 and left none.
 - The port-skew miss moved from late to early registers: some gates went to
   taps earlier than needed. The gate moves change each tap's load, which the
   correction rounds only partly follow.

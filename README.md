@@ -58,7 +58,8 @@ selector's age stamp can alias after a silence of a multiple of eight ticks
 SRAM edges (`make check-antenna-strict`) is in `make signoff`; on the base
 sign-off run it failed with 756 items, 154 of them on Metal4 and above
 (cumulative ratios), 37 of those within 15 um of an SRAM's pin edge. On the
-latest run it failed with 277 items, 55 of them on Metal4 and above.
+second sign-off it failed with 277 items, and on the third run's database
+before its ECO with 12 (Ant.b, two on each layer from Metal2 to TopMetal2).
 
 The design is one flat level, so there is no flat-timing script across a
 hierarchy.
