@@ -255,9 +255,12 @@ Found and not changed
 ---------------------
 
 - The load misses on register outputs (u_bse.pq_rsp_data, pq_mnt_rsp_data,
-  svc_mnt_rsp_data) are new. Sign-off counts antenna diodes as load, and the
-  global-route stage put 4,240 diodes in beside the SRAM inputs and the gates
-  they drive. Not read further.
+  svc_mnt_rsp_data) are new, and they are wire: the net of
+  u_bse.pq_rsp_data[4] has three loads (a register, an sg13g2_a22oi_1 and a
+  hold delay cell) and reads 346 fF, and that of pq_mnt_rsp_data[26] has
+  three as well. These engine response nets cross from the corner to the
+  tables, and global routing had estimated them below the limit. Repairing
+  them on extracted wires is the ECO stage's job, which is not signed off.
 - 69 clock buffers were left driving nothing once their gates had moved, and
   the tree's 733 dummy loads drive nothing too. After this run the tree
   stage takes out clock buffers without a load, in rounds; a trial of the
