@@ -201,8 +201,8 @@ The plan was sized as follows.
 
 - Current. Before any measurement, about 55,000 logic cells and 16 SRAMs
   at 135 MHz were estimated at 60 to 120 mW, which is 50 to 100 mA on each
-  rail at 1.2 V. The third run's sign-off before its ECO (its run record,
-  commit 028273d) measured 69.7 mW on the bench's workload at the typical
+  rail at 1.2 V. The third sign-off, on the fourth run's database before
+  its ECO (its run record, commit 028273d), measured 69.7 mW on the bench's workload at the typical
   corner. The second sign-off (commit 529e65b) measured 66.3 mW: clock
   26.9 mW, SRAMs 11.1 mW, leakage 0.03 mW. Glitch power is not in these
   figures, since the activity comes from a simulation without cell delays. The plan is sized for 200 mA, twice the
@@ -216,7 +216,7 @@ The plan was sized as follows.
   all of the block's drop is therefore in the rails and via stacks below
   TopMetal1, and it hardly depends on the TopMetal2 pitch. The same estimate
   at 235 mW, with these feed points, gives a worst static drop of 4.4 mV on
-  ``VDD`` and 4.0 mV on ``VSS``. The third run's sign-off before its ECO,
+  ``VDD`` and 4.0 mV on ``VSS``. The third sign-off, before the ECO,
   with the workload's activity and these feed points, measured 2.32 mV
   (0.193%) on ``VDD`` and 2.37 mV (0.197%) on ``VSS`` (the second, 2.46 mV
   and 2.38 mV; the first, with 366 feed points on ``VDD`` and 372 on

@@ -7,7 +7,8 @@ tree. Hold is not repaired before the tree. Records of the runs that decided
 something are beside this table.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in
 ``make signoff``, and it holds the figures of the latest sign-off run (the
-third run's sign-off before its ECO below, commit 028273d).
+third sign-off below, on the fourth run's database before its ECO,
+commit 028273d).
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +133,7 @@ third run's sign-off before its ECO below, commit 028273d).
      - 0 router violations; sign-off 0 markers
      - 1,877,893 (sign-off's cell area)
      - second-signoff
-   * - third run, signed off before its ECO
+   * - third sign-off (fourth run, before its ECO)
      - 37f500f to 028273d (stage inputs of 028273d)
      - detailed route; final stage, GDS and whole sign-off on that database,
        SIGNOFF OPEN
@@ -143,4 +144,4 @@ third run's sign-off before its ECO below, commit 028273d).
      - 0
      - 0 router violations; sign-off 0 markers
      - 2,103,574 (sign-off's cell area)
-     - third-run
+     - third-signoff

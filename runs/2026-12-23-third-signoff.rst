@@ -1,5 +1,5 @@
-Base revision: third full run, signed off before the ECO
-========================================================
+Base revision: third sign-off, before the ECO
+=============================================
 
 The fourth run through every stage, from synthesis, after the fixes that the
 second sign-off called for. Every stage ran with the inputs of commit 028273d

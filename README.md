@@ -7,15 +7,15 @@ built in IHP SG13G2 as one flat block with 16 SRAM macros on an L-shaped
 outline around the packet buffer, for a 135 MHz core clock in the base
 revision and 140 MHz after a timing ECO.
 
-![Routed block, third run before its ECO (commit 028273d)](runs/images/third-routed.png)
+![Routed block, fourth run before its ECO (commit 028273d)](runs/images/third-routed.png)
 
 ## Status
 
-Not signed off. The base revision has been through every stage and the
-whole sign-off in both modes three times. The latest sign-off ran on the
-third run's routed database before its ECO stage (stage inputs of commit
+Not signed off. The base revision has been through the whole sign-off in
+both modes three times. The latest sign-off ran on the fourth run's routed
+database before its ECO stage (stage inputs of commit
 028273d, final stage and GDS from that database; run record
-`runs/2026-12-23-third-run.rst`) and gives SIGNOFF OPEN: 24 checks pass,
+`runs/2026-12-23-third-signoff.rst`) and gives SIGNOFF OPEN: 24 checks pass,
 and slack, clocks, electrical and antenna miss. Their figures and causes
 stand in `signoff/pending`. The ECO stage of that run is not signed off.
 Figures below come from that sign-off unless a row names another. The RTL
@@ -48,7 +48,7 @@ specification's RTL freeze section).
 | LVS | clean | matched | met |
 | static IR drop | 3% per rail | 0.193% VDD, 0.197% VSS | met |
 | power | workload | 69.7 mW | recorded |
-| ECO | at most 1,500 instances | second run: 427 cells added, resized or moved; third run's ECO not signed off | met in count (second run) |
+| ECO | at most 1,500 instances | second run: 427 cells added, resized or moved; fourth run's ECO not signed off | met in count (second run) |
 
 The first route (commit 0e03e60) missed by 4.4 ns once extracted because every
 estimate used the technology LEF's wire capacitance, half of what extraction
@@ -58,8 +58,8 @@ selector's age stamp can alias after a silence of a multiple of eight ticks
 SRAM edges (`make check-antenna-strict`) is in `make signoff`; on the base
 sign-off run it failed with 756 items, 154 of them on Metal4 and above
 (cumulative ratios), 37 of those within 15 um of an SRAM's pin edge. On the
-second sign-off it failed with 277 items, and on the third run's database
-before its ECO with 12 (Ant.b, two on each layer from Metal2 to TopMetal2).
+second sign-off it failed with 277 items, and on the third, before the
+ECO, with 12 (Ant.b, two on each layer from Metal2 to TopMetal2).
 
 The design is one flat level, so there is no flat-timing script across a
 hierarchy.
