@@ -8,8 +8,10 @@ build folder. The database that the detailed-route stage left was then taken
 through the final stage, the GDS and the whole sign-off in a separate checkout
 of the same commit, in place of the ECO's output (its target check and views
 with the annotation count of 16dab13). That sign-off gives SIGNOFF OPEN: 24
-checks pass, and slack, clocks, electrical and antenna stay open. The ECO
-stage of the run itself is not part of this record.
+checks pass, and slack, clocks, electrical and antenna stay open. The run's
+own ``make signoff`` then went on through the ECO, the final stage, the GDS
+and the whole sign-off (the third sign-off), also SIGNOFF OPEN with the same
+four checks open; its figures are at the end.
 
 .. image:: images/third-routed.png
 
@@ -268,3 +270,53 @@ Found and not changed
 - The port-skew miss moved from late to early registers: some gates went to
   taps earlier than needed. The gate moves change each tap's load, which the
   correction rounds only partly follow.
+
+Sign-off after the ECO
+----------------------
+
+The ECO touched 501 cells (27 slew, load and fanout violations before it),
+routed all 91,591 signal nets again with no violation left, and left 32 nets
+over the antenna ratio. Flow, extracted: -1.271 ns before, -1.220 after
+(TNS -250.7), -1.484 at 7.143 ns; hold +0.130 slow, +0.035 fast. Stage
+times: eco 5,184 s, finish 99 s, GDS 9 s. The sign-off's summary line::
+
+    SIGNOFF OPEN ptm-base (not signed off): 25 passed; open: antenna, slack,
+    clocks, electrical; not applicable: frozen, rebuilt, levels, faults,
+    record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the ECO
+     - After the ECO (third sign-off)
+   * - setup, func, slow / typ / fast
+     - -1.074 (431 endpoints, TNS -200.2) / +1.281 / +1.930
+     - -1.004 (381 endpoints, TNS -170.5) / +1.362 / +1.971
+   * - hold, slow / typ / fast (both modes)
+     - +0.154 / +0.091 / +0.018
+     - +0.167 / +0.109 / +0.068
+   * - shift, setup slow
+     - +1.357
+     - +1.871
+   * - antenna
+     - 1 net
+     - 32 nets (worst 236.38 on Metal3)
+   * - clocks
+     - port skew 0.694 ns (356), typical slew 244.7 ps (15 pins)
+     - port skew 0.689 ns (379), typical slew 256.9 ps (14 pins)
+   * - electrical, slow
+     - 7 slew, 18 load misses
+     - 5 slew (worst A_BM[31] of u_svc_tbl.g_bank[1] at 0.700 ns), 6 load
+       misses (worst u_svc_tbl.g_bank[2].answer_next[39] at 346 fF)
+   * - IR drop, VDD / VSS; power
+     - 0.193% / 0.197%; 69.7 mW
+     - 0.190% / 0.199%; 69.8 mW
+   * - DRC, LVS, routing, rtl, equivalence, gate-level bench, lock
+     - pass
+     - pass
+
+``runs/signoff.csv`` holds this sign-off's figures (``--record``). The
+project's own checks that ``make signoff`` runs after the sign-off had not
+ended when this record was written, so they are not reported for the
+database after the ECO.

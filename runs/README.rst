@@ -7,8 +7,7 @@ tree. Hold is not repaired before the tree. Records of the runs that decided
 something are beside this table.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in
 ``make signoff``, and it holds the figures of the latest sign-off run (the
-third sign-off below, on the fourth run's database before its ECO,
-commit 028273d).
+third sign-off below, after the ECO, commit 028273d).
 
 .. list-table::
    :header-rows: 1
@@ -144,4 +143,14 @@ commit 028273d).
      - 0
      - 0 router violations; sign-off 0 markers
      - 2,103,574 (sign-off's cell area)
+     - third-signoff
+   * - third sign-off (fourth run, after its ECO)
+     - 37f500f to 028273d (stage inputs of 028273d)
+     - GDS and whole sign-off, SIGNOFF OPEN
+     - -1.004 sign-off; -1.220 / -1.484 flow, extracted after the ECO
+     - -384.5 (flow)
+     - +0.167 slow, +0.068 fast (sign-off)
+     - 0
+     - 0 router violations; sign-off 0 markers
+     - 2,110,169 (sign-off's cell area)
      - third-signoff

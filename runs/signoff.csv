@@ -5,16 +5,16 @@ ptm-base,bench_rx_cycles_per_1000,6000
 ptm-base,bench_switch_cycles,1554
 ptm-base,bench_tx_cycles_per_1000,6000
 ptm-base,bench_tx_link_latency,9
-ptm-base,cell_area_um2,2.10357e+06
+ptm-base,cell_area_um2,2.11017e+06
 ptm-base,core_area_um2,5.70108e+06
 ptm-base,die_area_um2,5.80909e+06
 ptm-base,excepted_endpoints,14265
 ptm-base,exceptions,20
-ptm-base,hold_slack_ns,0.018097
+ptm-base,hold_slack_ns,0.065123
 ptm-base,max_delays_ns,42.978
 ptm-base,period_ns,7.407
-ptm-base,power_mw,69.6547
-ptm-base,setup_slack_ns,-1.07436
+ptm-base,power_mw,69.7786
+ptm-base,setup_slack_ns,-1.00368
 ptm-base,synth_cells,55268
 ptm-base,timed_endpoints,95043
-ptm-base,wire_length_um,7.93093e+06
+ptm-base,wire_length_um,7.93681e+06

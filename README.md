@@ -11,24 +11,25 @@ revision and 140 MHz after a timing ECO.
 
 ## Status
 
-Not signed off. The base revision has been through the whole sign-off in
-both modes three times. The latest sign-off ran on the fourth run's routed
-database before its ECO stage (stage inputs of commit
-028273d, final stage and GDS from that database; run record
-`runs/2026-12-23-third-signoff.rst`) and gives SIGNOFF OPEN: 24 checks pass,
-and slack, clocks, electrical and antenna miss. Their figures and causes
-stand in `signoff/pending`. The ECO stage of that run is not signed off.
-Figures below come from that sign-off unless a row names another. The RTL
+Not signed off. The base revision has been through every stage and the
+whole sign-off in both modes three times. The latest run (`make signoff`,
+stage inputs of commit 028273d; run record
+`runs/2026-12-23-third-signoff.rst`) gives SIGNOFF OPEN: 25 checks pass,
+and slack, clocks, electrical and antenna miss. Its routed database before
+the ECO was also signed off (24 pass, the same four open). The figures and
+causes stand in `signoff/pending`. Figures below come from the sign-off
+after the ECO unless a row names another; the project's own checks are from
+the database before the ECO. The RTL
 and the outline were frozen at commit 2ce4885; two RTL changes have been
 made since, each with its reason (commits ab34a6c and 37f500f, see the
 specification's RTL freeze section).
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -1.074 ns in func, 431 of 48,235 endpoints, TNS -200.2 ns; flow -1.271 ns extracted | open: the queue tables' write-back in the cycle of the read needs an RTL change |
-| core clock, ECO | 140 MHz (7.143 ns) | flow: -1.535 ns extracted, 757 endpoints missing | open |
-| hold | 50 ps uncertainty, slow and fast | sign-off: +0.154 ns slow, +0.018 ns fast, both modes | met |
-| shift mode | scan timing | sign-off: setup +1.357 ns, hold +0.018 ns | met |
+| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -1.004 ns in func, 381 of 48,235 endpoints, TNS -170.5 ns; flow -1.220 ns extracted | open: the queue tables' write-back in the cycle of the read needs an RTL change |
+| core clock, ECO | 140 MHz (7.143 ns) | flow: -1.484 ns extracted; before the ECO 757 endpoints missing (target check) | open |
+| hold | 50 ps uncertainty, slow and fast | sign-off: +0.167 ns slow, +0.068 ns fast, both modes | met |
+| shift mode | scan timing | sign-off: setup +1.871 ns, hold +0.068 ns | met |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
 | receive throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
 | line 0 / line 1 transmit | 6,000 cycles per 1,000 | 5,355 / 5,379 | met (bench) |
@@ -41,14 +42,14 @@ specification's RTL freeze section).
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | met |
 | global routing | no overflow | 0 | met |
 | detailed routing | no violations | 0 (router); sign-off DRC 0 markers | met |
-| antenna | kit rules | 1 net over the ratio, 238.15 on Metal2 | open |
-| slew, load, fanout | Liberty limits | 7 SRAM inputs over their slew limit and 18 register outputs over 300 fF at the slow corner, one SRAM write enable over its slew limit at typical and fast; no SRAM output over its load, no fanout miss | open |
-| clocks | skew and slew limits | port skew 0.694 ns against 0.5 (356 registers); clock slew 244.7 ps against 150 at the typical corner (15 pins) | open |
+| antenna | kit rules | 32 nets over the ratio after the ECO's reroute (1 before it) | open |
+| slew, load, fanout | Liberty limits | 5 SRAM mask inputs over their slew limit and 6 register outputs over 300 fF at the slow corner; no SRAM output over its load, no fanout miss | open |
+| clocks | skew and slew limits | port skew 0.689 ns against 0.5 (379 registers); clock slew 256.9 ps against 150 at the typical corner (14 pins) | open |
 | RTL against netlist | register by register | every register matched | met |
 | LVS | clean | matched | met |
-| static IR drop | 3% per rail | 0.193% VDD, 0.197% VSS | met |
-| power | workload | 69.7 mW | recorded |
-| ECO | at most 1,500 instances | second run: 427 cells added, resized or moved; fourth run's ECO not signed off | met in count (second run) |
+| static IR drop | 3% per rail | 0.190% VDD, 0.199% VSS | met |
+| power | workload | 69.8 mW | recorded |
+| ECO | at most 1,500 instances | 501 cells added, resized or moved | met in count |
 
 The first route (commit 0e03e60) missed by 4.4 ns once extracted because every
 estimate used the technology LEF's wire capacitance, half of what extraction
