@@ -20,12 +20,35 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 # Put each SRAM read register in the rows beside its output pin. A read output may drive 64 fF,
 # and the placer, pulled by the logic behind the registers, had left 69 of them at up to 93 fF.
 # Even bits take the first row past the macro's halo, odd bits the second, so that the 16.8 um
-# registers fit the 11.24 um pin pitch. Repair then buffers the wires on from the registers.
+# registers fit the 11.24 um pin pitch. Where gates sit between the pin and its register (the
+# queue tables zero the banks not read), the gates take those two rows and the register the
+# next two. Repair then buffers the wires on from the registers.
+proc read_path {net} {
+    set cells {}
+    while {[llength $cells] < 4} {
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { lappend loads [$load getInst] }
+        }
+        if {[llength $loads] != 1} { return {} }
+        set cell [lindex $loads 0]
+        lappend cells $cell
+        if {[regexp {^sg13g2_s?df} [[$cell getMaster] getName]]} { return $cells }
+        set net NULL
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+        }
+        if {$net eq "NULL"} { return {} }
+    }
+    return {}
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_step [expr {round($row_height * $dbu)}]
 set halo_step [expr {round($macro_halo * $dbu)}]
 set pulled 0
+set gated 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} continue
     set box [$inst getBBox]
@@ -33,18 +56,35 @@ foreach inst [$block getInsts] {
         if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        set loads {}
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal]} { lappend loads [$load getInst] }
-        }
-        if {[llength $loads] != 1 || ![regexp {^sg13g2_s?df} [[[lindex $loads 0] getMaster] getName]]} {
+        set cells [read_path $net]
+        if {$cells eq ""} {
             error "place_global: [$inst getName]/A_DOUT\[$bit\] does not drive one read register"
         }
-        set register [lindex $loads 0]
+        set register [lindex $cells end]
+        set gates [lrange $cells 0 end-1]
         lassign [$iterm getAvgXY] found pin_x pin_y
-        set x [expr {$pin_x - [[$register getMaster] getWidth] / 2}]
         set row [expr {$bit % 2}]
-        if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+        set below [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
+
+        # place the gates in a line at the pin, then the register past them
+        set width 0
+        foreach gate $gates { incr width [[$gate getMaster] getWidth] }
+        set x [expr {$pin_x - $width / 2}]
+        foreach gate $gates {
+            if {$below} {
+                set y [expr {[$box yMin] - $halo_step - ($row + 1) * $row_step}]
+            } else {
+                set y [expr {[$box yMax] + $halo_step + $row * $row_step}]
+            }
+            $gate setLocation $x $y
+            incr x [[$gate getMaster] getWidth]
+        }
+        if {$gates ne ""} {
+            incr row 2
+            incr gated
+        }
+        set x [expr {$pin_x - [[$register getMaster] getWidth] / 2}]
+        if {$below} {
             set y [expr {[$box yMin] - $halo_step - ($row + 1) * $row_step}]
         } else {
             set y [expr {[$box yMax] + $halo_step + $row * $row_step}]
@@ -53,7 +93,7 @@ foreach inst [$block getInsts] {
         incr pulled
     }
 }
-puts "place_global: $pulled SRAM read registers placed at their pins"
+puts "place_global: $pulled SRAM read registers placed at their pins, $gated behind gates"
 
 # Repair slew, capacitance and fanout
 estimate_wires
