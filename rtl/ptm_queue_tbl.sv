@@ -214,10 +214,11 @@ module ptm_queue_tbl
   assign head_bank = hw_service[1:0];
 
   // Refuse reads at the maintenance slot and where their write would land on
-  // it. A waiting head write goes ahead of a read of its bank.
+  // it. A waiting head write goes ahead of a read of its bank. No traffic read
+  // goes beside a maintenance read, because the banks' read data are ORed.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      read_ok[b] = !init_q && !write_slot[b] && !maintenance_go[b]
+      read_ok[b] = !init_q && !write_slot[b] && !maintenance_go[b] && !(|read_go)
                 && !(command_pending[b] && (phase == 3'd0 || phase == 3'(6 - WRITE_LATENCY)))
                 && !(hw_req && head_bank == 2'(b));
     end
@@ -331,6 +332,7 @@ module ptm_queue_tbl
       read_any <= 1'b0;
     end else begin
       read_any <= |bank_read;
+      assert ($onehot0(bank_read));
     end
   end
 
