@@ -183,6 +183,7 @@ module ptm_queue_tbl
   // depend on registers only. The write landing on the slot is already known.
   logic [3:0] slot_write;
   logic [3:0] read_go;
+  logic       read_go_any;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -195,7 +196,9 @@ module ptm_queue_tbl
     if (!rst_n) begin
       maintenance_go <= '0;
       read_go <= '0;
+      read_go_any <= 1'b0;
     end else begin
+      read_go_any <= !init_q && !init_active && phase == 3'd5 && |read_choice;
       for (int b = 0; b < 4; b++) begin
         maintenance_go[b] <= !init_q && !init_active && phase == 3'd5 && command_pending[b] && !slot_write[b]
                           && (command_head[b].write || read_choice[b]);
@@ -218,7 +221,7 @@ module ptm_queue_tbl
   // goes beside a maintenance read, because the banks' read data are ORed.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      read_ok[b] = !init_q && !write_slot[b] && !maintenance_go[b] && !(|read_go)
+      read_ok[b] = !init_q && !write_slot[b] && !maintenance_go[b] && !read_go_any
                 && !(command_pending[b] && (phase == 3'd0 || phase == 3'(6 - WRITE_LATENCY)))
                 && !(hw_req && head_bank == 2'(b));
     end

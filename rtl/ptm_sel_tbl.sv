@@ -115,6 +115,19 @@ module ptm_sel_tbl
   // and a maintenance read keeps traffic reads off every bank, so at most one
   // bank holds data.
   logic [3:0] maintenance_read_go;
+  logic [3:0] maintenance_read_next;
+  logic       maintenance_read_any;
+
+  // Register the OR a cycle ahead, so that the grant does not gather the four
+  // banks' go registers across the die.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      maintenance_read_any <= 1'b0;
+    end else begin
+      maintenance_read_any <= |maintenance_read_next;
+      assert (maintenance_read_any == |maintenance_read_go);
+    end
+  end
 
   assign rd_data = read_all[0] | read_all[1] | read_all[2] | read_all[3];
 
@@ -239,8 +252,9 @@ module ptm_sel_tbl
     // A traffic read is refused when the bank is busy now, and at phase 3 while a
     // command waits, because its write-back would land on the maintenance slot.
     assign bank_open[b] = !init_q & !traffic_write[2] & !go & !(head_valid & phase == 3'd3)
-                        & !(|maintenance_read_go);
+                        & !maintenance_read_any;
     assign maintenance_read_go[b] = go & (head_op != MNT_WRITE);
+    assign maintenance_read_next[b] = go_next & (head_op != MNT_WRITE);
 
     // track a maintenance read, any command other than a write
     always_ff @(posedge clk or negedge rst_n) begin
