@@ -226,7 +226,9 @@ result being formed or a write pending, because it would otherwise land
 between that op's read and its write and be overwritten with the old head.
 Each bank's read data register loads on every read of its table and holds zero
 when another bank was read, so the table's read data is the OR of its four
-banks' registers.
+banks' registers. The selector table does the same. Because of the OR, neither
+table grants a traffic read in a cycle in which a maintenance read goes to any
+bank.
 
 Each line port has its own answer FIFO, and its scheduler picks only while it
 holds a credit for a free entry. ``lnk_rd_ready`` therefore never depends on
@@ -499,6 +501,16 @@ Changes after the freeze:
        tables' read select and read data through the depth compare into
        the bit masks of four banks, whose clock leads by 1.4 ns, and the
        read select fanned out through seven buffers.
+   * - 7fb5e0a, d3e6176
+     - The queue pipeline registers both forwarding sources and their
+       matches and chooses in stage 2. The selector table's read data
+       registers also hold zero for banks not read, and both tables refuse
+       traffic reads in a cycle with a maintenance read on any bank, from a
+       flag registered a cycle ahead.
+     - The first placement of ecf2a5c read -1.72 ns: the new forwarding
+       select came from the depth compare, and the selector's read-bank
+       select reached 32 bits of four banks. The ORed read data would mix
+       a maintenance read with a traffic read of another bank.
 
 Decisions
 ---------
