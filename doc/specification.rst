@@ -500,7 +500,7 @@ Changes after the freeze:
      - The third sign-off's setup miss (-1.004 ns) ran from the queue
        tables' read select and read data through the depth compare into
        the bit masks of four banks, whose clock leads by 1.4 ns, and the
-       read select fanned out through seven buffers.
+       read select fanned out through eight buffers.
    * - 7fb5e0a, d3e6176
      - The queue pipeline registers both forwarding sources and their
        matches and chooses in stage 2. The selector table's read data
