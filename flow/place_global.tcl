@@ -21,8 +21,9 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 # and the placer, pulled by the logic behind the registers, had left 69 of them at up to 93 fF.
 # Even bits take the first row past the macro's halo, odd bits the second, so that the 16.8 um
 # registers fit the 11.24 um pin pitch. Where gates sit between the pin and its register (the
-# queue and selector tables zero the banks not read), the gates take those two rows and the
-# register the next two. Where timing-driven placement has buffered the path so that it no longer
+# queue and selector tables zero the banks not read), they go in the same row, just ahead of the
+# register. With the registers two rows further out, global routing left 1,983 overflow beside
+# the east queue banks. Where timing-driven placement has buffered the path so that it no longer
 # runs through single loads, only the pin's own load is placed. Repair then buffers the wires on
 # from the registers.
 proc single_load {net} {
@@ -88,21 +89,15 @@ foreach inst [$block getInsts] {
             continue
         }
 
-        # place the gates in a line at the pin, then the register two rows on
-        set register [lindex $cells end]
-        set gates [lrange $cells 0 end-1]
+        # place the gates and then the register in one line, centred on the pin
         set width 0
-        foreach gate $gates { incr width [[$gate getMaster] getWidth] }
+        foreach cell $cells { incr width [[$cell getMaster] getWidth] }
         set x [expr {$pin_x - $width / 2}]
-        foreach gate $gates {
-            $gate setLocation $x [read_row_y $box $pin_y $row]
-            incr x [[$gate getMaster] getWidth]
+        foreach cell $cells {
+            $cell setLocation $x [read_row_y $box $pin_y $row]
+            incr x [[$cell getMaster] getWidth]
         }
-        if {$gates ne ""} {
-            incr row 2
-            incr gated
-        }
-        $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] [read_row_y $box $pin_y $row]
+        if {[llength $cells] > 1} { incr gated }
         incr pulled
     }
 }
