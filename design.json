@@ -70,17 +70,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency+resync",
       "+test=core_reset",
       "+test=mgmt_reset",
       "+test=g8031",
       "+test=release_race",
       "+test=copy_skew",
-      "+test=resync",
       "+test=line_stall",
       "+test=provision",
       "+test=discard",
-      "+test=counters"
+      "+test=counters",
+      "+test=table_reads"
     ]
   },
   "spec": "doc/specification.rst",

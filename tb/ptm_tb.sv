@@ -206,11 +206,12 @@ module ptm_tb;
     forever #(MGMT_PERIOD_NS / 2.0) mgmt_clk = ~mgmt_clk;
   end
 
-  // watchdog
+  // watchdog, counted from the start of each run
   longint watchdog = 400000;
+  longint run_start = 0;
 
   always @(negedge clk) begin
-    if (ptm_tb_model::now > watchdog)
+    if (ptm_tb_model::now - run_start > watchdog)
       fail($sformatf("watchdog: the run is still going after %0d cycles", watchdog));
   end
 
@@ -218,12 +219,32 @@ module ptm_tb;
   // runs
 
   string test;
+  string runs [$];
 
+  // Runs joined by "+" go one after another in one simulation, each from its own start-up. The
+  // sign-off list takes at most twelve entries, so short runs share one.
   initial begin
+    int from;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    $display("ptm_tb: run %s, clk period %.3f ns", test, period_ns);
-    case (test)
+    from = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == "+") begin
+        runs.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (runs[i]) begin
+      run_start = ptm_tb_model::now;
+      run(runs[i]);
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  task automatic run(input string name);
+    $display("ptm_tb: run %s, clk period %.3f ns", name, period_ns);
+    case (name)
       "workload": run_workload();
       "latency": run_latency();
       "core_reset": run_core_reset();
@@ -236,12 +257,11 @@ module ptm_tb;
       "provision": run_provision();
       "discard": run_discard();
       "counters": run_counters();
-      default: fail($sformatf("unknown test %s", test));
+      "table_reads": run_table_reads();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    ptm_tb_model::info($sformatf("run %s done", test));
-    $display("BENCH PASS");
-    $finish;
-  end
+    ptm_tb_model::info($sformatf("run %s done", name));
+  endtask
 
   // ---------------------------------------------------------------------------
   // workload: full load both ways, 1+1 and 1:1, bulk switch in mid-window
@@ -422,6 +442,7 @@ module ptm_tb;
       ptm_tb_model::append_first.delete(h);
       ptm_tb_model::append_second.delete(h);
     end
+    ptm_tb_model::latency_watch = 0;
     $display("FIGURE tx_link_latency %0d", worst);
     if (worst > 9)
       fail($sformatf("cli_tx to lnk_wr latency is %0d cycles, the limit is 9", worst));
@@ -1615,6 +1636,124 @@ module ptm_tb;
     step::reg_write(ADDR_DEPTH_LIMIT, 1024);
     step::reg_write(ADDR_LATE_WINDOW, 512);
     step::reg_write(ADDR_GROUP_CFG + 1, 32'h0005_0001);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // table_reads: register reads of every table beside traffic in all four banks
+
+  localparam int TABLE_READ_SLOTS = 3000;
+
+  task automatic run_table_reads();
+    int busy [$];
+    int quiet [$];
+    bit carries_traffic [int];
+    int one_plus_one [$];
+    int one_to_one [2][$];
+    int reads [4];
+    int total;
+    longint start;
+    longint longest;
+    longint next_stall;
+    watchdog = 80000;
+    step::start_up();
+    step::configure(99, 255, 5);
+
+    // provision 24 services with traffic, six in each bank, on both working ports and classes
+    for (int i = 0; i < 24; i++) begin
+      int s;
+      s = 4 * (7 * i + 3) + i % 4;
+      busy.push_back(s);
+      carries_traffic[s] = 1;
+      step::provision(s, 1, i % 3 != 0, (i / 4) % 2, (i / 2) % 2);
+      if (i % 3 == 0)
+        one_to_one[(i / 4) % 2].push_back(s);
+      else
+        one_plus_one.push_back(s);
+    end
+
+    // provision 8 quiet services, two in each bank
+    for (int i = 0; i < 8; i++) begin
+      quiet.push_back(700 + i);
+      step::provision(700 + i, 1, i % 3 != 0, i / 4, (i / 2) % 2);
+    end
+    ptm_tb_model::info("table_reads: 24 services with traffic and 8 quiet ones provisioned");
+
+    // Offer one descriptor per six cycles on each input, each at a random cycle of its six, so that
+    // traffic reads meet the maintenance slot in every bank.
+    ptm_tb_model::round_trip = 32;
+    start = step::now() + 20;
+    for (int k = 0; k < TABLE_READ_SLOTS; k++) begin
+      longint at;
+      at = start + 6 * k;
+      void'(step::tx_item(busy[k % 24], at + $urandom_range(5, 0)));
+      if (k % 4 != 3) begin
+        step::rx_pair(one_plus_one[(k - k / 4) % 16], at + $urandom_range(5, 0), k % 5 - 2, 1);
+      end else begin
+        for (int port = 0; port < 2; port++) begin
+          int s;
+          int seq;
+          s = one_to_one[port][(k / 4) % 4];
+          seq = ptm_tb_model::rx_next[s];
+          ptm_tb_model::rx_next[s] = (seq + 1) & 16'hffff;
+          void'(step::rx_item(port, s, seq, at + $urandom_range(5, 0)));
+          ptm_tb_model::expect_delivery(s, seq);
+        end
+      end
+    end
+    ptm_tb_model::info("table_reads: traffic running");
+
+    // Read entries back to back until the traffic ends, most of them of services with traffic.
+    // Both line outputs stop for 240 cycles in every 1,200, so that the queues read hold frames.
+    reads = '{0, 0, 0, 0};
+    total = 0;
+    longest = 0;
+    next_stall = start + 600;
+    while (step::now() < start + 6 * TABLE_READ_SLOTS) begin
+      int pick;
+      int s;
+      int t;
+      longint began;
+      if (step::now() >= next_stall) begin
+        ptm_tb_model::sink_stall_until[1] = step::now() + 240;
+        ptm_tb_model::sink_stall_until[2] = step::now() + 240;
+        next_stall += 1200;
+      end
+      pick = $urandom_range(19, 0);
+      if (pick < 14)
+        s = busy[$urandom_range(23, 0)];
+      else if (pick < 17)
+        s = quiet[$urandom_range(7, 0)];
+      else
+        s = $urandom_range(NUM_SERVICES - 1, 0);
+      pick = $urandom_range(11, 0);
+      t = pick == 0 ? TABLE_SERVICE : pick < 4 ? TABLE_WORKING : pick < 7 ? TABLE_PROTECTION : TABLE_SELECTOR;
+      began = step::now();
+      if (carries_traffic.exists(s))
+        step::check_table_live(t, s);
+      else
+        step::check_table(t, s);
+      if (step::now() - began > longest)
+        longest = step::now() - began;
+      reads[t]++;
+      total++;
+      if (total % 25 == 0)
+        ptm_tb_model::info($sformatf("table_reads: %0d entries read (service %0d, working %0d, protection %0d, selector %0d)",
+                                     total, reads[0], reads[1], reads[2], reads[3]));
+    end
+    ptm_tb_model::info($sformatf("table_reads: %0d entries read during traffic, the longest in %0d cycles", total, longest));
+
+    // drain, then read every queue of the services with traffic
+    step::drain(30000);
+    ptm_tb_model::info("table_reads: drained");
+    foreach (busy[i]) begin
+      step::check_table(TABLE_WORKING, busy[i]);
+      step::check_table(TABLE_PROTECTION, busy[i]);
+    end
+    ptm_tb_model::info("table_reads: every queue of the services with traffic reads depth 0");
+    for (int b = 0; b < 4; b++) begin
+      step::check_tables(busy[b]);
+    end
+    step::check_counters();
   endtask
 
 endmodule

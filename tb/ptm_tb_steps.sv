@@ -126,6 +126,83 @@ package ptm_tb_steps;
       ptm_tb_model::info($sformatf("table entries of service %0d match", s));
     endtask
 
+    // Compare one entry of a service that carries traffic, with no sweep running. The fields that
+    // traffic changes must lie between the model's values before and after the read. The table
+    // stamps a transmit descriptor a few cycles after the model, and takes a receive decision a few
+    // cycles before it.
+    static task automatic check_table_live(input int table_index, input int s);
+      logic [63:0] value;
+      logic [63:0] expected;
+      logic [63:0] mask;
+      longint stamped_before;
+      int expected_before;
+      int expected_after;
+      bit sync_before;
+      int ahead;
+      int depth;
+      bit p;
+      string names [4];
+      names = '{"service", "working queue", "protection queue", "selector"};
+      stamped_before = ptm_tb_model::services[s].stamped;
+      expected_before = ptm_tb_model::services[s].expected;
+      sync_before = ptm_tb_model::services[s].sync;
+      read_table(table_index, s, value);
+
+      // fixed fields
+      case (table_index)
+        TABLE_SERVICE: begin
+          ptm_tb_model::service_entry(s, expected, mask);
+          mask[21:6] = '0;
+          mask[63:32] = '0;
+        end
+        TABLE_WORKING, TABLE_PROTECTION: begin
+          ptm_tb_model::queue_entry(s, table_index == TABLE_PROTECTION, expected, mask);
+          mask = 64'hffff_d000_0000_0000;
+        end
+        default: begin
+          ptm_tb_model::selector_entry(s, expected, mask);
+          mask[31:4] = '0;
+        end
+      endcase
+      if ((value & mask) !== (expected & mask))
+        fail($sformatf("%s entry of service %0d reads %016h during traffic, expected %016h under mask %016h",
+                       names[table_index], s, value, expected, mask));
+
+      // fields that traffic moves
+      case (table_index)
+        TABLE_SERVICE: begin
+          if (value[63:32] + 64'd1 < stamped_before || value[63:32] > ptm_tb_model::services[s].stamped
+              || value[21:6] != value[47:32])
+            fail($sformatf("service entry of service %0d counts %0d frames with next sequence %0d, the model stamped %0d to %0d",
+                           s, value[63:32], value[21:6], stamped_before, ptm_tb_model::services[s].stamped));
+        end
+        TABLE_WORKING, TABLE_PROTECTION: begin
+          p = table_index == TABLE_PROTECTION;
+          depth = int'(value[43:32]);
+          if (depth > ptm_tb_model::depth_limit)
+            fail($sformatf("%s entry of service %0d holds depth %0d, DEPTH_LIMIT is %0d",
+                           names[table_index], s, depth, ptm_tb_model::depth_limit));
+          if (depth > 0) begin
+            int ends [2];
+            ends = '{int'(value[15:0]), int'(value[31:16])};
+            foreach (ends[i]) begin
+              if (ptm_tb_model::handles[ends[i]].service != s || !ptm_tb_model::handles[ends[i]].appended[p])
+                fail($sformatf("%s entry of service %0d reads head %s tail %s at depth %0d, handle %s was never appended there",
+                               names[table_index], s, hex16(ends[0]), hex16(ends[1]), depth, hex16(ends[i])));
+            end
+          end
+        end
+        default: begin
+          expected_after = ptm_tb_model::services[s].expected;
+          ahead = int'(value[20:5]) - expected_before;
+          if (value[4] ? (ahead & 16'hffff) > ((expected_after - expected_before) & 16'hffff)
+                       : sync_before || value[20:5] != 0)
+            fail($sformatf("selector entry of service %0d reads sync %0d expected %0d, the model expected %0d to %0d",
+                           s, value[4], value[20:5], expected_before, expected_after));
+        end
+      endcase
+    endtask
+
     // The tick stamps of two selector entries must differ by the age ticks between their last
     // acceptances. The tick counter's phase is not seen, and the acceptance times are known to a few cycles.
     static task automatic check_tick_stamps(input int first, input int second);
