@@ -47,7 +47,11 @@ removing the forwarding from the write register or the head-write wait fails
 three bench runs each. The queue-manager Murphi model was changed to write a
 cycle after the result and passes (687,281 states), and its two new variants
 fail as they must. No bench run issued a register read of a queue or selector
-table beside traffic: removing either refusal still passed all 16 runs.
+table beside traffic, and removing either refusal still passed every run. The
+bench run ``table_reads`` (149c880) now reads all four tables through the
+register port beside traffic in every bank. On the RTL of 4628152 it fails
+with either refusal removed, on the queue table's assertion and on a frame
+freed with no drop rule, and passes without the edits.
 
 Starts
 ------
