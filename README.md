@@ -12,21 +12,29 @@ revision and 140 MHz after a timing ECO.
 ## Status
 
 Not signed off. The base revision has been through every stage and the
-whole sign-off in both modes three times. The latest run (`make signoff`,
-stage inputs of commit 028273d; run record
+whole sign-off in both modes three times. The latest sign-off (`make
+signoff`, stage inputs of commit 028273d; run record
 `runs/2026-12-23-third-signoff.rst`) gives SIGNOFF OPEN: 25 checks pass,
 and slack, clocks, electrical and antenna miss. Its routed database before
 the ECO was also signed off (24 pass, the same four open). The figures and
-causes stand in `signoff/pending`. Figures below come from the sign-off
-after the ECO unless a row names another; the project's own checks are from
-the database before the ECO. The RTL
-and the outline were frozen at commit 2ce4885; two RTL changes have been
-made since, each with its reason (commits ab34a6c and 37f500f, see the
-specification's RTL freeze section).
+causes stand in `signoff/pending`, and the figures below come from that
+sign-off after the ECO unless a row names another.
+
+The RTL and the outline were frozen at commit 2ce4885. Five RTL changes have
+been made since, each with its reason (see the specification's RTL freeze
+section). The last three (ecf2a5c, 7fb5e0a, d3e6176) answer the third
+sign-off's setup miss: the queue tables write back a cycle after the result,
+and the queue and selector tables OR zeroed bank read data in place of a
+select. They have been through placement, the clock tree and global routing
+only (`runs/2026-12-23-queue-write-back.rst`): setup after the tree -0.239 ns
+against -0.431 ns for the third run, but global routing left 1,983 overflow
+beside the east queue banks, so no routed database or sign-off exists for
+the current RTL. Commit 4628152 changes the read-register placement for
+that overflow and has not been routed.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -1.004 ns in func, 381 of 48,235 endpoints, TNS -170.5 ns; flow -1.220 ns extracted | open: the queue tables' write-back in the cycle of the read needs an RTL change |
+| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -1.004 ns in func, 381 of 48,235 endpoints, TNS -170.5 ns; flow -1.220 ns extracted | open: the RTL change is made (ecf2a5c to d3e6176, -0.239 ns after the tree), not yet routed |
 | core clock, ECO | 140 MHz (7.143 ns) | flow: -1.484 ns extracted; before the ECO 757 endpoints missing (target check) | open |
 | hold | 50 ps uncertainty, slow and fast | sign-off: +0.167 ns slow, +0.068 ns fast, both modes | met |
 | shift mode | scan timing | sign-off: setup +1.871 ns, hold +0.068 ns | met |
