@@ -6,8 +6,12 @@ worst paths called for. It ran at 12 threads in a fresh clone with an empty
 build folder, through placement, the clock tree and global routing. Global
 routing left 1,983 overflow after its 50 extra iterations, so the stage
 fails and detailed routing was not started. No sign-off ran on this RTL.
-The figures of the third sign-off (commit 028273d) therefore still stand in
-the README and in ``signoff/pending``.
+
+The change was then taken off main (9c3fbf2) and kept on the branch
+``queue-write-back``, for two reasons: the overflow, and the mutant check,
+which fell to 25 of 30 (the bar is 26) on the new draw. Main keeps the RTL of
+the third sign-off (commit 028273d), whose figures stand in the README and in
+``signoff/pending``. The bench run ``table_reads`` stays on main.
 
 .. image:: images/fifth-placed.png
 
@@ -151,6 +155,33 @@ data of all four banks runs to the OR. That is the likely cause, but it was
 not confirmed by a trial. The next step is to read the congestion map at that
 place and try, at global route, the read registers back in the first two rows
 with the gates, before detailed routing is started again.
+
+A trial on the branch (4628152) put the read gates in the same row as their
+register. Its placement matched the run's (-0.814 ns), and the tree stage
+ended at -0.355 ns (3,614 delay cells, hold +0.042 / +0.033 ns). Its global
+route had not finished when this record was written.
+
+Mutants on the new draw
+-----------------------
+
+The mutant draw comes from the text of each expression, and the RTL changes
+moved it: on 149c880 the check caught 25 of 30 over all modules. The new
+survivors, read from ``mutants.csv`` and the mutated netlist:
+
+- ``rtl/ptm_bridge.sv:237``, one AND of the carry chain in the high half of
+  the transmit frame count inverted. It changes the count only when bits 5 to
+  7 of the high half are set, so past 0x00E0_0000 frames, which no short run
+  reaches. The workload, latency, resync and release_race runs pass with it.
+- ``rtl/ptm_qm_pipe.sv:348``, the protection pipeline's request stuck low in
+  the cycle after a grant. The pipeline then issues at most every other
+  cycle, which the sustained load needs only a third of. The workload's line
+  figures move from 5,332 / 5,380 to 5,376 / 5,404 cycles per 1,000, inside
+  the specified 6,000.
+
+The other three (the queue table's maintenance read choice, the selector's
+early write notice on a read, and the fault synchronizer's second stage
+without reset) survived the earlier draw too. A test that reaches one of the
+two new survivors through the ports is still to be written.
 
 Not run
 -------

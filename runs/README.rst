@@ -154,7 +154,7 @@ third sign-off below, after the ECO, commit 028273d).
      - 0 router violations; sign-off 0 markers
      - 2,110,169 (sign-off's cell area)
      - third-signoff
-   * - queue write-back (fifth run)
+   * - queue write-back (fifth run, branch queue-write-back)
      - ecf2a5c to d3e6176 (stage inputs of d3e6176)
      - global route, stopped on 1,983 overflow
      - -0.814 / -1.078 at detailed placement; -0.239 / -0.503 after the tree

@@ -20,21 +20,20 @@ the ECO was also signed off (24 pass, the same four open). The figures and
 causes stand in `signoff/pending`, and the figures below come from that
 sign-off after the ECO unless a row names another.
 
-The RTL and the outline were frozen at commit 2ce4885. Five RTL changes have
-been made since, each with its reason (see the specification's RTL freeze
-section). The last three (ecf2a5c, 7fb5e0a, d3e6176) answer the third
-sign-off's setup miss: the queue tables write back a cycle after the result,
+The RTL and the outline were frozen at commit 2ce4885. Two RTL changes have
+been made since, each with its reason (commits ab34a6c and 37f500f, see the
+specification's RTL freeze section). A third, which answers the third
+sign-off's setup miss (the queue tables write back a cycle after the result,
 and the queue and selector tables OR zeroed bank read data in place of a
-select. They have been through placement, the clock tree and global routing
-only (`runs/2026-12-23-queue-write-back.rst`): setup after the tree -0.239 ns
+select), is kept on the branch `queue-write-back` and is not on main. Its run
+(`runs/2026-12-23-queue-write-back.rst`) reached -0.239 ns after the tree,
 against -0.431 ns for the third run, but global routing left 1,983 overflow
-beside the east queue banks, so no routed database or sign-off exists for
-the current RTL. Commit 4628152 changes the read-register placement for
-that overflow and has not been routed.
+beside the east queue banks, and its mutant draw caught 25 of 30 against a
+bar of 26.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -1.004 ns in func, 381 of 48,235 endpoints, TNS -170.5 ns; flow -1.220 ns extracted | open: the RTL change is made (ecf2a5c to d3e6176, -0.239 ns after the tree), not yet routed |
+| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -1.004 ns in func, 381 of 48,235 endpoints, TNS -170.5 ns; flow -1.220 ns extracted | open: the RTL change on the branch queue-write-back (-0.239 ns after the tree) stopped at global routing |
 | core clock, ECO | 140 MHz (7.143 ns) | flow: -1.484 ns extracted; before the ECO 757 endpoints missing (target check) | open |
 | hold | 50 ps uncertainty, slow and fast | sign-off: +0.167 ns slow, +0.068 ns fast, both modes | met |
 | shift mode | scan timing | sign-off: setup +1.871 ns, hold +0.068 ns | met |
