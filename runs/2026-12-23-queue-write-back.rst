@@ -165,7 +165,7 @@ Mutants on the new draw
 -----------------------
 
 The mutant draw comes from the text of each expression, and the RTL changes
-moved it: on 149c880 the check caught 25 of 30 over all modules. The new
+moved it: on a373002 (the RTL of d3e6176) the check caught 25 of 30 over all modules. The new
 survivors, read from ``mutants.csv`` and the mutated netlist:
 
 - ``rtl/ptm_bridge.sv:237``, one AND of the carry chain in the high half of
