@@ -151,15 +151,17 @@ Every one of the 1,983 overflowing edges is horizontal, and they gather at x
 queue banks. The nets named there are the queue banks' read data registers,
 their write data and the read-register clocks. The read gates and registers
 now take four rows at each macro's output edge instead of two, and the read
-data of all four banks runs to the OR. That is the likely cause, but it was
-not confirmed by a trial. The next step is to read the congestion map at that
-place and try, at global route, the read registers back in the first two rows
-with the gates, before detailed routing is started again.
+data of all four banks runs to the OR. A trial with the gates and register in
+one row (below) lowered the overflow to 1,218 but did not clear it. The next
+step is to read the congestion map and the layout picture at that place before
+another start.
 
 A trial on the branch (4628152) put the read gates in the same row as their
 register. Its placement matched the run's (-0.814 ns), and the tree stage
 ended at -0.355 ns (3,614 delay cells, hold +0.042 / +0.033 ns). Its global
-route had not finished when this record was written.
+route still left 1,218 overflow after 50 extra iterations (17 / 4 at the
+worst edges, demand 31.28%), so the rows of the read registers are at most
+part of the cause. The trial was stopped there.
 
 Mutants on the new draw
 -----------------------
