@@ -13,6 +13,129 @@ set_dont_use [concat $repair_dont_use $buffer_dont_use]
 
 set block [ord::get_db_block]
 
+# Clock-slew limit of this stage, on extracted wires. The tree stage repairs to 0.19 ns at the slow
+# corner on estimated wires; the seventh run's routed tree then read up to 0.308 ns at the slow
+# corner (0.247 ns typical, against 150 ps) on 14 pins: SRAM clock pins at the end of 700 to 900 um
+# taps, and registers strung along a bank's pin edge. The typical corner reads about 0.8 times the
+# slow one there, so 0.17 ns at the slow corner leaves some 15 ps at the typical one.
+set eco_clock_slew_max 0.17
+
+# A clock net's driver, and whether a load is a sink (a register or SRAM clock pin) rather than a
+# cell of the tree
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+proc is_clock_net {net} {
+    global clock_buffers clock_root_buffer
+    if {[$net getSigType] eq "CLOCK"} { return 1 }
+    set driver [clock_driver $net]
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getInst] getMaster]
+    expr {[$master getName] in [concat $clock_buffers $clock_root_buffer] && [string match clk* [[$driver getInst] getName]]}
+}
+proc is_tree_cell {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_*lgcp_* $master]}
+}
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+proc pin_slew {iterm} {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max
+}
+
+# Every clock net with a sink over the limit, with those sinks as {iterm x y}
+proc clock_slew_misses {limit} {
+    set misses [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [clock_driver $net]
+        if {$driver eq ""} continue
+        if {![is_clock_net $net] && [[$driver getMTerm] getName] ne "GCLK"} continue
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || [is_tree_cell [$iterm getInst]]} continue
+            if {[pin_slew $iterm] > $limit} { dict lappend misses $net [list $iterm {*}[pin_location $iterm]] }
+        }
+    }
+    return $misses
+}
+
+# Split loads in halves across their longer side until each group spans at most the given length
+proc split_span {loads span} {
+    if {[llength $loads] < 2} { return [list $loads] }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set depth [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $depth <= $span} { return [list $loads] }
+    set axis [expr {$width >= $depth ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_span [lrange $sorted 0 [expr {$half - 1}]] $span] [split_span [lrange $sorted $half end] $span]
+}
+
+# Repair each clock net with a sink over the limit: a buffer under the largest size steps up one
+# size; a clock gate gets the largest buffer beside it for all its loads; otherwise the sinks over
+# the limit go to new buffers at their centre, one for each group within 150 um, so that the long
+# wire ends at a buffer's input rather than at a clock pin. Each such buffer adds about 0.1 ns to
+# its sinks' arrival, which the setup and hold repair that follow see.
+proc repair_sink_slew {limit} {
+    global clock_slew_sizes
+    set block [ord::get_db_block]
+    set upsized 0
+    set buffered 0
+    dict for {net over} [clock_slew_misses $limit] {
+        set driver [clock_driver $net]
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set index [lsearch $clock_slew_sizes $master]
+        if {$index >= 0 && $index < [llength $clock_slew_sizes] - 1} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $clock_slew_sizes [expr {$index + 1}]]]
+            incr upsized
+            continue
+        }
+        if {[string match sg13g2_*lgcp_* $master]} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $driver} { lappend loads [list $iterm {*}[pin_location $iterm]] }
+            }
+            set groups [list [list {*}[pin_location $driver] $loads]]
+            set size [lindex $clock_slew_sizes end]
+        } else {
+            set groups {}
+            foreach group [split_span $over 150000] {
+                set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+                set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+                lappend groups [list $x $y $group]
+            }
+            set size sg13g2_buf_8
+        }
+        foreach group $groups {
+            lassign $group x y members
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] clkslew_eco_$buffered]
+            set branch [odb::dbNet_create $block clkslew_eco_net_$buffered]
+            $branch setSigType CLOCK
+            foreach load $members { [lindex $load 0] disconnect; [lindex $load 0] connect $branch }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr buffered
+        }
+    }
+    global_connect
+    puts "eco: clock slew, $upsized clock drivers upsized, $buffered buffers added"
+    list $upsized $buffered
+}
+
 # Time on extracted parasitics, as the final stage does. Extraction runs in a session of its own,
 # because it reorders the stored wires, and the router could then read back neither those at
 # extended route ends (DRT-1010) nor 16,987 others (DRT-0206, pins not visited, 1.48 million
@@ -31,10 +154,14 @@ utl::redirectStringBegin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [regexp -all -line {\(VIOLATED\)} [utl::redirectStringEnd]]
 puts "eco: before, $electrical slew, load and fanout violations"
-if {[tcl::mathfunc::min {*}$before] >= 0.0 && $electrical == 0} {
+set clock_misses [clock_slew_misses $eco_clock_slew_max]
+set clock_pins_over [tcl::mathop::+ 0 {*}[lmap {net over} $clock_misses { llength $over }]]
+puts "eco: before, $clock_pins_over clock pins on [dict size $clock_misses] nets over $eco_clock_slew_max ns (slow)"
+if {[tcl::mathfunc::min {*}$before] >= 0.0 && $electrical == 0 && $clock_pins_over == 0} {
     set handle [open $reports_dir/11_eco_summary.txt w]
     puts $handle [format "before setup_slow %.3f hold_slow %.3f hold_fast %.3f" {*}$before]
     puts $handle "electrical_violations 0"
+    puts $handle "clock_pins_over 0"
     puts $handle "touched_cells 0"
     close $handle
     puts "eco: nothing to repair"
@@ -49,9 +176,11 @@ foreach inst [$block getInsts] {
     dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew and load, setup, then hold, and slew and load again after the hold cells
+# Repair the clock pins' slew first, since it moves their arrivals. Then slew and load, setup,
+# then hold, and slew and load again after the hold cells
 remove_fillers
 global_route -start_incremental
+lassign [repair_sink_slew $eco_clock_slew_max] clock_upsized clock_buffers_added
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal
 unset_dont_use $hold_cells
@@ -61,19 +190,65 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 
-# Lock the cells that repair left alone, so that legalizing moves only new and resized ones
-set locked {}
-foreach inst [$block getInsts] {
+# Lock the cells that repair left alone, except those within 15 um across and two rows up or down
+# of a new or resized cell, so that legalizing moves new and resized cells and makes room among
+# their neighbours. With every other cell locked, the seventh run's legalizing moved a resized
+# gate 170.8 um and nine more 29 to 97 um from where repair had sized them, which put three
+# scheduler paths from -0.31 ns before the ECO to -0.463 ns at sign-off; with the neighbours free
+# the farthest move of a changed cell in a trial on that database was 11.5 um.
+proc changed_cell {inst} {
+    upvar state state
     set name [$inst getName]
-    if {![dict exists $state $name]} continue
-    if {[dict get $state $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    expr {![dict exists $state $name] || [dict get $state $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}
+}
+set bin 20000
+set changed_bins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $filler_cells || ![changed_cell $inst]} continue
+    lassign [$inst getLocation] x y
+    dict lappend changed_bins "[expr {$x / $bin}] [expr {$y / $bin}]" [list $x $y]
+}
+set locked {}
+set freed 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [changed_cell $inst]} continue
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
+            if {![dict exists $changed_bins $key]} continue
+            foreach point [dict get $changed_bins $key] {
+                if {abs([lindex $point 0] - $x) <= 15000 && abs([lindex $point 1] - $y) <= 7560} { set near 1; break }
+            }
+            if {$near} break
+        }
+        if {$near} break
+    }
+    if {$near} { incr freed; continue }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+puts "eco: [llength $locked] cells locked, $freed neighbours of changed cells free to move"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+# Report how far legalizing took the changed cells from where repair put them
+set farthest 0.0
+set far_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $state $name]} continue
+    lassign [dict get $state $name] master location
+    if {$master eq [[$inst getMaster] getName]} continue
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > 10.0} { lappend far_cells [format "%s %.1f" $name $distance] }
+}
+puts [format "eco: resized cells moved at most %.1f um by legalizing; over 10 um: %s" $farthest $far_cells]
 
 # Take the wires off every net of a new, resized or moved cell, so that the router connects them again
 set touched_cells 0
@@ -149,10 +324,7 @@ proc route_changes {label} {
     global reports_dir block
     for {set attempt 1} {$attempt <= 6} {incr attempt} {
         set start [clock seconds]
-        utl::redirectStringBegin
-        set failed [catch {detailed_route -output_drc $reports_dir/11_eco_drc.rpt -verbose 1} message]
-        set text [utl::redirectStringEnd]
-        puts -nonewline $text
+        set failed [catch {tee -variable text [list detailed_route -output_drc $reports_dir/11_eco_drc.rpt -verbose 1]} message]
         puts "eco: $label route, attempt $attempt, [expr {[clock seconds] - $start}] s"
         if {!$failed} { return }
         set nets [dict create]
@@ -181,13 +353,18 @@ route_changes changes
 # Repair the antennas on what was rerouted: take out the fill, put diodes in, fill and route again
 set antenna_before [check_antennas -report_file $reports_dir/11_eco_antennas_before.txt]
 puts "eco: $antenna_before nets over the antenna ratio after the route"
-if {$antenna_before > 0} {
+set antenna_rounds 0
+set antenna_left $antenna_before
+while {$antenna_left > 0 && $antenna_rounds < 3} {
+    incr antenna_rounds
     remove_fillers
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
     filler_placement $filler_cells
     global_connect
     check_placement -verbose
-    route_changes antenna
+    route_changes "antenna $antenna_rounds"
+    set antenna_left [check_antennas]
+    puts "eco: $antenna_left nets over the antenna ratio after antenna round $antenna_rounds"
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
 set violations 0
@@ -201,6 +378,11 @@ set antenna_nets [check_antennas -report_file $reports_dir/11_eco_antennas.txt]
 set handle [open $reports_dir/11_eco_summary.txt w]
 puts $handle [format "before setup_slow %.3f hold_slow %.3f hold_fast %.3f" {*}$before]
 puts $handle "electrical_violations $electrical"
+puts $handle "clock_pins_over $clock_pins_over"
+puts $handle "clock_drivers_upsized $clock_upsized"
+puts $handle "clock_buffers_added $clock_buffers_added"
+puts $handle "neighbours_free $freed"
+puts $handle [format "resized_moved_max_um %.1f" $farthest]
 puts $handle "touched_cells $touched_cells"
 puts $handle "touched_nets [dict size $touched_nets]"
 puts $handle "rerouted_nets [expr {$unwired + $extension_unwired + $rerouted_extra}]"
@@ -210,6 +392,7 @@ puts $handle "rerouted_after_stops $rerouted_extra"
 puts $handle "route_seconds $route_seconds"
 puts $handle "router_violations $violations"
 puts $handle "antenna_nets_before_repair $antenna_before"
+puts $handle "antenna_rounds $antenna_rounds"
 puts $handle "antenna_nets $antenna_nets"
 close $handle
 puts "eco: [string trim [exec cat $reports_dir/11_eco_summary.txt]]"
