@@ -1,9 +1,7 @@
-# PTM sign-off, common part
+# PTM sign-off, the part that the base and ECO revisions share
+# Included by signoff/ptm.toml (base revision) and signoff/ptm_eco.toml (140 MHz revision), which
+# add their name, files, modes and their own targets.
 
-design = "design.json"
-patience = 4
-
-# SRAM macros
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -13,8 +11,8 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Scan ports carry no functional budget and are timed loosely against clk. Inputs get 5%
-# because scan_en has to reach every flop and clock gate through a buffer tree of its own.
+# Scan ports carry no functional budget; timed loosely against clk. Inputs get 5%, since
+# scan_en reaches every flop and the clock gates through a tree of its own.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -39,7 +37,6 @@ output_ns = [0, 16]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Scan added in the layout
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -63,6 +60,12 @@ scheme = "reset"
 from = ["rst_n", "mgmt_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["shift"]
+reason = "in test mode each reset synchronizer passes its reset pin straight through, so the tester drives both resets directly, only while the shift clocks are stopped"
 
 [[crossing]]
 scheme = "qualified"
@@ -115,7 +118,7 @@ names = [
 reason = "reserved bits of the client transmit, line receive and link read descriptors are ignored on input"
 
 # Layout decks
-# The extra rules are left out, as at a release, because they run for over an hour on this die.
-# Metal density is the chip's to fill, since TopMetal1 and TopMetal2 above the block carry its grid.
+# The extra rules take over an hour on this die and are left out as at a release. Metal density is
+# left to the chip's fill, since TopMetal1 and TopMetal2 above the block belong to the chip's grid.
 [decks]
 extra_rules = false

@@ -1,7 +1,11 @@
 # PTM sign-off configuration, 140 MHz ECO
 
-include = ["signoff/ptm.limits.toml", "signoff/ptm_power.toml", "signoff/ptm_common.toml"]
+include = [
+    "signoff/ptm_eco_clock.toml", "signoff/ptm.limits.toml", "signoff/ptm_power.toml", "signoff/ptm_common.toml",
+]
 name = "ptm-eco"
+design = "design.json"
+patience = 4
 
 # ECO layout on the frozen synthesis
 [files]
@@ -10,9 +14,9 @@ odb = "build/ptm-eco/final.odb"
 gds = "build/ptm-eco/final.gds"
 
 # Core clock at 140 MHz
-# The locked limits bind clk at 7.407 ns in func, and a [[timing.clock]] entry here would follow
-# theirs and never bind. The SDC is therefore run at 7.143 ns through CLK_PERIOD, and the period
-# goal below fails the run if it is read at anything longer.
+# signoff/ptm_eco_clock.toml, included first, binds clk at 7.143 ns in func; the SDC is run at the
+# same period through CLK_PERIOD, and the period goal below fails the run if it is read at anything
+# longer.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
