@@ -11,6 +11,8 @@ include flow/flow.mk
 include scripts/views.mk
 include scripts/power.mk
 include scripts/sim.mk
+include eco/eco.mk
+include scripts/netlist_bench.mk
 
 # function checks on the RTL and bench
 test:
@@ -21,7 +23,7 @@ early: build/ptm/5_place_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/ptm/5_place_global.odb --out build/signoff/early
 
 # what CI runs on every landing
-ci: test flow-ci early check-floorplan check-floorplan-bad
+ci: test flow-ci early check-floorplan check-floorplan-bad netlist-bench-bad
 
 # whole sign-off: rebuild to GDS, run the command and record its figures, then the project's own
 # checks. Every part runs even when an earlier one fails, and the target fails if any did.
