@@ -9,9 +9,9 @@ or move at most 1,500 instances. The revision is signed off with
 ``signoff/ptm_eco.toml``, which compares the result with the base database
 and holds the change count to that cap.
 
-Note that no round has been run yet, make has no targets for the rounds yet,
-and the base configuration does not yet include ``signoff/ptm_common.toml``,
-so the part that the two configurations share is still written twice.
+You build the revision with ``make eco-finish`` and sign it off with
+``make eco-signoff``. Both start from the base's final database, which make
+builds first when it is missing or out of date.
 
 Rounds
 ------
@@ -21,17 +21,25 @@ of the round before it and writes a new one. It uses the flow's settings and
 procedures from ``flow/setup.tcl``. ``round1.tcl`` does the following:
 
 - reads ``constraints/func.sdc`` with clk at 7.143 ns and times its input on
-  parasitics extracted with the kit's OpenRCX rules, as the final stage does
+  parasitics extracted with the kit's OpenRCX rules, as the final stage does.
+  Extraction runs in an OpenROAD session of its own (``flow/extract.tcl``),
+  because extracting in the round's session reorders the stored wires and the
+  router then can't read them back.
 - sets the clock network (clock buffers, clock gates and their nets)
   dont_touch, then repairs slew and load, setup at the slow corner and hold at
   both corners, with pin swaps, gate cloning and buffer removal turned off
-- legalizes with every untouched cell locked, so that only new and resized
-  cells move
-- takes the wires off the nets whose pins changed or moved and routes them
-  again, and repeats the route where the router cannot read an old wire back
-  (DRT-1010) or finds no access point (DRT-1231)
-- repairs antennas, fills the rows and connects the supplies
-- extracts again and writes the database
+- legalizes with the untouched cells locked, except those in the same row
+  within 10 um of a new or resized cell, so that a resized cell finds room
+  beside its old place instead of far away. A neighbour that moves counts as a
+  change.
+- takes the wires off the nets whose pins changed or moved, and off every net
+  whose stored route has an extended end at an SRAM pin or a port, and routes
+  them again. Where the router still can't read an old wire back (DRT-1010)
+  or finds no access point (DRT-1231), those nets lose their wires too and the
+  route starts again.
+- repairs antennas in up to three passes, fills the rows and connects the
+  supplies
+- writes the database, then extracts it in a session of its own and times it
 
 Hold buffers are limited to what is left of the budget. A round stops with an
 error and writes no database when its changes, counted against the base,
@@ -65,11 +73,31 @@ these variables:
    * - ``ECO_BUDGET``
      - changes allowed over all rounds together, 1500
    * - ``ECO_BASE_CELLS``
-     - list of base cells, ``build/ptm-eco/base_cells.txt`` by default
+     - list of base cells, ``build/ptm-eco/base_cells.txt``
 
-A rebuilt base makes every round run again, since ``round0.odb`` depends on
-it. Before sign-off, make checks that the base still has the checksum that the
-rounds started from.
+Each round is stamped with a hash of its inputs' content, as the flow's stages
+are, so a rebuilt base makes every round run again. ``make eco-finish`` writes
+the revision's final database, DEF, netlist, SPEF at both corners and GDS
+under ``build/ptm-eco`` (``eco/finish.tcl``). Before sign-off, make checks that
+the base still has the checksum that the rounds started from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-start``
+     - times the frozen base at 7.143 ns and lists the misses by unit and the
+       ten worst paths in ``build/ptm/reports/eco_start_7.143.txt``
+   * - ``make eco-rounds``
+     - runs every round
+   * - ``make eco-finish``
+     - writes the revision's final views
+   * - ``make eco-signoff``
+     - runs ``signoff/ptm_eco.toml`` on them, with ``--record``
+
+A later round is added as ``eco/roundN.tcl``, a word in ``ECO_ROUNDS`` and one
+line in ``eco/eco.mk`` that names the round before it.
 
 What a round records
 --------------------

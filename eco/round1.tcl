@@ -161,9 +161,14 @@ proc electrical_violations {} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     regexp -all -line {\(VIOLATED\)} [utl::redirectStringEnd]
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_corner_spefs ${round}_before
+# Extraction runs in a session of its own, as in the flow's closing ECO: extracting in this session
+# reorders the stored wires, and the router could then no longer read them back (DRT-0206).
+proc extract_in_own_session {odb spef log} {
+    set ::env(EXTRACT_ODB) $odb
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -exit flow/extract.tcl >& $log
+}
+extract_in_own_session $eco_in ${round}_before ${round}_extract_before.log
 foreach corner {slow fast} { read_spef -corner $corner ${round}_before_$corner.spef }
 set before [timing_figures]
 set electrical_before [electrical_violations]
@@ -236,18 +241,60 @@ repair_hold_in_budget
 foreach inst $clock_cells { $inst setDoNotTouch 0 }
 foreach net $clock_nets { $net setDoNotTouch 0 }
 
-# Lock the cells that repair left alone, so that legalizing moves only new and resized ones
-set locked {}
-foreach inst [$block getInsts] {
+# Lock the cells that repair left alone, except those in the same row and within 10 um of a new or
+# resized cell, so that legalizing can make room beside it. With every other cell locked, the base
+# flow's closing ECO once moved a resized gate 170.8 um from where repair had sized it. A
+# neighbour that moves counts as a change, so the window is kept to one row.
+proc changed_here {inst} {
+    upvar #0 input_state input_state
     set name [$inst getName]
-    if {![dict exists $input_state $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne [dict get $input_state $name]} continue
+    expr {![dict exists $input_state $name] || [dict get $input_state $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}
+}
+set bin 20000
+set changed_bins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $filler_cells || ![changed_here $inst]} continue
+    lassign [$inst getLocation] x y
+    dict lappend changed_bins "[expr {$x / $bin}] [expr {$y / $bin}]" [list $x $y]
+}
+set locked {}
+set freed 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [changed_here $inst]} continue
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
+            if {![dict exists $changed_bins $key]} continue
+            foreach point [dict get $changed_bins $key] {
+                if {abs([lindex $point 0] - $x) <= 10000 && [lindex $point 1] == $y} { set near 1; break }
+            }
+            if {$near} break
+        }
+        if {$near} break
+    }
+    if {$near} { incr freed; continue }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+puts "round1: [llength $locked] cells locked, $freed row neighbours of changed cells free to move"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+# Report how far legalizing took the resized cells
+set farthest 0.0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $input_state $name]} continue
+    lassign [dict get $input_state $name] master x0 y0
+    if {$master eq [[$inst getMaster] getName]} continue
+    lassign [$inst getLocation] x1 y1
+    set farthest [expr {max($farthest, (abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0)}]
+}
+puts [format "round1: resized cells moved at most %.1f um by legalizing" $farthest]
+dict set summary resized_moved_max_um [format %.1f $farthest]
 
 # Count the changes before any routing
 set placed_state [cell_state]
@@ -292,6 +339,43 @@ proc strip_wires {nets} {
 set nets_rerouted [strip_wires [dict values $touched]]
 puts "round1: wires taken off $nets_rerouted of [dict size $touched] changed nets"
 
+# Take the wires off every net whose stored route ends a segment with an explicit extension, which
+# the router writes at SRAM pins and ports and can't read back (DRT-1010), as the flow's closing
+# ECO does
+proc extension_nets {} {
+    global round
+    set block [ord::get_db_block]
+    set def ${round}_wires.def
+    write_def $def
+    set found [dict create]
+    set handle [open $def]
+    set in_nets 0
+    set name ""
+    while {[gets $handle line] >= 0} {
+        if {!$in_nets} {
+            if {[string match "NETS *" $line]} { set in_nets 1 }
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> name]} continue
+        if {[regexp {\(\s*[-\d*]+\s+[-\d*]+\s+-?\d+\s*\)} $line]} { dict set found $name 1 }
+    }
+    close $handle
+    file delete $def
+    set nets {}
+    foreach name [dict keys $found] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL"} { error "round1: net $name of the DEF is not in the database" }
+        lappend nets $net
+    }
+    return $nets
+}
+set extension_unwired [strip_wires [extension_nets]]
+incr nets_rerouted $extension_unwired
+puts "round1: wires taken off $extension_unwired more nets with extended ends"
+dict set summary nets_extended_ends $extension_unwired
+
 # Close the incremental route
 global_connect
 global_route -end_incremental
@@ -311,10 +395,7 @@ proc route_changes {label} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         set start [clock seconds]
-        utl::redirectStringBegin
-        set failed [catch {detailed_route -output_drc ${round}_drc.rpt -verbose 1} message]
-        set text [utl::redirectStringEnd]
-        puts -nonewline $text
+        set failed [catch {tee -variable text [list detailed_route -output_drc ${round}_drc.rpt -verbose 1]} message]
         puts "round1: $label route, attempt $attempt, [expr {[clock seconds] - $start}] s"
         if {!$failed} return
         set nets [dict create]
@@ -366,8 +447,10 @@ if {[file exists ${round}_drc.rpt]} {
 }
 
 # Time the result on fresh parasitics
-extract_parasitics -ext_model_file $rcx_rules
-write_corner_spefs ${round}_after
+# The database is written first and extracted in a session of its own, so that what is timed is
+# what was written
+write_db $eco_out
+extract_in_own_session $eco_out ${round}_after ${round}_extract_after.log
 foreach corner {slow fast} { read_spef -corner $corner ${round}_after_$corner.spef }
 set after [timing_figures]
 set electrical_after [electrical_violations]
@@ -400,7 +483,8 @@ dict set summary route_seconds $route_seconds
 write_summary
 
 # Refuse a result over the budget or with a frozen part changed
-if {[llength $broken]} { error "round1: frozen parts changed: [lrange $broken 0 19]" }
-if {$total > $eco_budget} { error "round1: $total changes against the base, budget $eco_budget" }
-
-write_db $eco_out
+if {[llength $broken] || $total > $eco_budget} {
+    file delete $eco_out
+    if {[llength $broken]} { error "round1: frozen parts changed: [lrange $broken 0 19]" }
+    error "round1: $total changes against the base, budget $eco_budget"
+}
