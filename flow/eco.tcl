@@ -176,11 +176,75 @@ foreach inst [$block getInsts] {
     dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Delay the clock of registers that miss setup where the paths that they launch, and hold into them,
+# leave room. In the seventh run the scheduler's pick and summary registers missed by up to
+# 0.31 ns at the end of logic packed into full rows along an SRAM, where upsizing in place pushed
+# neighbours up to 113 um away; the paths that those registers launch had 1.07 ns or more to spare.
+# Port registers keep their clock, for the port budgets. Each group of registers on one clock net
+# gets a chain of buffers until its clock arrives late enough, timed in this session.
+proc useful_skew {margin} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    # A later search frees the path ends of an earlier one, so the misses are listed first
+    set misses [lmap path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+    }]
+    puts "eco: [llength $misses] endpoints miss setup before repair"
+    foreach miss $misses {
+        lassign $miss name slack
+        if {![regexp {^(.*)/D$} $name -> inst_name]} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
+        set need [expr {$margin - $slack}]
+        set data [get_pins $inst_name/D]
+        set output [get_pins $inst_name/Q]
+        if {[llength [find_timing_paths -path_delay max -from $output -to [all_outputs] -group_path_count 1]]} continue
+        if {[llength [find_timing_paths -path_delay max -from [all_inputs] -to $data -group_path_count 1]]} continue
+        set launch [find_timing_paths -path_delay max -from $output -group_path_count 1]
+        if {![llength $launch] || [get_property [lindex $launch 0] slack] < $need + 0.3} continue
+        set hold [find_timing_paths -path_delay min -to $data -scenes fast -group_path_count 1]
+        if {[llength $hold] && [get_property [lindex $hold 0] slack] < 0.7 * $need} continue
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst_name $need]
+    }
+    set count 0
+    set registers 0
+    dict for {net_name members} $groups {
+        set loads [lmap member $members { get_pins [lindex $member 0]/CLK }]
+        set need [tcl::mathfunc::max {*}[lmap member $members { lindex $member 1 }]]
+        set start [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
+        set x 0
+        set y 0
+        foreach member $members {
+            lassign [[[$block findInst [string map {[ \\[ ] \\]} [lindex $member 0]]] findITerm CLK] getAvgXY] found px py
+            incr x $px
+            incr y $py
+        }
+        set location [list [expr {$x / [llength $members] / 1000.0}] [expr {$y / [llength $members] / 1000.0}]]
+        set net [get_nets $net_name]
+        set first [[$block findInst [string map {[ \\[ ] \\]} [lindex $members 0 0]]] findITerm CLK]
+        for {set stage 0} {$stage < 6} {incr stage} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location $location \
+                -buffer_name skew_${count}_$stage -net_name skew_net_${count}_$stage
+            [$first getNet] setSigType CLOCK
+            set net [get_nets -of_objects [lindex $loads 0]]
+            set delay [expr {[tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin arrival_max_rise }]] - $start}]
+            if {$delay >= $need} break
+        }
+        puts [format "eco: clock of %d registers on %s delayed %.3f ns (slow) by %d buffers, %.3f needed" \
+            [llength $members] $net_name $delay [expr {$stage + 1}] $need]
+        incr registers [llength $members]
+        incr count
+    }
+    puts "eco: useful skew on $registers registers in $count groups"
+    list $registers $count
+}
+
 # Repair the clock pins' slew first, since it moves their arrivals. Then slew and load, setup,
 # then hold, and slew and load again after the hold cells
 remove_fillers
 global_route -start_incremental
 lassign [repair_sink_slew $eco_clock_slew_max] clock_upsized clock_buffers_added
+lassign [useful_skew 0.15] skewed_registers skew_groups
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal
 unset_dont_use $hold_cells
@@ -190,12 +254,13 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 
-# Lock the cells that repair left alone, except those within 15 um across and two rows up or down
-# of a new or resized cell, so that legalizing moves new and resized cells and makes room among
-# their neighbours. With every other cell locked, the seventh run's legalizing moved a resized
-# gate 170.8 um and nine more 29 to 97 um from where repair had sized them, which put three
-# scheduler paths from -0.31 ns before the ECO to -0.463 ns at sign-off; with the neighbours free
-# the farthest move of a changed cell in a trial on that database was 11.5 um.
+# Lock the cells that repair left alone, except those within 10 um across and one row up or down of
+# a new or resized cell, so that legalizing moves new and resized cells and makes room among their
+# neighbours. With every other cell locked, the seventh run's legalizing moved a resized gate
+# 170.8 um and nine more 29 to 97 um from where repair had sized them, which put three scheduler
+# paths from -0.31 ns before the ECO to -0.463 ns at sign-off. With these neighbours free, no
+# resized cell moved more than 11.5 um in trials on that database; with only the same row free,
+# 61 um. A wider window (15 um, two rows) freed 5,998 cells and its route converged slowly.
 proc changed_cell {inst} {
     upvar state state
     set name [$inst getName]
@@ -219,7 +284,7 @@ foreach inst [$block getInsts] {
             set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
             if {![dict exists $changed_bins $key]} continue
             foreach point [dict get $changed_bins $key] {
-                if {abs([lindex $point 0] - $x) <= 15000 && abs([lindex $point 1] - $y) <= 7560} { set near 1; break }
+                if {abs([lindex $point 0] - $x) <= 10000 && abs([lindex $point 1] - $y) <= 3780} { set near 1; break }
             }
             if {$near} break
         }
@@ -381,6 +446,8 @@ puts $handle "electrical_violations $electrical"
 puts $handle "clock_pins_over $clock_pins_over"
 puts $handle "clock_drivers_upsized $clock_upsized"
 puts $handle "clock_buffers_added $clock_buffers_added"
+puts $handle "skewed_registers $skewed_registers"
+puts $handle "skew_groups $skew_groups"
 puts $handle "neighbours_free $freed"
 puts $handle [format "resized_moved_max_um %.1f" $farthest]
 puts $handle "touched_cells $touched_cells"
