@@ -93,13 +93,18 @@ It runs `signoff run signoff/ptm.toml --only lock,design,bench,coverage,mutants`
 flow through placement (failing on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, and the floorplan check, each
-check also on a bad input that it must reject.
+check also on a bad input that it must reject, and the netlist bench's bad
+inputs.
 
 | command | what it does |
 |---|---|
 | `make synth` ... `make place` | flow stages, each saving a checkpoint in `build/ptm/` |
 | `make scan_stitch`, `make cts`, `make route_global`, `make route_detail`, `make eco`, `make route` | scan chains, clock tree, routing, the timing ECO and the final database, netlist, parasitics and GDS |
 | `make signoff` | rebuilds to GDS, runs `signoff run` with `--record`, then the project's own checks (targets, feed points, scan shift and four-state reset simulations, hand-off views), each also on a bad input |
+| `make eco-start` | times the final database at 7.143 ns and lists the misses by unit and the ten worst paths |
+| `make eco-rounds`, `make eco-finish` | the 140 MHz revision: timing ECO rounds on a copy of the base's final database, then its final views in `build/ptm-eco/` (see `eco/README.rst`) |
+| `make eco-signoff`, `make eco-signoff-checks` | `signoff run signoff/ptm_eco.toml --record` on the 140 MHz revision, then the project's checks and hand-off views on it |
+| `make netlist-bench` | the testbench's sustained workload and bulk switch on a gate netlist (`NETLIST`, default `build/ptm/final.v`), held to the throughput and switch bounds |
 | `make test` | lock, design, bench, coverage and mutant checks of the sign-off tool |
 | `make early` | sign-off's constraint and tap checks on the placed database |
 | `make check-floorplan` | the project's floorplan and scan target check |
@@ -121,6 +126,7 @@ threads (`FLOW_THREADS`), the count of every recorded run.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the project's own checks |
+| `eco/` | the 140 MHz revision's ECO rounds and their make rules |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tests/cases/` | bad inputs that the project's checks must reject |
