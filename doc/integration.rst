@@ -103,11 +103,13 @@ pin. ``mgmt_clk`` and ``mgmt_rst_n`` enter on the west edge with the
 register port. Deliver each clock to its pin and balance your tree against
 the insertion delay that the timing views give: the mean clock arrival at
 the registers is 2.28 ns at the slow corner, 1.47 ns at typical and 1.01 ns
-at fast (seventh run's sign-off, commit 3719fbc). Each port's share of the
+at fast (eighth run's sign-off, stage inputs of commit 6f66ae2). Each port's share of the
 period counts from that mean arrival, so your launching and capturing
 registers must be timed against it, not against the clock pin. The SRAMs inside are clocked 0.16 to
-0.59 ns ahead of their registers, each bank by its own slack, which the
-views already contain.
+0.59 ns ahead of their registers, each bank by its own slack, and nine
+internal registers of the scheduler, the selector and the protection queue
+are clocked 0.25 to 0.51 ns late to borrow time from the paths that they
+launch. The views already contain both, and no port register is among them.
 
 Both resets are active low. You can assert them asynchronously, since each
 is released through a reset synchronizer inside its domain. ``test_mode``
@@ -208,9 +210,10 @@ The plan was sized as follows.
   rail at 1.2 V. The third sign-off, on the fourth run's database before
   its ECO (its run record, commit 028273d), measured 69.7 mW on the bench's
   workload at the typical corner, the sixth run's sign-off (stage inputs
-  of commit 7186b90, no ECO) 68.5 mW, and the seventh run's sign-off (stage
-  inputs of commit 3719fbc, after the flow's ECO) 72.8 mW, 30.8 mW of it in
-  the clock tree. The second sign-off (commit 529e65b) measured 66.3 mW: clock
+  of commit 7186b90, no ECO) 68.5 mW, the seventh run's sign-off (stage
+  inputs of commit 3719fbc, after the flow's ECO) 72.8 mW, and the eighth
+  run's (stage inputs of commit 6f66ae2) 72.9 mW, 31.0 mW of it in the clock
+  tree. The second sign-off (commit 529e65b) measured 66.3 mW: clock
   26.9 mW, SRAMs 11.1 mW, leakage 0.03 mW. Glitch power is not in these
   figures, since the activity comes from a simulation without cell delays. The plan is sized for 200 mA, twice the
   higher figure. A vectorless estimate on an early routed database, which

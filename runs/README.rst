@@ -7,7 +7,7 @@ tree. Hold is not repaired before the tree. Records of the runs that decided
 something are beside this table.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in
 ``make signoff``, and it holds the figures of the latest sign-off run (the
-seventh run's sign-off below, after the flow's ECO, stage inputs of commit 3719fbc).
+eighth run's sign-off below, after the flow's ECO, stage inputs of commit 6f66ae2).
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +188,15 @@ seventh run's sign-off below, after the flow's ECO, stage inputs of commit 3719f
      - 0 router violations; sign-off 0 markers
      - 2,077,882 (sign-off's cell area)
      - seventh-run
+   * - eighth run (closing ECO reworked)
+     - 1531f7a, ECO stage of 6f66ae2
+     - whole flow with the ECO and whole sign-off, SIGNOFF FAIL (antenna and
+       clocks on stale pending rows, both met; slack and electrical open)
+     - +0.025 sign-off; -0.132 / -0.396 flow, extracted (39 endpoints miss
+       7.143)
+     - -4.65 (flow)
+     - -0.028 slow, -0.037 fast (sign-off, 4 endpoints)
+     - 0
+     - 0 router violations; sign-off 0 markers
+     - 2,078,486 (sign-off's cell area)
+     - eighth-run

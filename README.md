@@ -7,40 +7,45 @@ built in IHP SG13G2 as one flat block with 16 SRAM macros on an L-shaped
 outline around the packet buffer, for a 135 MHz core clock in the base
 revision and 140 MHz after a timing ECO.
 
-![Routed block, seventh run after the flow's ECO (commit 3719fbc)](runs/images/seventh-routed.png)
+![Routed block, eighth run after the flow's ECO (commit 6f66ae2)](runs/images/eighth-routed.png)
 
 ## Status
 
-Not signed off, and the netlist is not frozen. The latest run (the seventh,
-`runs/2026-12-24-seventh-run.rst`) built every stage with make from a clean
-clone, the flow's ECO included, at the stage inputs of commit 3719fbc, and
-its `make signoff` gave SIGNOFF FAIL: 23 checks pass, crossings failed, and
-slack, clocks, electrical and antenna stay open. The crossings failure came
-from `scan_en`, now free in `shift`, reaching the reset bypass of test mode.
-Its `[[crossing]]` entry for `shift` was added after the run, and `signoff
-run --only crossings` on the same build then passed. Setup misses by 0.463 ns
-on 3 endpoints in one scheduler (sixth run: 0.190 ns on 7 before any ECO);
-the clock slew, two SRAM input slews, one register load and one antenna net
-remain. The figures and causes stand in `signoff/pending`, and the figures
-below come from the seventh run's sign-off unless a row names another.
+Not signed off, and the netlist is not frozen. The latest run (the eighth,
+`runs/2026-12-24-eighth-run.rst`) built every stage with make from a clean
+clone of 1531f7a and went on from the ECO stage at commit 6f66ae2, whose
+closing ECO now repairs clock-pin slew on the extracted wires, delays the
+clock of registers that miss setup where their own paths leave room, and
+lets the neighbours of resized cells move when legalizing. Its `make
+signoff` gave SIGNOFF FAIL: 24 checks pass; antenna and clocks failed only
+because their pending rows were still listed while both classes are met (0
+antenna nets, clock slew 132.0 ps against 150, port skew met), and the rows
+are now removed; slack and electrical stay open. Setup is met at every
+corner (+0.025 ns at the slow corner). Hold misses by 0.037 ns at the fast
+corner on 4 inputs of one protection-queue SRAM bank, whose clock the ECO
+buffered, and two SRAM inputs exceed their slew limit. The figures and
+causes stand in `signoff/pending`, and the figures below come from the
+eighth run's sign-off unless a row names another.
 
 The RTL and the outline were frozen at commit 2ce4885. Three RTL changes have
 been made since, each with its reason (commits ab34a6c, 37f500f and the queue
 write-back of ecf2a5c, 7fb5e0a and d3e6176, see the specification's RTL
 freeze section). No RTL has changed since 7186b90.
 
-The configuration of the 140 MHz revision (`signoff/ptm_eco.toml`, with the
-part it shares with the base in `signoff/ptm_common.toml`) and a first ECO
-round script (`eco/round1.tcl`) are written and validate with `signoff
-validate`. Neither has been run, make has no targets for them yet, and
-`signoff/ptm.toml` does not yet include the shared part.
+The 140 MHz revision has its sign-off configuration (`signoff/ptm_eco.toml`,
+with the part it shares with the base in `signoff/ptm_common.toml` and its
+own `clk` entry ahead of the locked limits), a first ECO round
+(`eco/round1.tcl`), make targets for the rounds, its final views and its
+sign-off (`eco/eco.mk`), and a netlist bench for its throughput and bulk
+switch (`make netlist-bench`). No round has run yet, since the base is not
+frozen.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -0.463 ns in func, 3 of 33,030 endpoints, TNS -1.13 ns; flow -0.568 ns extracted | open: 3 endpoints in `u_sched0` that the ECO made worse |
-| core clock, ECO | 140 MHz (7.143 ns) | flow: -0.832 ns extracted, TNS -6.90 ns; 45 endpoints missing (target check), on a database that is not frozen | open: ECO revision not run |
-| hold | 50 ps uncertainty, slow and fast | sign-off: +0.174 ns slow, +0.117 typ, +0.060 fast, both modes | met |
-| shift mode | scan timing | sign-off: setup +1.826 ns, hold +0.060 ns | met |
+| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup +0.025 ns in func at the slow corner, +1.458 typ, +2.038 fast | met |
+| core clock, ECO | 140 MHz (7.143 ns) | 39 endpoints miss on the eighth run's database (worst -0.396 ns, TNS -4.65 ns, `make eco-start`), which is not frozen | open: ECO revision not run |
+| hold | 50 ps uncertainty, slow and fast | sign-off: -0.028 ns slow, -0.028 typ, -0.037 fast in both modes, 4 inputs of `u_pq_tbl.g_bank[2]` | open |
+| shift mode | scan timing | sign-off: setup +1.828 ns; hold as above | setup met |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
 | receive throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
 | line 0 / line 1 transmit | 6,000 cycles per 1,000 | 5,332 / 5,380 | met (bench) |
@@ -48,20 +53,20 @@ validate`. Neither has been run, make has no targets for them yet, and
 | bulk switch | 2,048 cycles | 1,554 | met (bench) |
 | transmit to link-write latency | 9 cycles | 9 | met (bench) |
 | cells | about 31,000; ceiling 62,000 | 56,484 at synthesis (`NUM_SERVICES` = 768) | under the ceiling, above the estimate |
-| utilization | 53% over the L at the floorplan | 53.18% over the L at the floorplan (CI check); after routing 75.20% over the L and 56.40% over the core's box (project's target check) | recorded |
+| utilization | 53% over the L at the floorplan | 53.18% over the L at the floorplan (CI check); after routing 75.21% over the L and 56.41% over the core's box (project's target check) | recorded |
 | outline | fixed at RTL freeze | 3,136.32 x 1,852.20 um, notch 1,568.16 x 926.10 um | frozen at 2ce4885 |
 | coverage | 90% of lines and branches | 99.46% / 98.10% (7186b90, RTL and bench of the merge) | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 (7186b90; the draw moved with the RTL) | met |
 | global routing | no overflow | 0 | met |
 | detailed routing | no violations | 0 (router); sign-off DRC 0 markers | met |
-| antenna | kit rules | 1 net over the ratio (clock leaf, Metal2, 215.5 against 200) | open |
-| slew, load, fanout | Liberty limits | 2 SRAM inputs over their slew limit (worst 0.621 ns against 0.595) and 1 register output at 310.4 fF against 300 at the slow corner; no fanout miss | open |
-| clocks | skew and slew limits | port skew met in both modes; clock slew 215.3 ps against 150 at the typical corner (14 pins); mean arrival 2.281 ns at the slow corner (sixth run 3.195) | open: clock slew |
+| antenna | kit rules | 0 nets over the ratio (three antenna rounds in the ECO) | met |
+| slew, load, fanout | Liberty limits | 2 SRAM inputs over their slew limit at the slow corner (`u_pq_tbl.g_bank[2]` `A_DIN[34]` 0.690 ns, `g_bank[3]` `A_ADDR[7]` 0.604 ns, against 0.595); no load or fanout miss | open |
+| clocks | skew and slew limits | clock slew 132.0 ps at the typical corner (limit 150); port skew 0.456 ns at the slow corner in func (limit 0.5), 0.682 ns in shift (limit 1.2); mean arrival 2.278 ns slow, 1.471 typ, 1.010 fast | met |
 | RTL against netlist | register by register | every register matched | met |
 | LVS | clean | matched | met |
 | static IR drop | 3% per rail | 0.232% (2.78 mV) | met |
-| power | workload | 72.8 mW (clock 30.8 mW) | recorded |
-| ECO | at most 1,500 instances | flow's closing ECO at 7.407 ns: 467 cells, 4,969 nets rerouted, 1,713 s; 140 MHz revision not run | open |
+| power | workload | 72.9 mW (clock 31.0 mW) | recorded |
+| ECO | at most 1,500 instances | flow's closing ECO at 7.407 ns: 991 cells, 5,964 nets rerouted, 3,993 s; 140 MHz revision not run | open |
 
 The first route (commit 0e03e60) missed by 4.4 ns once extracted because every
 estimate used the technology LEF's wire capacitance, half of what extraction
@@ -72,7 +77,7 @@ queues deeper than one descriptor from one queue table, the head writes hold
 each port to about its line rate, so the pick's headroom is gone there (see
 the specification's scheduler section).
 
-The project's strict antenna check of the GDS was removed. It ran an edited
+The project's strict antenna check of the GDS was removed (seventh run). It ran an edited
 copy of the kit's antenna deck with a rule that the kit does not have (a diode
 never excuses a net), so it was a home-made copy of a sign-off check, and its
 premise did not hold: the kit's SRAM LEFs give `ANTENNAGATEAREA` and
