@@ -18,7 +18,8 @@ of those ECOs was stopped in its route (below). The sign-off of the result::
 Antenna and clocks failed only on their pending rows: both classes are now
 met (0 antenna nets, clock slew 132.0 ps), and sign-off fails a pending row
 under which nothing fails. The rows are removed in the commit of this
-record. What stays open is hold at one protection bank's inputs (-0.037 ns at
+record, and ``signoff run --only antenna,clocks`` on the same build with
+them removed passed both (commit 2fee8d1). What stays open is hold at one protection bank's inputs (-0.037 ns at
 the fast corner, 4 endpoints) and two SRAM input slews. ``lock`` reads N/A in
 a clone outside the project's folder; CI compares it. The netlist is not
 frozen.
