@@ -25,13 +25,16 @@ early: build/ptm/5_place_global.odb
 # what CI runs on every landing
 ci: test flow-ci early check-floorplan check-floorplan-bad netlist-bench-bad
 
-# whole sign-off: rebuild to GDS, run the command and record its figures, then the project's own
-# checks. Every part runs even when an earlier one fails, and the target fails if any did.
+# whole sign-off: rebuild the base to GDS, run the command and record its figures, then the project's
+# own checks; then the same for the 140 MHz revision, whose ECO rounds start from the base's final
+# database. Every part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/ptm-base
 signoff: finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -k eco-signoff-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: failures above"; fi; \
 	exit $$status
 

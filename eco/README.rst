@@ -32,11 +32,20 @@ procedures from ``flow/setup.tcl``. ``round1.tcl`` does the following:
   within 10 um of a new or resized cell, so that a resized cell finds room
   beside its old place instead of far away. A neighbour that moves counts as a
   change.
+- gives a resized cell that legalizing still moved more than 10 um its old
+  size back and leaves it alone, puts every cell back where repair left it,
+  and repairs and legalizes again, up to three passes. Such a cell sits in a
+  full row, and its paths read worse at the new place than before the resize.
 - takes the wires off the nets whose pins changed or moved, and off every net
   whose stored route has an extended end at an SRAM pin or a port, and routes
   them again. Where the router still can't read an old wire back (DRT-1010)
   or finds no access point (DRT-1231), those nets lose their wires too and the
   route starts again.
+- writes the routed database, extracts it in a session of its own and times
+  it. New nets are timed without wires until they are routed, so where the
+  extracted route shows a hold or electrical miss, hold, slew and load are
+  repaired once more within the budget, the cells legalized as above, and the
+  changed nets routed again.
 - repairs antennas in up to three passes, fills the rows and connects the
   supplies
 - writes the database, then extracts it in a session of its own and times it
@@ -133,6 +142,9 @@ The summary holds these figures. Slack is in ns at clk 7.143 ns.
      - total negative setup slack at the slow corner
    * - ``hold_slow_*``, ``hold_fast_*``
      - worst hold slack at the slow and the fast corner
+   * - ``*_routed``, ``routed_repair_nets``
+     - the same figures after the first route, and the nets routed again by
+       the repair that follows it
    * - ``electrical_violations_*``
      - slew, load and fanout violations
    * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
@@ -143,6 +155,11 @@ The summary holds these figures. Slack is in ns at clk 7.143 ns.
      - the same sum against the base, which is held to ``budget``
    * - ``nets_rerouted``
      - nets whose wires were taken off and routed again
+   * - ``legalize_passes``, ``resizes_reverted``
+     - repair and legalizing passes made, and resizes given back because
+       legalizing moved the cell more than 10 um
+   * - ``resized_moved_max_um``
+     - farthest that legalizing moved a resized cell in the last pass
    * - ``router_violations``, ``antenna_nets``
      - what the router and antenna repair left
    * - ``fixed_changes``

@@ -211,14 +211,6 @@ puts "round1: [llength $clock_cells] clock cells and [llength $clock_nets] clock
 remove_fillers
 global_route -start_incremental
 
-# Repair slew and load
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-
-# Repair setup at 140 MHz
-# Pin swaps, clones and buffer removal are left out, so that cells are only resized or buffered.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-
 # Repair hold within what is left of the budget
 proc repair_hold_in_budget {} {
     global eco_budget base_state hold_cells hold_margin
@@ -231,99 +223,147 @@ proc repair_hold_in_budget {} {
     repair_timing -hold -hold_margin $hold_margin -max_utilization 85 -max_buffer_percent $percent
     set_dont_use $hold_cells
 }
-repair_hold_in_budget
 
-# Repair slew and load behind the hold cells, then hold once more
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_hold_in_budget
-
-# Release the clock network
-foreach inst $clock_cells { $inst setDoNotTouch 0 }
-foreach net $clock_nets { $net setDoNotTouch 0 }
+# Repair slew and load, setup at 140 MHz, hold, then slew, load and hold again behind the hold cells.
+# Pin swaps, clones and buffer removal are left out, so that cells are only resized or buffered.
+proc repair_all {} {
+    global slew_margin cap_margin eco_setup_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_hold_in_budget
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_hold_in_budget
+}
 
 # Lock the cells that repair left alone, except those in the same row and within 10 um of a new or
-# resized cell, so that legalizing can make room beside it. With every other cell locked, the base
-# flow's closing ECO once moved a resized gate 170.8 um from where repair had sized it. A
-# neighbour that moves counts as a change, so the window is kept to one row.
+# resized cell, so that legalizing can make room beside it. A neighbour that moves counts as a
+# change, so the window is kept to one row.
 proc changed_here {inst} {
     upvar #0 input_state input_state
     set name [$inst getName]
     expr {![dict exists $input_state $name] || [dict get $input_state $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}
 }
-set bin 20000
-set changed_bins [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $filler_cells || ![changed_here $inst]} continue
-    lassign [$inst getLocation] x y
-    dict lappend changed_bins "[expr {$x / $bin}] [expr {$y / $bin}]" [list $x $y]
-}
-set locked {}
-set freed 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [changed_here $inst]} continue
-    lassign [$inst getLocation] x y
-    set near 0
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
-            if {![dict exists $changed_bins $key]} continue
-            foreach point [dict get $changed_bins $key] {
-                if {abs([lindex $point 0] - $x) <= 10000 && [lindex $point 1] == $y} { set near 1; break }
+proc legalize_in_rows {} {
+    global filler_cells
+    set block [ord::get_db_block]
+    set bin 20000
+    set changed_bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $filler_cells || ![changed_here $inst]} continue
+        lassign [$inst getLocation] x y
+        dict lappend changed_bins "[expr {$x / $bin}] [expr {$y / $bin}]" [list $x $y]
+    }
+    set locked {}
+    set freed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [changed_here $inst]} continue
+        lassign [$inst getLocation] x y
+        set near 0
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
+                if {![dict exists $changed_bins $key]} continue
+                foreach point [dict get $changed_bins $key] {
+                    if {abs([lindex $point 0] - $x) <= 10000 && [lindex $point 1] == $y} { set near 1; break }
+                }
+                if {$near} break
             }
             if {$near} break
         }
-        if {$near} break
+        if {$near} { incr freed; continue }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-    if {$near} { incr freed; continue }
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    puts "round1: [llength $locked] cells locked, $freed row neighbours of changed cells free to move"
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
 }
-puts "round1: [llength $locked] cells locked, $freed row neighbours of changed cells free to move"
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
 
-# Report how far legalizing took the resized cells
-set farthest 0.0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $input_state $name]} continue
-    lassign [dict get $input_state $name] master x0 y0
-    if {$master eq [[$inst getMaster] getName]} continue
-    lassign [$inst getLocation] x1 y1
-    set farthest [expr {max($farthest, (abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0)}]
+# Repair and legalize until no resized cell moves far. A resized cell that legalizing takes more
+# than 10 um from where repair sized it sits in a full row, and its paths then read worse than
+# before: in trials on the eighth run's database, one pass moved a resized cell 135.7 um. Such a
+# cell gets its old size back and is left alone, every cell goes back to where repair put it, and
+# repair runs again to find another fix.
+proc placed_locations {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set places [$inst getName] [$inst getLocation] }
+    return $places
 }
-puts [format "round1: resized cells moved at most %.1f um by legalizing" $farthest]
+set reverted {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_all
+    set repaired [placed_locations]
+    legalize_in_rows
+    set far {}
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $input_state $name] || [lindex [dict get $input_state $name] 0] eq [[$inst getMaster] getName]} continue
+        lassign [dict get $repaired $name] x0 y0
+        lassign [$inst getLocation] x1 y1
+        set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > 10.0} { lappend far $inst }
+    }
+    puts [format "round1: pass %d, resized cells moved at most %.1f um by legalizing, %d over 10 um" $pass $farthest [llength $far]]
+    if {![llength $far] || $pass == 3} break
+    dict for {name location} $repaired {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setLocation {*}$location }
+    }
+    foreach inst $far {
+        $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $input_state [$inst getName]] 0]]
+        $inst setDoNotTouch 1
+        lappend reverted $inst
+    }
+}
+foreach inst $reverted { $inst setDoNotTouch 0 }
+dict set summary legalize_passes $pass
+dict set summary resizes_reverted [llength $reverted]
 dict set summary resized_moved_max_um [format %.1f $farthest]
 
+# Release the clock network
+foreach inst $clock_cells { $inst setDoNotTouch 0 }
+foreach net $clock_nets { $net setDoNotTouch 0 }
+
 # Count the changes before any routing
-set placed_state [cell_state]
-set round_counts [count_changes $input_state $placed_state]
-set total [change_total [count_changes $base_state $placed_state]]
-puts [format "round1: %d added, %d removed, %d resized, %d moved, %d against the base" {*}[dict values $round_counts] $total]
-if {$total > $eco_budget} {
-    dict set summary changes [change_total $round_counts]
-    dict set summary total_changes $total
-    write_summary
-    error "round1: $total changes against the base, budget $eco_budget"
+proc check_budget {label} {
+    global input_state base_state eco_budget summary
+    set state [cell_state]
+    set round_counts [count_changes $input_state $state]
+    set total [change_total [count_changes $base_state $state]]
+    puts [format "round1: %s, %d added, %d removed, %d resized, %d moved, %d against the base" $label {*}[dict values $round_counts] $total]
+    if {$total > $eco_budget} {
+        dict set summary changes [change_total $round_counts]
+        dict set summary total_changes $total
+        write_summary
+        error "round1: $total changes against the base, budget $eco_budget"
+    }
 }
+check_budget placed
 
 # Find the nets whose pins changed or moved
-set pins_after [net_pins]
-set touched [dict create]
-dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        dict set touched $name [$block findNet $name]
+proc changed_nets {pins_then state_then} {
+    set block [ord::get_db_block]
+    set touched [dict create]
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_then $name] || [dict get $pins_then $name] ne $pins} {
+            dict set touched $name [$block findNet $name]
+        }
     }
-}
-dict for {name now} $placed_state {
-    if {[dict exists $input_state $name] && [dict get $input_state $name] eq $now} continue
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
+    dict for {name now} [cell_state] {
+        if {[dict exists $state_then $name] && [dict get $state_then $name] eq $now} continue
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
     }
+    dict values $touched
 }
+set touched [changed_nets $pins_before $input_state]
 
 # Take the wires off those nets
 proc strip_wires {nets} {
@@ -336,8 +376,8 @@ proc strip_wires {nets} {
     }
     return $count
 }
-set nets_rerouted [strip_wires [dict values $touched]]
-puts "round1: wires taken off $nets_rerouted of [dict size $touched] changed nets"
+set nets_rerouted [strip_wires $touched]
+puts "round1: wires taken off $nets_rerouted of [llength $touched] changed nets"
 
 # Take the wires off every net whose stored route ends a segment with an explicit extension, which
 # the router writes at SRAM pins and ports and can't read back (DRT-1010), as the flow's closing
@@ -418,6 +458,46 @@ proc route_changes {label} {
 }
 set route_start [clock seconds]
 route_changes changes
+
+# Time the route on extracted wires and repair what the estimates missed
+# The round's new nets are timed without wires until they are routed, as in the flow's closing ECO,
+# whose eighth run left hold and SRAM input slew misses behind its hold cells that only the
+# extracted route showed. Hold and the electrical limits are repaired once more here, within the
+# budget, and the changed nets routed again. Setup is left as the first pass made it.
+write_db ${round}_routed.odb
+extract_in_own_session ${round}_routed.odb ${round}_routed ${round}_extract_routed.log
+foreach corner {slow fast} { read_spef -corner $corner ${round}_routed_$corner.spef }
+set routed [timing_figures]
+set electrical_routed [electrical_violations]
+puts [format "round1: routed, setup %.3f ns (TNS %.3f) at slow, hold %.3f slow, %.3f fast, %d electrical violations" \
+    {*}[dict values $routed] $electrical_routed]
+dict for {key value} $routed { dict set summary ${key}_routed [format %.3f $value] }
+dict set summary electrical_violations_routed $electrical_routed
+dict set summary routed_repair_nets 0
+if {[dict get $routed hold_slow] < 0.0 || [dict get $routed hold_fast] < 0.0 || $electrical_routed > 0} {
+    set routed_state [cell_state]
+    set routed_pins [net_pins]
+    foreach inst $clock_cells { $inst setDoNotTouch 1 }
+    foreach net $clock_nets { $net setDoNotTouch 1 }
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_hold_in_budget
+    foreach inst $clock_cells { $inst setDoNotTouch 0 }
+    foreach net $clock_nets { $net setDoNotTouch 0 }
+    legalize_in_rows
+    check_budget "routed repair"
+    set repaired_nets [strip_wires [changed_nets $routed_pins $routed_state]]
+    incr nets_rerouted $repaired_nets
+    dict set summary routed_repair_nets $repaired_nets
+    puts "round1: routed repair, wires taken off $repaired_nets nets"
+    global_connect
+    global_route -end_incremental
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+    route_changes repairs
+}
 
 # Repair antennas on the new wires
 # Each pass takes the fill out, adds diodes, fills and routes again. Rerouted long nets can break

@@ -169,12 +169,21 @@ if {[tcl::mathfunc::min {*}$before] >= 0.0 && $electrical == 0 && $clock_pins_ov
     exit
 }
 
-# Note each cell's master and place, to find what the repair touched
-set state [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $filler_cells} continue
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Note each cell's master and place, to find what a repair touched
+proc cell_state {} {
+    global filler_cells
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $filler_cells} continue
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $state
 }
+proc changed_cell {state inst} {
+    set name [$inst getName]
+    expr {![dict exists $state $name] || [dict get $state $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}
+}
+set state [cell_state]
 
 # Delay the clock of registers that miss setup where the paths that they launch, and hold into them,
 # leave room. In the seventh run the scheduler's pick and summary registers missed by up to
@@ -261,43 +270,44 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 # paths from -0.31 ns before the ECO to -0.463 ns at sign-off. With these neighbours free, no
 # resized cell moved more than 11.5 um in trials on that database; with only the same row free,
 # 61 um. A wider window (15 um, two rows) freed 5,998 cells and its route converged slowly.
-proc changed_cell {inst} {
-    upvar state state
-    set name [$inst getName]
-    expr {![dict exists $state $name] || [dict get $state $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}
-}
-set bin 20000
-set changed_bins [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $filler_cells || ![changed_cell $inst]} continue
-    lassign [$inst getLocation] x y
-    dict lappend changed_bins "[expr {$x / $bin}] [expr {$y / $bin}]" [list $x $y]
-}
-set locked {}
-set freed 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [changed_cell $inst]} continue
-    lassign [$inst getLocation] x y
-    set near 0
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
-            if {![dict exists $changed_bins $key]} continue
-            foreach point [dict get $changed_bins $key] {
-                if {abs([lindex $point 0] - $x) <= 10000 && abs([lindex $point 1] - $y) <= 3780} { set near 1; break }
+proc legalize_near_changes {state} {
+    global filler_cells
+    set block [ord::get_db_block]
+    set bin 20000
+    set changed_bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $filler_cells || ![changed_cell $state $inst]} continue
+        lassign [$inst getLocation] x y
+        dict lappend changed_bins "[expr {$x / $bin}] [expr {$y / $bin}]" [list $x $y]
+    }
+    set locked {}
+    set freed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [changed_cell $state $inst]} continue
+        lassign [$inst getLocation] x y
+        set near 0
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
+                if {![dict exists $changed_bins $key]} continue
+                foreach point [dict get $changed_bins $key] {
+                    if {abs([lindex $point 0] - $x) <= 10000 && abs([lindex $point 1] - $y) <= 3780} { set near 1; break }
+                }
+                if {$near} break
             }
             if {$near} break
         }
-        if {$near} break
+        if {$near} { incr freed; continue }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-    if {$near} { incr freed; continue }
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    puts "eco: [llength $locked] cells locked, $freed neighbours of changed cells free to move"
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    return $freed
 }
-puts "eco: [llength $locked] cells locked, $freed neighbours of changed cells free to move"
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+set freed [legalize_near_changes $state]
 
 # Report how far legalizing took the changed cells from where repair put them
 set farthest 0.0
@@ -316,19 +326,18 @@ foreach inst [$block getInsts] {
 puts [format "eco: resized cells moved at most %.1f um by legalizing; over 10 um: %s" $farthest $far_cells]
 
 # Take the wires off every net of a new, resized or moved cell, so that the router connects them again
-set touched_cells 0
-set touched_nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $state $name] && [dict get $state $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr touched_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched_nets [$net getName] $net
+proc touched_nets {state} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![changed_cell $state $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
     }
+    return [dict values $nets]
 }
-puts "eco: $touched_cells cells added, resized or moved, [dict size $touched_nets] nets touched"
 proc take_wires_off {nets} {
     set count 0
     foreach net $nets {
@@ -337,7 +346,13 @@ proc take_wires_off {nets} {
     }
     return $count
 }
-set unwired [take_wires_off [dict values $touched_nets]]
+set touched_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $filler_cells && [changed_cell $state $inst]} { incr touched_cells }
+}
+set touched [touched_nets $state]
+puts "eco: $touched_cells cells added, resized or moved, [llength $touched] nets touched"
+set unwired [take_wires_off $touched]
 global_connect
 global_route -end_incremental
 puts "eco: wires taken off $unwired nets"
@@ -415,6 +430,56 @@ set rerouted_extra 0
 set route_start [clock seconds]
 route_changes changes
 
+# Time the routed changes on extracted wires and repair what the estimates missed. Nets made above
+# are timed without wires, so in the eighth run the hold cells ahead of an SRAM whose clock pin got
+# a slew buffer were too few (-0.028 ns at sign-off on u_pq_tbl.g_bank[2]), and two hold cells
+# drove long wires to SRAM inputs over their slew limit. Hold and the electrical limits are
+# repaired again here on the extracted route, together with the antennas, in one more route. Setup
+# is left as the first pass made it, since resizing here moves neighbours again.
+proc extract_routed {label} {
+    global build_dir
+    write_db $build_dir/11_eco_$label.odb
+    set ::env(EXTRACT_ODB) $build_dir/11_eco_$label.odb
+    set ::env(EXTRACT_SPEF) $build_dir/11_eco_$label
+    exec openroad -no_init -exit flow/extract.tcl >& $build_dir/logs/11_eco_extract_$label.log
+    foreach corner {slow fast} { read_spef -corner $corner $build_dir/11_eco_${label}_$corner.spef }
+}
+proc electrical_misses {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    regexp -all -line {\(VIOLATED\)} [utl::redirectStringEnd]
+}
+extract_routed routed
+set routed [list [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
+set routed_electrical [electrical_misses]
+set routed_antennas [check_antennas]
+puts [format "eco: routed, setup slow %.3f, hold slow %.3f, hold fast %.3f" {*}$routed]
+puts "eco: routed, $routed_electrical slew, load and fanout violations, $routed_antennas antenna nets"
+set second_cells 0
+set second_nets 0
+if {[lindex $routed 1] < $hold_margin || [lindex $routed 2] < $hold_margin || $routed_electrical > 0 || $routed_antennas > 0} {
+    set second_state [cell_state]
+    remove_fillers
+    if {$routed_antennas > 0} { repair_antennas $antenna_diode -iterations 1 -ratio_margin 10 }
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin -max_utilization 85
+    set_dont_use $hold_cells
+    legalize_near_changes $second_state
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $filler_cells && [changed_cell $second_state $inst]} { incr second_cells }
+    }
+    set second_nets [take_wires_off [touched_nets $second_state]]
+    global_connect
+    global_route -end_incremental
+    puts "eco: routed repair, $second_cells cells added, resized or moved, wires taken off $second_nets nets"
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+    route_changes repairs
+}
+
 # Repair the antennas on what was rerouted: take out the fill, put diodes in, fill and route again
 set antenna_before [check_antennas -report_file $reports_dir/11_eco_antennas_before.txt]
 puts "eco: $antenna_before nets over the antenna ratio after the route"
@@ -451,7 +516,12 @@ puts $handle "skew_groups $skew_groups"
 puts $handle "neighbours_free $freed"
 puts $handle [format "resized_moved_max_um %.1f" $farthest]
 puts $handle "touched_cells $touched_cells"
-puts $handle "touched_nets [dict size $touched_nets]"
+puts $handle [format "routed setup_slow %.3f hold_slow %.3f hold_fast %.3f" {*}$routed]
+puts $handle "routed_electrical_violations $routed_electrical"
+puts $handle "routed_antenna_nets $routed_antennas"
+puts $handle "routed_repair_cells $second_cells"
+puts $handle "routed_repair_nets $second_nets"
+puts $handle "touched_nets [llength $touched]"
 puts $handle "rerouted_nets [expr {$unwired + $extension_unwired + $rerouted_extra}]"
 puts $handle "rerouted_touched $unwired"
 puts $handle "rerouted_extended_ends $extension_unwired"
