@@ -26,8 +26,8 @@ procedures from ``flow/setup.tcl``. ``round1.tcl`` does the following:
   because extracting in the round's session reorders the stored wires and the
   router then can't read them back.
 - sets the clock network (clock buffers, clock gates and their nets)
-  dont_touch, then repairs slew and load, setup at the slow corner and hold at
-  both corners, with pin swaps, gate cloning and buffer removal turned off
+  dont_touch, then repairs slew and load, setup at the slow corner by
+  resizing only, and hold at both corners
 - legalizes with the untouched cells locked, except those in the same row
   within 10 um of a new or resized cell, so that a resized cell finds room
   beside its old place instead of far away. A neighbour that moves counts as a

@@ -225,12 +225,14 @@ proc repair_hold_in_budget {} {
 }
 
 # Repair slew and load, setup at 140 MHz, hold, then slew, load and hold again behind the hold cells.
-# Pin swaps, clones and buffer removal are left out, so that cells are only resized or buffered.
+# Setup is repaired by resizing only. Buffering on the frozen base's global routes stopped the
+# round (RSZ-0074, a route that reaches 1 of 5 pins of net _07547_), and in trials on the eighth
+# run's database the setup repair resized 110 cells and buffered none.
 proc repair_all {} {
     global slew_margin cap_margin eco_setup_margin
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 \
-        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
     repair_hold_in_budget
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_hold_in_budget
