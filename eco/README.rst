@@ -27,7 +27,10 @@ procedures from ``flow/setup.tcl``. ``round1.tcl`` does the following:
   router then can't read them back.
 - sets the clock network (clock buffers, clock gates and their nets)
   dont_touch, then repairs slew and load, setup at the slow corner by
-  resizing only, and hold at both corners
+  resizing only, and hold at both corners. The driver of an SRAM input whose
+  slew reads over 0.53 ns (about 90% of the kit's 0.5952 ns) steps up in drive
+  strength, since ``repair_design`` leaves such wire-made slews alone on
+  extracted wires.
 - legalizes with the untouched cells locked, except those in the same row
   within 10 um of a new or resized cell, so that a resized cell finds room
   beside its old place instead of far away. A neighbour that moves counts as a

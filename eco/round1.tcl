@@ -224,6 +224,47 @@ proc repair_hold_in_budget {} {
     set_dont_use $hold_cells
 }
 
+# Upsize the drivers of SRAM inputs near their slew limit
+# repair_design leaves these alone on extracted wires: on the frozen base it found the protection
+# bank 3 address pin A_ADDR[7] at 0.606 ns behind an sg13g2_nand2_1 (the kit's SRAM inputs allow
+# 0.5952 ns at the slow corner) and changed nothing. Each such driver steps up one drive strength
+# at a time, three steps at most, until the pin reads under 0.53 ns, about 90% of the limit.
+set macro_input_slew_max 0.53
+proc next_drive {master} {
+    if {![regexp {^(.*)_(\d+)$} $master -> family drive]} { return "" }
+    foreach size {2 4 8 16} {
+        if {$size <= $drive} continue
+        set bigger [[ord::get_db] findMaster ${family}_$size]
+        if {$bigger ne "NULL"} { return $bigger }
+    }
+    return ""
+}
+proc upsize_macro_input_drivers {} {
+    global macro_input_slew_max
+    set upsized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            for {set step 0} {$step < 3 && [get_property $pin slew_max] > $macro_input_slew_max} {incr step} {
+                set driver ""
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isOutputSignal]} { set driver [$other getInst] }
+                }
+                if {$driver eq "" || [$driver isDoNotTouch]} break
+                set bigger [next_drive [[$driver getMaster] getName]]
+                if {$bigger eq ""} break
+                puts [format "round1: %s at %.3f ns, %s %s to %s" [get_full_name $pin] [get_property $pin slew_max] \
+                    [$driver getName] [[$driver getMaster] getName] [$bigger getName]]
+                $driver swapMaster $bigger
+                incr upsized
+            }
+        }
+    }
+    return $upsized
+}
+
 # Repair slew and load, setup at 140 MHz, hold, then slew, load and hold again behind the hold cells.
 # Setup is repaired by resizing only. Buffering on the frozen base's global routes stopped the
 # round (RSZ-0074, a route that reaches 1 of 5 pins of net _07547_), and in trials on the eighth
@@ -231,6 +272,7 @@ proc repair_hold_in_budget {} {
 proc repair_all {} {
     global slew_margin cap_margin eco_setup_margin
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    upsize_macro_input_drivers
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
     repair_hold_in_budget
@@ -484,6 +526,7 @@ if {[dict get $routed hold_slow] < 0.0 || [dict get $routed hold_fast] < 0.0 || 
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    upsize_macro_input_drivers
     repair_hold_in_budget
     foreach inst $clock_cells { $inst setDoNotTouch 0 }
     foreach net $clock_nets { $net setDoNotTouch 0 }
