@@ -103,7 +103,7 @@ pin. ``mgmt_clk`` and ``mgmt_rst_n`` enter on the west edge with the
 register port. Deliver each clock to its pin and balance your tree against
 the insertion delay that the timing views give: the mean clock arrival at
 the registers is 2.28 ns at the slow corner, 1.47 ns at typical and 1.01 ns
-at fast (eighth run's sign-off, stage inputs of commit 6f66ae2). Each port's share of the
+at fast (ninth run's sign-off, stage inputs of commit bae6a5d, the frozen base). Each port's share of the
 period counts from that mean arrival, so your launching and capturing
 registers must be timed against it, not against the clock pin. The SRAMs inside are clocked 0.16 to
 0.59 ns ahead of their registers, each bank by its own slack, and nine
@@ -211,9 +211,10 @@ The plan was sized as follows.
   its ECO (its run record, commit 028273d), measured 69.7 mW on the bench's
   workload at the typical corner, the sixth run's sign-off (stage inputs
   of commit 7186b90, no ECO) 68.5 mW, the seventh run's sign-off (stage
-  inputs of commit 3719fbc, after the flow's ECO) 72.8 mW, and the eighth
-  run's (stage inputs of commit 6f66ae2) 72.9 mW, 31.0 mW of it in the clock
-  tree. The second sign-off (commit 529e65b) measured 66.3 mW: clock
+  inputs of commit 3719fbc, after the flow's ECO) 72.8 mW, the eighth
+  run's (stage inputs of commit 6f66ae2) 72.9 mW, and the ninth run's on the
+  frozen base (stage inputs of commit bae6a5d) 72.9 mW, 31.0 mW of it in the
+  clock tree. The second sign-off (commit 529e65b) measured 66.3 mW: clock
   26.9 mW, SRAMs 11.1 mW, leakage 0.03 mW. Glitch power is not in these
   figures, since the activity comes from a simulation without cell delays. The plan is sized for 200 mA, twice the
   higher figure. A vectorless estimate on an early routed database, which

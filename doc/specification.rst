@@ -535,6 +535,25 @@ Changes after the freeze:
        select reached 32 bits of four banks. The ORed read data would mix
        a maintenance read with a traffic read of another bank.
 
+Netlist freeze
+--------------
+
+The netlist of the 135 MHz base is frozen at the stage inputs of commit
+bae6a5d: the RTL of 7186b90 with the synthesis, floorplan, scan, grid,
+placement, clock tree, routing and closing ECO scripts of that commit. Its
+final database, which ``make`` rebuilds from those files, is the start of
+every 140 MHz ECO round, and the ECO revision's sign-off compares against it.
+From then on a change to any of those inputs makes a new base, and the ECO
+rounds must run again from it.
+
+The ninth run built the frozen base. Timed at 7.143 ns on its extracted wires
+at the slow corner, it misses on 41 endpoints (WNS -0.401 ns, TNS -4.738 ns),
+against the ECO's cap of 1,500 changed instances. The worst paths run from
+the protection queue's forwarding result to the link-write data, from the
+selector table's read data to its write data, and into the scheduler's
+summary registers. The base itself stands at SIGNOFF OPEN at 135 MHz, with
+one SRAM input 0.010 ns over its slew limit (PTM run records, ninth run).
+
 Decisions
 ---------
 

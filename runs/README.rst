@@ -7,7 +7,7 @@ tree. Hold is not repaired before the tree. Records of the runs that decided
 something are beside this table.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in
 ``make signoff``, and it holds the figures of the latest sign-off run (the
-eighth run's sign-off below, after the flow's ECO, stage inputs of commit 6f66ae2).
+ninth run's sign-off below, after the flow's ECO, stage inputs of commit bae6a5d).
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +200,16 @@ eighth run's sign-off below, after the flow's ECO, stage inputs of commit 6f66ae
      - 0 router violations; sign-off 0 markers
      - 2,078,486 (sign-off's cell area)
      - eighth-run
+   * - ninth run (hold repaired on the extracted route; netlist frozen)
+     - dd77e2c, ECO stage of bae6a5d
+     - whole flow with the ECO and whole sign-off, SIGNOFF FAIL (slack on its
+       stale pending row, met); SIGNOFF OPEN once the row is removed
+       (electrical, 1 SRAM slew)
+     - +0.021 sign-off; -0.137 / -0.401 flow, extracted (41 endpoints miss
+       7.143)
+     - -4.74 (flow)
+     - +0.178 slow, +0.059 fast (sign-off)
+     - 0
+     - 0 router violations; sign-off 0 markers
+     - 2,080,342 (sign-off's cell area)
+     - ninth-run

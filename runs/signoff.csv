@@ -6,16 +6,16 @@ ptm-base,bench_rx_cycles_per_1000,6000
 ptm-base,bench_switch_cycles,1554
 ptm-base,bench_tx_cycles_per_1000,6000
 ptm-base,bench_tx_link_latency,9
-ptm-base,cell_area_um2,2.07849e+06
+ptm-base,cell_area_um2,2.08034e+06
 ptm-base,core_area_um2,5.70108e+06
 ptm-base,die_area_um2,5.80909e+06
 ptm-base,excepted_endpoints,14279
 ptm-base,exceptions,20
-ptm-base,hold_slack_ns,-0.037325
+ptm-base,hold_slack_ns,0.05931
 ptm-base,max_delays_ns,54.407
 ptm-base,period_ns,7.407
-ptm-base,power_mw,72.9143
-ptm-base,setup_slack_ns,0.025305
+ptm-base,power_mw,72.9249
+ptm-base,setup_slack_ns,0.020679
 ptm-base,synth_cells,56484
 ptm-base,timed_endpoints,96098
-ptm-base,wire_length_um,7.506e+06
+ptm-base,wire_length_um,7.50907e+06

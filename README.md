@@ -7,45 +7,38 @@ built in IHP SG13G2 as one flat block with 16 SRAM macros on an L-shaped
 outline around the packet buffer, for a 135 MHz core clock in the base
 revision and 140 MHz after a timing ECO.
 
-![Routed block, eighth run after the flow's ECO (commit 6f66ae2)](runs/images/eighth-routed.png)
+![Routed block, ninth run after the flow's ECO (commit bae6a5d)](runs/images/ninth-routed.png)
 
 ## Status
 
-Not signed off, and the netlist is not frozen. The latest run (the eighth,
-`runs/2026-12-24-eighth-run.rst`) built every stage with make from a clean
-clone of 1531f7a and went on from the ECO stage at commit 6f66ae2, whose
-closing ECO now repairs clock-pin slew on the extracted wires, delays the
-clock of registers that miss setup where their own paths leave room, and
-lets the neighbours of resized cells move when legalizing. Its `make
-signoff` gave SIGNOFF FAIL: 24 checks pass; antenna and clocks failed only
-because their pending rows were still listed while both classes are met (0
-antenna nets, clock slew 132.0 ps against 150, port skew met), and the rows
-are now removed; slack and electrical stay open. Setup is met at every
-corner (+0.025 ns at the slow corner). Hold misses by 0.037 ns at the fast
-corner on 4 inputs of one protection-queue SRAM bank, whose clock the ECO
-buffered, and two SRAM inputs exceed their slew limit. The figures and
-causes stand in `signoff/pending`, and the figures below come from the
-eighth run's sign-off unless a row names another.
+The base revision is not signed off, and its netlist is frozen. The latest
+run (the ninth, `runs/2026-12-24-ninth-run.rst`) built every stage with make
+from a clean clone of dd77e2c and went on from the ECO stage at commit
+bae6a5d, whose closing ECO now repairs hold, slew and antennas once more on
+the extracted route. Its `make signoff` gave SIGNOFF FAIL only because the
+slack class's pending row was still listed while setup and hold are met at
+every corner in both modes (+0.021 ns setup, +0.059 ns hold at the fast
+corner); the row is removed, and the base then reads SIGNOFF OPEN. One SRAM
+address input is 0.010 ns over its slew limit (`signoff/pending`). Every
+project check passed. The figures below come from the ninth run's sign-off
+unless a row names another.
 
-The RTL and the outline were frozen at commit 2ce4885. Three RTL changes have
-been made since, each with its reason (commits ab34a6c, 37f500f and the queue
-write-back of ecf2a5c, 7fb5e0a and d3e6176, see the specification's RTL
-freeze section). No RTL has changed since 7186b90.
+The netlist is frozen at the stage inputs of bae6a5d (see the
+specification's netlist freeze section). The RTL and the outline were frozen
+at commit 2ce4885; three RTL changes have been made since, each with its
+reason (commits ab34a6c, 37f500f and the queue write-back of ecf2a5c,
+7fb5e0a and d3e6176). No RTL has changed since 7186b90.
 
-The 140 MHz revision has its sign-off configuration (`signoff/ptm_eco.toml`,
-with the part it shares with the base in `signoff/ptm_common.toml` and its
-own `clk` entry ahead of the locked limits), a first ECO round
-(`eco/round1.tcl`), make targets for the rounds, its final views and its
-sign-off (`eco/eco.mk`), and a netlist bench for its throughput and bulk
-switch (`make netlist-bench`). No round has run yet, since the base is not
-frozen.
+The 140 MHz revision starts from the frozen base's final database, which
+misses 7.143 ns on 41 endpoints (WNS -0.401 ns, TNS -4.738 ns, `make
+eco-start`).
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup +0.025 ns in func at the slow corner, +1.458 typ, +2.038 fast | met |
-| core clock, ECO | 140 MHz (7.143 ns) | 39 endpoints miss on the eighth run's database (worst -0.396 ns, TNS -4.65 ns, `make eco-start`), which is not frozen | open: ECO revision not run |
-| hold | 50 ps uncertainty, slow and fast | sign-off: -0.028 ns slow, -0.028 typ, -0.037 fast in both modes, 4 inputs of `u_pq_tbl.g_bank[2]` | open |
-| shift mode | scan timing | sign-off: setup +1.828 ns; hold as above | setup met |
+| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup +0.021 ns in func at the slow corner, +1.459 typ, +2.038 fast | met |
+| core clock, ECO | 140 MHz (7.143 ns) | frozen base: 41 endpoints miss (worst -0.401 ns, TNS -4.738 ns, flow, extracted, `make eco-start`) | open: ECO round running |
+| hold | 50 ps uncertainty, slow and fast | sign-off: +0.178 ns slow, +0.128 typ, +0.059 fast in both modes | met |
+| shift mode | scan timing | sign-off: setup +1.823 ns; hold as above | met |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
 | receive throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
 | line 0 / line 1 transmit | 6,000 cycles per 1,000 | 5,332 / 5,380 | met (bench) |
@@ -59,14 +52,14 @@ frozen.
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 (7186b90; the draw moved with the RTL) | met |
 | global routing | no overflow | 0 | met |
 | detailed routing | no violations | 0 (router); sign-off DRC 0 markers | met |
-| antenna | kit rules | 0 nets over the ratio (three antenna rounds in the ECO) | met |
-| slew, load, fanout | Liberty limits | 2 SRAM inputs over their slew limit at the slow corner (`u_pq_tbl.g_bank[2]` `A_DIN[34]` 0.690 ns, `g_bank[3]` `A_ADDR[7]` 0.604 ns, against 0.595); no load or fanout miss | open |
-| clocks | skew and slew limits | clock slew 132.0 ps at the typical corner (limit 150); port skew 0.456 ns at the slow corner in func (limit 0.5), 0.682 ns in shift (limit 1.2); mean arrival 2.278 ns slow, 1.471 typ, 1.010 fast | met |
+| antenna | kit rules | 0 nets over the ratio (the ECO's repair on the extracted route and one antenna round) | met |
+| slew, load, fanout | Liberty limits | 1 SRAM input over its slew limit at the slow corner (`u_pq_tbl.g_bank[3]` `A_ADDR[7]` 0.6049 ns against 0.5952); no load or fanout miss | open |
+| clocks | skew and slew limits | clock slew 131.4 ps at the typical corner (limit 150); port skew 0.457 ns at the slow corner in func (limit 0.5), 0.684 ns in shift (limit 1.2); mean arrival 2.278 ns slow, 1.471 typ, 1.010 fast | met |
 | RTL against netlist | register by register | every register matched | met |
 | LVS | clean | matched | met |
 | static IR drop | 3% per rail | 0.232% (2.78 mV) | met |
 | power | workload | 72.9 mW (clock 31.0 mW) | recorded |
-| ECO | at most 1,500 instances | flow's closing ECO at 7.407 ns: 991 cells, 5,964 nets rerouted, 3,993 s; 140 MHz revision not run | open |
+| ECO | at most 1,500 instances | flow's closing ECO at 7.407 ns (base, not counted): 991 cells, then 248 more on the extracted route, 3,636 s | open: 140 MHz round running |
 
 The first route (commit 0e03e60) missed by 4.4 ns once extracted because every
 estimate used the technology LEF's wire capacitance, half of what extraction
