@@ -207,19 +207,17 @@ foreach inst $clock_cells { $inst setDoNotTouch 1 }
 foreach net $clock_nets { $net setDoNotTouch 1 }
 puts "round1: [llength $clock_cells] clock cells and [llength $clock_nets] clock nets held"
 
-# Take the fill out
-# The repairs run without the incremental global router. With it open, repair_design stopped the
-# round on the frozen base (RSZ-0074, a global route to 1 of 3 pins of net _23814_), so the guides
-# come from one global route of the whole block after legalizing, with the flow's layer
-# adjustments. The router reads every wire that stays back as it is and uses the guides only
-# for the nets without wires.
+# Open the incremental router on a fresh global route
+# The stored guides are stale where the base's antenna repair added diodes after its last global
+# route, and repair_design then stopped this round on the frozen base (RSZ-0074, a global route to
+# 1 of 3 pins of net _23814_). So the whole block is routed globally first, with the flow's layer
+# adjustments, and the incremental router starts from that.
 remove_fillers
-proc route_guides {} {
-    foreach {layer adjustment} {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.0} {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -congestion_iterations 50 -allow_congestion
+foreach {layer adjustment} {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.0} {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -congestion_iterations 50 -allow_congestion
+global_route -start_incremental
 
 # Repair hold within what is left of the budget
 proc repair_hold_in_budget {} {
@@ -470,9 +468,9 @@ incr nets_rerouted $extension_unwired
 puts "round1: wires taken off $extension_unwired more nets with extended ends"
 dict set summary nets_extended_ends $extension_unwired
 
-# Route the block globally for the guides
+# Close the incremental route
 global_connect
-route_guides
+global_route -end_incremental
 
 # Fill the rows ahead of the router
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
@@ -534,6 +532,7 @@ if {[dict get $routed hold_slow] < 0.0 || [dict get $routed hold_fast] < 0.0 || 
     foreach inst $clock_cells { $inst setDoNotTouch 1 }
     foreach net $clock_nets { $net setDoNotTouch 1 }
     remove_fillers
+    global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     upsize_macro_input_drivers
     repair_hold_in_budget
@@ -546,7 +545,7 @@ if {[dict get $routed hold_slow] < 0.0 || [dict get $routed hold_fast] < 0.0 || 
     dict set summary routed_repair_nets $repaired_nets
     puts "round1: routed repair, wires taken off $repaired_nets nets"
     global_connect
-    route_guides
+    global_route -end_incremental
     filler_placement $filler_cells
     global_connect
     check_placement -verbose
