@@ -25,6 +25,9 @@ procedures from ``flow/setup.tcl``. ``round1.tcl`` does the following:
   Extraction runs in an OpenROAD session of its own (``flow/extract.tcl``),
   because extracting in the round's session reorders the stored wires and the
   router then can't read them back.
+- routes the whole block globally, with the flow's layer adjustments, and
+  opens the incremental global router on that route. The base's stored guides
+  predate the diodes of its antenna repair, and repair stopped on them.
 - sets the clock network (clock buffers, clock gates and their nets)
   dont_touch, then repairs slew and load, setup at the slow corner by
   resizing only, and hold at both corners. The driver of an SRAM input whose
