@@ -208,10 +208,9 @@ foreach net $clock_nets { $net setDoNotTouch 1 }
 puts "round1: [llength $clock_cells] clock cells and [llength $clock_nets] clock nets held"
 
 # Open the incremental router on a fresh global route
-# The stored guides are stale where the base's antenna repair added diodes after its last global
-# route, and repair_design then stopped this round on the frozen base (RSZ-0074, a global route to
-# 1 of 3 pins of net _23814_). So the whole block is routed globally first, with the flow's layer
-# adjustments, and the incremental router starts from that.
+# The stored guides predate the diodes that the base's antenna repair added, so the whole block is
+# routed globally first, with the flow's layer adjustments, and the incremental router starts
+# from that.
 remove_fillers
 foreach {layer adjustment} {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.0} {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -277,13 +276,22 @@ proc upsize_macro_input_drivers {} {
 # Setup is repaired by resizing only. Buffering on the frozen base's global routes stopped the
 # round (RSZ-0074, a route that reaches 1 of 5 pins of net _07547_), and in trials on the eighth
 # run's database the setup repair resized 110 cells and buffered none.
+# repair_design builds its trees from the incremental router's routes, which a net's new pins
+# only reach when the router is closed and opened again: after the hold cells, the round stopped
+# on the frozen base with a route to 1 of 3 pins of net _23814_ (RSZ-0074).
+proc refresh_routes {} {
+    global_route -end_incremental
+    global_route -start_incremental
+}
 proc repair_all {} {
     global slew_margin cap_margin eco_setup_margin
+    refresh_routes
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     upsize_macro_input_drivers
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
     repair_hold_in_budget
+    refresh_routes
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_hold_in_budget
 }
