@@ -180,6 +180,32 @@ These are the flow's figures, which read the base's worst setup path 0.157 ns
 worse than sign-off does at 7.407 ns (flow -0.137 ns, sign-off +0.021 ns on
 the same path).
 
+The 140 MHz round on the frozen base
+------------------------------------
+
+``make eco-signoff`` ran after the base's sign-off, on a copy of the frozen
+base's final database. Round 1 stopped before routing three times, each
+fixed in its script before the next try:
+
+- ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+  '_38789_/Y' and net '_07547_' ... found route to 1 pins, expected 5`` in
+  the setup repair's buffering. The setup repair now resizes only; on the
+  eighth run's database it had buffered nothing.
+- The same error on net ``_23814_`` (1 of 3 pins) in the ``repair_design``
+  after the hold cells. Repair without the incremental global router then
+  crashed in the router's database callbacks (signal 11 in
+  ``grt::GlobalRouter::addDirtyNet`` from ``swapMaster``).
+- With a fresh global route of the whole block before the incremental
+  router opens, the error on ``_23814_`` came back: a net's new pins reach
+  the incremental router's routes only when it is closed and opened again.
+  The round now does that before each ``repair_design``.
+
+Before the stops the round had resized 107 cells for setup (flow WNS from
+-0.401 to -0.156 ns at ``sel_wr_data[29]``, 15 endpoints under the 0.1 ns
+margin), added 11 hold cells, and stepped up the drivers of six SRAM inputs
+between 0.532 and 0.606 ns, ``_63656_`` (the base's open slew) among them.
+No round has completed at the commit of this record.
+
 Not run or not checked
 ----------------------
 

@@ -31,12 +31,26 @@ reason (commits ab34a6c, 37f500f and the queue write-back of ecf2a5c,
 
 The 140 MHz revision starts from the frozen base's final database, which
 misses 7.143 ns on 41 endpoints (WNS -0.401 ns, TNS -4.738 ns, `make
-eco-start`).
+eco-start`). It is not signed off, and no ECO round has completed at this
+commit. Its first round (`eco/round1.tcl`) stopped three times on the frozen
+base, before routing: twice in `repair_design` on a global route that reached
+1 of 3 pins of a net that the hold cells had just changed (RSZ-0074), once in
+a crash of the global router's callbacks with the incremental router closed.
+The round now routes the block globally first and closes and reopens the
+incremental router before each `repair_design`; before its stop it had
+resized 107 cells for setup (WNS -0.156 ns in the flow's timing, which reads
+the base 0.157 ns worse than sign-off) and upsized the drivers of six SRAM
+inputs, the base's open slew among them. `make signoff` runs the rounds and
+the revision's sign-off after the base's.
+
+Release 1.0 has not been made. `signoff run --release` needs nothing open,
+and the base has one open SRAM slew while the ECO revision has no completed
+round.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup +0.021 ns in func at the slow corner, +1.459 typ, +2.038 fast | met |
-| core clock, ECO | 140 MHz (7.143 ns) | frozen base: 41 endpoints miss (worst -0.401 ns, TNS -4.738 ns, flow, extracted, `make eco-start`) | open: ECO round running |
+| core clock, ECO | 140 MHz (7.143 ns) | frozen base: 41 endpoints miss (worst -0.401 ns, TNS -4.738 ns, flow, extracted, `make eco-start`) | open: no round completed |
 | hold | 50 ps uncertainty, slow and fast | sign-off: +0.178 ns slow, +0.128 typ, +0.059 fast in both modes | met |
 | shift mode | scan timing | sign-off: setup +1.823 ns; hold as above | met |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
@@ -59,7 +73,7 @@ eco-start`).
 | LVS | clean | matched | met |
 | static IR drop | 3% per rail | 0.232% (2.78 mV) | met |
 | power | workload | 72.9 mW (clock 31.0 mW) | recorded |
-| ECO | at most 1,500 instances | flow's closing ECO at 7.407 ns (base, not counted): 991 cells, then 248 more on the extracted route, 3,636 s | open: 140 MHz round running |
+| ECO | at most 1,500 instances | 140 MHz round 1 stopped before routing (see Status); the base's own closing ECO at 7.407 ns, not counted, changed 991 cells and then 248 on the extracted route in 3,636 s | open |
 
 The first route (commit 0e03e60) missed by 4.4 ns once extracted because every
 estimate used the technology LEF's wire capacitance, half of what extraction
