@@ -168,6 +168,10 @@ The summary holds these figures. Slack is in ns at clk 7.143 ns.
      - farthest that legalizing moved a resized cell in the last pass
    * - ``router_violations``, ``antenna_nets``
      - what the router and antenna repair left
+   * - ``repair_design_stops``
+     - ``repair_design`` calls ended by a global route that misses pins of
+       its net (RSZ-0074); the repair on the extracted route finds what they
+       left
    * - ``fixed_changes``
      - macros, clock cells, ports and supply nets that differ, which must be 0
    * - ``route_seconds``, ``run_seconds``

@@ -276,23 +276,34 @@ proc upsize_macro_input_drivers {} {
 # Setup is repaired by resizing only. Buffering on the frozen base's global routes stopped the
 # round (RSZ-0074, a route that reaches 1 of 5 pins of net _07547_), and in trials on the eighth
 # run's database the setup repair resized 110 cells and buffered none.
-# repair_design builds its trees from the incremental router's routes, which a net's new pins
-# only reach when the router is closed and opened again: after the hold cells, the round stopped
-# on the frozen base with a route to 1 of 3 pins of net _23814_ (RSZ-0074).
+# repair_design builds its trees from the incremental router's routes. After the hold cells it
+# stopped the round on the frozen base (RSZ-0074, a route to 1 of 3 pins of net _23814_, a local
+# net of four pins within 11 um), also with the router closed and opened again first. Such a stop
+# ends that call only: it is reported and counted, and what the call left is found again by the
+# repair on the extracted route.
 proc refresh_routes {} {
     global_route -end_incremental
     global_route -start_incremental
 }
+set repair_design_stops 0
+proc repair_slew_and_load {} {
+    global slew_margin cap_margin repair_design_stops
+    if {[catch {repair_design -slew_margin $slew_margin -cap_margin $cap_margin} message]} {
+        if {![string match *RSZ-0074* $message]} { error $message }
+        incr repair_design_stops
+        puts "round1: repair_design stopped on a global route ($message)"
+    }
+}
 proc repair_all {} {
     global slew_margin cap_margin eco_setup_margin
     refresh_routes
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_slew_and_load
     upsize_macro_input_drivers
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
     repair_hold_in_budget
     refresh_routes
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_slew_and_load
     repair_hold_in_budget
 }
 
@@ -541,7 +552,7 @@ if {[dict get $routed hold_slow] < 0.0 || [dict get $routed hold_fast] < 0.0 || 
     foreach net $clock_nets { $net setDoNotTouch 1 }
     remove_fillers
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_slew_and_load
     upsize_macro_input_drivers
     repair_hold_in_budget
     foreach inst $clock_cells { $inst setDoNotTouch 0 }
@@ -620,6 +631,7 @@ dict set summary router_violations $router_violations
 dict set summary antenna_nets_before_repair $antenna_before
 dict set summary antenna_nets $antenna_nets
 dict set summary fixed_changes [llength $broken]
+dict set summary repair_design_stops $repair_design_stops
 dict set summary route_seconds $route_seconds
 write_summary
 
