@@ -198,7 +198,11 @@ fixed in its script before the next try:
 - With a fresh global route of the whole block before the incremental
   router opens, the error on ``_23814_`` came back: a net's new pins reach
   the incremental router's routes only when it is closed and opened again.
-  The round now does that before each ``repair_design``.
+  The round does that before each ``repair_design``, and the stop on
+  ``_23814_`` came back all the same. The net is local (four pins within
+  11 um). A ``repair_design`` call that stops this way is now reported and
+  counted, and the round goes on; the repair on the extracted route finds
+  what such a call left (commit 8e8efee, not yet seen to complete).
 
 Before the stops the round had resized 107 cells for setup (flow WNS from
 -0.401 to -0.156 ns at ``sel_wr_data[29]``, 15 endpoints under the 0.1 ns

@@ -36,8 +36,9 @@ commit. Its first round (`eco/round1.tcl`) stopped three times on the frozen
 base, before routing: twice in `repair_design` on a global route that reached
 1 of 3 pins of a net that the hold cells had just changed (RSZ-0074), once in
 a crash of the global router's callbacks with the incremental router closed.
-The round now routes the block globally first and closes and reopens the
-incremental router before each `repair_design`; before its stop it had
+The round now routes the block globally first, closes and reopens the
+incremental router before each `repair_design`, and goes on past a
+`repair_design` call that stops this way, counting it; before its stops it had
 resized 107 cells for setup (WNS -0.156 ns in the flow's timing, which reads
 the base 0.157 ns worse than sign-off) and upsized the drivers of six SRAM
 inputs, the base's open slew among them. `make signoff` runs the rounds and
