@@ -202,7 +202,11 @@ fixed in its script before the next try:
   ``_23814_`` came back all the same. The net is local (four pins within
   11 um). A ``repair_design`` call that stops this way is now reported and
   counted, and the round goes on; the repair on the extracted route finds
-  what such a call left (commit 8e8efee, not yet seen to complete).
+  what such a call left (commit 8e8efee). That try got through its three
+  repair and legalizing passes (five such stops, no resize moved more than
+  6.7 um in the last pass, 277 changes against the base: 15 added, 117
+  resized, 145 moved) and was in its detailed route when this record was
+  written. Its result is not recorded.
 
 Before the stops the round had resized 107 cells for setup (flow WNS from
 -0.401 to -0.156 ns at ``sel_wr_data[29]``, 15 endpoints under the 0.1 ns

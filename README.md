@@ -38,7 +38,9 @@ base, before routing: twice in `repair_design` on a global route that reached
 a crash of the global router's callbacks with the incremental router closed.
 The round now routes the block globally first, closes and reopens the
 incremental router before each `repair_design`, and goes on past a
-`repair_design` call that stops this way, counting it; before its stops it had
+`repair_design` call that stops this way, counting it. Its fourth try passed
+the repairs with 277 changes against the base before routing, and its result
+is not recorded. Before its first stop it had
 resized 107 cells for setup (WNS -0.156 ns in the flow's timing, which reads
 the base 0.157 ns worse than sign-off) and upsized the drivers of six SRAM
 inputs, the base's open slew among them. `make signoff` runs the rounds and
