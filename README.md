@@ -38,7 +38,7 @@ base, before routing: twice in `repair_design` on a global route that reached
 a crash of the global router's callbacks with the incremental router closed.
 The round now routes the block globally first, closes and reopens the
 incremental router before each `repair_design`, and goes on past a
-`repair_design` call that stops this way, counting it. Its fourth try passed
+`repair_design` call that stops this way, counting it. Its latest try passed
 the repairs with 277 changes against the base before routing, and its result
 is not recorded. Before its first stop it had
 resized 107 cells for setup (WNS -0.156 ns in the flow's timing, which reads
