@@ -184,8 +184,8 @@ The 140 MHz round on the frozen base
 ------------------------------------
 
 ``make eco-signoff`` ran after the base's sign-off, on a copy of the frozen
-base's final database. Round 1 stopped before routing three times, each
-fixed in its script before the next try:
+base's final database. Round 1 stopped before routing six times, each cause
+fixed in its script before the next try (a restart with a new driver upsizing counts among them):
 
 - ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
   '_38789_/Y' and net '_07547_' ... found route to 1 pins, expected 5`` in

@@ -32,10 +32,11 @@ reason (commits ab34a6c, 37f500f and the queue write-back of ecf2a5c,
 The 140 MHz revision starts from the frozen base's final database, which
 misses 7.143 ns on 41 endpoints (WNS -0.401 ns, TNS -4.738 ns, `make
 eco-start`). It is not signed off, and no ECO round has completed at this
-commit. Its first round (`eco/round1.tcl`) stopped three times on the frozen
-base, before routing: twice in `repair_design` on a global route that reached
-1 of 3 pins of a net that the hold cells had just changed (RSZ-0074), once in
-a crash of the global router's callbacks with the incremental router closed.
+commit. Its first round (`eco/round1.tcl`) stopped six times on the frozen
+base, before routing: once in the setup repair's buffering and four times in
+the `repair_design` after the hold cells, each on a global route that reached
+only some pins of a small net (RSZ-0074), and once in a crash of the global
+router's callbacks with the incremental router closed.
 The round now routes the block globally first, closes and reopens the
 incremental router before each `repair_design`, and goes on past a
 `repair_design` call that stops this way, counting it. Its latest try passed
