@@ -261,25 +261,43 @@ and your TopMetal2 straps across the block.
 Timing views and constraints
 ----------------------------
 
-``make views`` builds the hand-off set from the final database into
-``build/ptm/handoff/``.
+``make views`` builds the hand-off set of the 135 MHz revision from its final
+database into ``build/ptm/handoff/``, and ``make eco-views`` builds the set of
+the 140 MHz revision into ``build/ptm-eco/handoff/``. Each set lists its files
+with their checksums in ``SHA256SUMS``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
    * - LEF abstract
+     - ``ptm.lef``
      - outline, pins, obstructions up to TopMetal1, ``VDD`` and ``VSS`` pins
        on TopMetal1
    * - Liberty
-     - one timing model for each corner (slow 1.08 V 125 C, fast 1.32 V
-       -40 C, typical 1.2 V 25 C), each written in a session with that corner
-       alone
-   * - netlist, SPEF, GDS
-     - the routed block, for flat timing and for the chip's DRC and LVS
+     - ``ptm_slow_1p08V_125C.lib``, ``ptm_typ_1p20V_25C.lib``,
+       ``ptm_fast_1p32V_m40C.lib``
+     - one timing model for each corner, each written in a session with that
+       corner alone, from the ``func`` constraints without their driving cell
+   * - netlist
+     - ``ptm.v``
+     - the routed block without fill cells, for flat timing
+   * - SPEF
+     - ``ptm.spef`` (typical), ``ptm_slow.spef``, ``ptm_fast.spef``
+     - the routed block's parasitics at each corner
+   * - GDS
+     - ``ptm.gds``
+     - the block for the chip's DRC and LVS
    * - SDC
-     - the ``func`` and ``shift`` constraints
+     - ``func.sdc``, ``shift.sdc``
+     - the constraints of each mode, ``func.sdc`` with the revision's ``clk``
+       period set on its second line
+   * - ECO scripts
+     - ``eco/`` (140 MHz set only)
+     - the rounds that take the frozen base to 140 MHz, their make rules and
+       their description
 
 The ``func`` mode runs ``clk`` at 7.407 ns (135 MHz, 7.143 ns after the
 timing ECO) and ``mgmt_clk`` at 28.571 ns, asynchronous to each other. The

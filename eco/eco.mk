@@ -7,7 +7,7 @@ ECO_LAST := $(lastword $(ECO_ROUNDS))
 ECO_SIGNOFF_CONFIG := signoff/ptm_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/ptm-eco
 
-.PHONY: eco-rounds eco-finish eco-signoff eco-signoff-checks eco-start eco-clean
+.PHONY: eco-rounds eco-finish eco-signoff eco-signoff-checks eco-views eco-start eco-clean
 
 eco-rounds: $(ECO_BUILD)/$(ECO_LAST).odb
 eco-finish: $(ECO_BUILD)/final.gds
@@ -54,12 +54,17 @@ eco-signoff: $(ECO_BUILD)/final.gds
 		{ echo "eco: build/ptm/final.odb is not the database the rounds began from"; exit 1; }
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --record --out $(ECO_SIGNOFF_OUT)
 
-# The project's own checks and the hand-off views on the ECO revision, with clk at 7.143 ns
+# The project's own checks and the hand-off views on the ECO revision, with clk at 7.143 ns. Its
+# hand-off set also carries the ECO scripts.
 ECO_CHECK_VARS := FINAL_DIR=$(ECO_BUILD) FINAL_MADE=$(ECO_BUILD)/final.gds HANDOFF=$(ECO_BUILD)/handoff \
 	VIEWS_WORK=$(ECO_BUILD)/views NETLIST=$(ECO_BUILD)/final.v NETBENCH=build/netbench-eco \
-	GATESIM=build/gatesim-eco CLK_PERIOD=7.143
+	GATESIM=build/gatesim-eco CLK_PERIOD=7.143 \
+	VIEW_SCRIPTS="$(addprefix $(ECO_BUILD)/handoff/,eco/README.rst eco/eco.mk eco/finish.tcl $(foreach round,$(ECO_ROUNDS),eco/$(round).tcl))"
 eco-signoff-checks: $(ECO_BUILD)/final.gds
 	@$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) check-targets netlist-bench check-scan check-xprop views
+
+eco-views: $(ECO_BUILD)/final.gds
+	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) views
 
 eco-clean:
 	rm -rf $(ECO_BUILD) $(ECO_SIGNOFF_OUT)

@@ -6,12 +6,14 @@ FINAL_DIR ?= $(PTM_BUILD)
 FINAL_MADE ?= $(PTM_BUILD)/final.gds
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/ptm_$(corner).lib)
-VIEW_COPIES := $(HANDOFF)/ptm.v $(HANDOFF)/ptm.spef $(HANDOFF)/ptm.gds $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+VIEW_SCRIPTS ?=
+VIEW_COPIES := $(HANDOFF)/ptm.v $(HANDOFF)/ptm.spef $(HANDOFF)/ptm_slow.spef $(HANDOFF)/ptm_fast.spef \
+	$(HANDOFF)/ptm.gds $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
 
 .PHONY: views check-targets check-targets-bad
 
-views: $(HANDOFF)/ptm.lef $(VIEW_MODELS) $(VIEW_COPIES)
-	@cd $(HANDOFF) && sha256sum $(notdir $^) > SHA256SUMS
+views: $(HANDOFF)/ptm.lef $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_SCRIPTS)
+	@cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^) > SHA256SUMS
 	@echo "views: $(words $^) files in $(HANDOFF), sums in SHA256SUMS"
 
 # Run one view session with its log and run time
@@ -39,10 +41,25 @@ $(HANDOFF)/ptm.lef: $(FINAL_MADE) flow/views.tcl flow/setup.tcl
 $(HANDOFF)/ptm_%.lib: $(FINAL_MADE) $(VIEWS_WORK)/func_views.sdc flow/views.tcl flow/annotation.tcl flow/setup.tcl
 	$(call run_view,$(firstword $(subst _, ,$*)))
 
-# Netlist, parasitics, GDS and constraints as they stand
+# Netlist, parasitics, GDS and constraints as they stand. ptm.spef is the typical corner's.
 $(HANDOFF)/ptm.%: $(FINAL_MADE)
 	@mkdir -p $(@D)
 	cp $(FINAL_DIR)/final.$* $@
+
+$(HANDOFF)/ptm_%.spef: $(FINAL_MADE)
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/final_$*.spef $@
+
+$(HANDOFF)/eco/%: eco/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Fix the clk period of the revision at the top of the functional constraints
+HANDOFF_PERIOD = $(or $(CLK_PERIOD),7.407)
+$(HANDOFF)/func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	@{ head -1 $<; echo "set ::CLK_PERIOD $(HANDOFF_PERIOD)"; tail -n +2 $<; } > $@
+	@echo "views: $@ written with clk at $(HANDOFF_PERIOD) ns"
 
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
