@@ -341,3 +341,17 @@ that every output sees 20 fF, with 0.2 ns of setup and 0.05 ns of hold
 uncertainty and 5% derates. Drive the inputs at least that strongly and load
 the outputs no more. ``rst_n``, ``mgmt_rst_n``, ``fault_*`` and
 ``test_mode`` carry no budget.
+
+Known weaknesses
+----------------
+
+Both revisions share the same logic and carry the same two weaknesses.
+
+- The selector's age stamp can alias. A service that was silent for a
+  multiple of eight ``AGE_TICK`` periods can lose frames for up to two ticks
+  when it resumes, because the 3-bit age count wraps and idle entries are not
+  refreshed (see PTM interface, Receive).
+- When both line ports drain queues deeper than one descriptor from one queue
+  table, every release needs a head write on its answer, and each port then
+  sends at about its line rate (6 cycles per descriptor) instead of twice it.
+  A stale pick then costs a slot.
