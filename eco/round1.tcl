@@ -447,45 +447,10 @@ proc strip_wires {nets} {
     }
     return $count
 }
-set nets_rerouted [strip_wires $touched]
-puts "round1: wires taken off $nets_rerouted of [llength $touched] changed nets"
+# Nets whose wires are already gone are routed all the same, so each changed net counts as rerouted
+set nets_rerouted [llength $touched]
+puts "round1: wires taken off [strip_wires $touched] of $nets_rerouted changed nets"
 
-# Take the wires off every net whose stored route ends a segment with an explicit extension, which
-# the router writes at SRAM pins and ports and can't read back (DRT-1010), as the flow's closing
-# ECO does
-proc extension_nets {} {
-    global round
-    set block [ord::get_db_block]
-    set def ${round}_wires.def
-    write_def $def
-    set found [dict create]
-    set handle [open $def]
-    set in_nets 0
-    set name ""
-    while {[gets $handle line] >= 0} {
-        if {!$in_nets} {
-            if {[string match "NETS *" $line]} { set in_nets 1 }
-            continue
-        }
-        if {[string match "END NETS*" $line]} break
-        if {[regexp {^\s*- (\S+)} $line -> name]} continue
-        if {[regexp {\(\s*[-\d*]+\s+[-\d*]+\s+-?\d+\s*\)} $line]} { dict set found $name 1 }
-    }
-    close $handle
-    file delete $def
-    set nets {}
-    foreach name [dict keys $found] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-        if {$net eq "NULL"} { error "round1: net $name of the DEF is not in the database" }
-        lappend nets $net
-    }
-    return $nets
-}
-set extension_unwired [strip_wires [extension_nets]]
-incr nets_rerouted $extension_unwired
-puts "round1: wires taken off $extension_unwired more nets with extended ends"
-dict set summary nets_extended_ends $extension_unwired
 
 # Close the incremental route
 global_connect
@@ -498,17 +463,46 @@ global_connect
 check_placement -verbose
 
 # Route the changed nets
-# The router reads every other net's wires back as they are. Where it can't (DRT-1010 on a wire at
-# an off-grid pin, DRT-1231 on a pin left without an access point), those nets lose their wires too
-# and the route starts again.
+# The router reads every other net's wires back as they are, also those that end in an explicit
+# extension at SRAM pins and ports, now that extraction runs in a session of its own (a trial on the
+# frozen base with 29 nets unrouted passed the first iteration without DRT-1010). Where it can't
+# (DRT-1010 on a non-orthogonal wire, DRT-1231 on a pin left without an access point), those nets
+# lose their wires too and the route starts again. The router stops after 16 iterations: on the frozen base it reached 2
+# Metal5 shorts with VDD by its 32nd and spent another 40 minutes on them. The signal nets of what
+# it leaves lose their wires and are routed once more.
+set route_iterations 16
+proc violation_nets {report} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    if {![file exists $report]} { return {} }
+    set handle [open $report]
+    foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $handle]] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    close $handle
+    dict values $nets
+}
 proc route_changes {label} {
-    global round nets_rerouted
+    global round nets_rerouted route_iterations
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         set start [clock seconds]
-        set failed [catch {tee -variable text [list detailed_route -output_drc ${round}_drc.rpt -verbose 1]} message]
+        file delete ${round}_drc.rpt
+        set failed [catch {tee -variable text [list detailed_route -output_drc ${round}_drc.rpt \
+            -droute_end_iter $route_iterations -verbose 1]} message]
         puts "round1: $label route, attempt $attempt, [expr {[clock seconds] - $start}] s"
-        if {!$failed} return
+        if {!$failed} {
+            set left [violation_nets ${round}_drc.rpt]
+            if {![llength $left] || $attempt == 4} return
+            incr nets_rerouted [strip_wires $left]
+            puts "round1: router left violations on [llength $left] signal nets, their wires taken off"
+            continue
+        }
         set nets [dict create]
         foreach {line name} [regexp -all -inline -line {non-orthogonal wire .* on net (\S+)$} $text] {
             set net [$block findNet $name]
@@ -533,8 +527,10 @@ route_changes changes
 # Time the route on extracted wires and repair what the estimates missed
 # The round's new nets are timed without wires until they are routed, as in the flow's closing ECO,
 # whose eighth run left hold and SRAM input slew misses behind its hold cells that only the
-# extracted route showed. Hold and the electrical limits are repaired once more here, within the
-# budget, and the changed nets routed again. Setup is left as the first pass made it.
+# extracted route showed. Setup, hold and the electrical limits are repaired once more here, within
+# the budget, and the changed nets routed again. Setup is repaired by resizing only, so that the
+# extracted wires of every other net still hold: on the frozen base the first route read setup
+# 0.107 ns worse than the placed estimate.
 write_db ${round}_routed.odb
 extract_in_own_session ${round}_routed.odb ${round}_routed ${round}_extract_routed.log
 foreach corner {slow fast} { read_spef -corner $corner ${round}_routed_$corner.spef }
@@ -545,7 +541,7 @@ puts [format "round1: routed, setup %.3f ns (TNS %.3f) at slow, hold %.3f slow, 
 dict for {key value} $routed { dict set summary ${key}_routed [format %.3f $value] }
 dict set summary electrical_violations_routed $electrical_routed
 dict set summary routed_repair_nets 0
-if {[dict get $routed hold_slow] < 0.0 || [dict get $routed hold_fast] < 0.0 || $electrical_routed > 0} {
+if {[tcl::mathfunc::min {*}[dict values $routed]] < 0.0 || $electrical_routed > 0} {
     set routed_state [cell_state]
     set routed_pins [net_pins]
     foreach inst $clock_cells { $inst setDoNotTouch 1 }
@@ -554,15 +550,18 @@ if {[dict get $routed hold_slow] < 0.0 || [dict get $routed hold_fast] < 0.0 || 
     global_route -start_incremental
     repair_slew_and_load
     upsize_macro_input_drivers
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
     repair_hold_in_budget
     foreach inst $clock_cells { $inst setDoNotTouch 0 }
     foreach net $clock_nets { $net setDoNotTouch 0 }
     legalize_in_rows
     check_budget "routed repair"
-    set repaired_nets [strip_wires [changed_nets $routed_pins $routed_state]]
+    set repaired [changed_nets $routed_pins $routed_state]
+    set repaired_nets [llength $repaired]
     incr nets_rerouted $repaired_nets
     dict set summary routed_repair_nets $repaired_nets
-    puts "round1: routed repair, wires taken off $repaired_nets nets"
+    puts "round1: routed repair, wires taken off [strip_wires $repaired] of $repaired_nets changed nets"
     global_connect
     global_route -end_incremental
     filler_placement $filler_cells
