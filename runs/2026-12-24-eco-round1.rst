@@ -42,3 +42,39 @@ Three changes followed (commit 294a841):
   leaves lose their wires and are routed once more, up to four tries.
 - The repair on the extracted route also repairs setup, by resizing only, so
   that the extracted wires of every other net still hold.
+
+The eighth try
+--------------
+
+The repairs before routing gave the same result as the seventh try, since
+nothing before the route had changed: 277 changes against the base, the
+flow's setup figure from -0.401 to -0.156 ns at ``sel_wr_data[29]``, 11 hold
+cells, and the drivers of six SRAM inputs stepped up. The first route
+reached 5 shorts on Metal4 in 2,023 s, all on 2 signal nets. Routing those
+two nets again made it worse each time (5, 9, 9 and 17 shorts in four tries
+of 444 to 534 s)::
+
+    violation type: Short
+        srcs: net:VSS net:net10795
+        bbox = (1016.0600, 1735.2950) - (1016.2600, 1738.9450) on Layer Metal4
+
+Every short lies on the top 6.6 um of the service bank 1 macro, where its
+``VDD`` and ``VSS`` pins run the whole height of the macro on Metal4, and on
+Metal5 the block's straps cross it. The two nets (``net10795``, a tie cell at
+y = 1,531 um to the reset pin of an ``answer_next`` register above bank 1,
+and ``net50401``, a buffer above bank 1 to a gate below bank 0) must cross the
+stack of banks 0 and 1, which spans x = 300 to 1,085 um. The base's full route
+had routed both without a violation; the incremental route, with every other
+wire kept, runs them down over the macro's supply pins. How the base's route
+crossed the stack was not read. A trial on the routed database that also took
+the wires off the 65 signal nets with a wire in the 60 x 25 um window around
+the shorts came down from 864 to 69 violations in five iterations and was
+stopped, so freeing the neighbours did not help there.
+
+Timed on the extracted route, the round read setup -0.179 ns (TNS -0.921 ns)
+at the slow corner, hold +0.153 ns slow and +0.033 ns fast, and one electrical
+miss. The repair on the extracted route resized 14 cells for setup (its own
+figure -0.179 to -0.141 ns, 15 endpoints under the 0.1 ns margin, worst
+``sel_wr_data[29]``) and added hold cells, 360 changes against the base in
+all. Its route of the 228 changed nets left 7 signal nets with violations
+after four tries (2,071, 620, 501 and 497 s).
