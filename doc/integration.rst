@@ -342,6 +342,40 @@ uncertainty and 5% derates. Drive the inputs at least that strongly and load
 the outputs no more. ``rst_n``, ``mgmt_rst_n``, ``fault_*`` and
 ``test_mode`` carry no budget.
 
+The 140 MHz revision
+--------------------
+
+The 140 MHz revision is the frozen base with a timing ECO on its routed
+database. Outline, pins, logic, SRAM places, power grid and clock tree are the
+base's, so everything above holds for it too, except that ``clk`` runs at
+7.143 ns and each port's share is taken of that period. The ECO may resize,
+buffer and move at most 1,500 instances in all of its rounds together, and
+each round is timed on extracted wires, routed again where it changed nets,
+proved equivalent to the frozen RTL and signed off with ``signoff/ptm_eco.toml``
+(see ``eco/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Changes against the base
+     - Setup at the slow corner, 7.143 ns
+     - Hold at the fast corner
+     - State
+   * - start (frozen base)
+     - 0
+     - -0.401 ns, TNS -4.738 ns, 41 endpoints (flow, extracted)
+     - +0.024 ns (flow)
+     - ninth run
+   * - 1
+     - 360 before its last route
+     - -0.179 ns after its first route, -0.141 ns after its repair (flow)
+     - +0.033 ns after its first route (flow)
+     - ROUND1_STATE
+
+The mean clock arrival and the port budgets are those of the base's tree.
+No figure in this table is a sign-off figure.
+
 Known weaknesses
 ----------------
 

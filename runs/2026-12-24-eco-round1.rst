@@ -78,3 +78,68 @@ figure -0.179 to -0.141 ns, 15 endpoints under the 0.1 ns margin, worst
 ``sel_wr_data[29]``) and added hold cells, 360 changes against the base in
 all. Its route of the 228 changed nets left 7 signal nets with violations
 after four tries (2,071, 620, 501 and 497 s).
+After that route one net was over the antenna ratio. The antenna pass's
+route started from the violations left behind and left violations on 8
+signal nets after each of two tries (1,221 and 1,501 s), between 52 and 72
+violations as it iterated. The round was stopped there, after 2 hours 57
+minutes, since each route left more violations than the one before and the
+router was not converging. It wrote no result, so round 1 has no change
+count, no final timing and no sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (eighth try)
+     - Changes against the base
+     - Setup, slow (flow, ns)
+     - Hold, fast (flow, ns)
+     - Router
+   * - start
+     - 0
+     - -0.401 (TNS -4.738)
+     - +0.024
+     - 
+   * - placed repairs
+     - 277
+     - -0.156 (estimate)
+     - not timed
+     - 
+   * - first route, extracted
+     - 277
+     - -0.179 (TNS -0.921)
+     - +0.033
+     - 5 shorts on 2 nets, 17 after four tries
+   * - repair on the extracted route
+     - 360
+     - -0.141 (repair's own figure)
+     - not timed
+     - violations on 7 nets after four tries
+   * - antenna pass 1
+     - not counted
+     - not timed
+     - not timed
+     - violations on 8 nets after two tries, stopped
+
+What is learned
+---------------
+
+The setup repair by resizing gets the flow's figure to about -0.14 ns, and
+the flow reads the base 0.157 ns worse than sign-off, so 140 MHz is within
+reach of the cap (360 of 1,500). The routing is what fails. Every route of the
+round leaves shorts where changed nets cross the service bank stack over the
+macros' supply pins, and taking the wires off the nets of a violation and
+routing them again never removed one. The next try should keep the base's
+wires of every net that crosses a bank stack, by leaving its cells where
+they are (no row neighbour of a changed cell moved when one of its nets
+crosses a macro) or by taking nothing off such a net, and should give the
+router's last violations to a fresh global route of those nets rather than
+to the same guides.
+
+Not run or not checked
+----------------------
+
+No eco-signoff, netlist bench, equivalence or hand-off views exist for the
+140 MHz revision, since no round has finished. Whether the base's route took
+the two failing nets round the bank stack or across it was not read, and the
+guides that the incremental router gave them were not looked at. The trial of
+the neighbours' rip-up was stopped at its fifth iteration.
