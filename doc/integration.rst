@@ -371,7 +371,7 @@ proved equivalent to the frozen RTL and signed off with ``signoff/ptm_eco.toml``
      - 360 before its last route
      - -0.179 ns after its first route, -0.141 ns after its repair (flow)
      - +0.033 ns after its first route (flow)
-     - ROUND1_STATE
+     - stopped in its antenna route, no result (its run record)
 
 The mean clock arrival and the port budgets are those of the base's tree.
 No figure in this table is a sign-off figure.

@@ -42,16 +42,17 @@ procedures from ``flow/setup.tcl``. ``round1.tcl`` does the following:
   size back and leaves it alone, puts every cell back where repair left it,
   and repairs and legalizes again, up to three passes. Such a cell sits in a
   full row, and its paths read worse at the new place than before the resize.
-- takes the wires off the nets whose pins changed or moved, and off every net
-  whose stored route has an extended end at an SRAM pin or a port, and routes
-  them again. Where the router still can't read an old wire back (DRT-1010)
-  or finds no access point (DRT-1231), those nets lose their wires too and the
+- takes the wires off the nets whose pins changed or moved and routes them,
+  keeping every other net's wires. The router stops after 16 iterations, and
+  the signal nets of what it leaves lose their wires and are routed again, up
+  to four tries. Where the router can't read an old wire back (DRT-1010) or
+  finds no access point (DRT-1231), those nets lose their wires too and the
   route starts again.
 - writes the routed database, extracts it in a session of its own and times
   it. New nets are timed without wires until they are routed, so where the
-  extracted route shows a hold or electrical miss, hold, slew and load are
-  repaired once more within the budget, the cells legalized as above, and the
-  changed nets routed again.
+  extracted route shows a setup, hold or electrical miss, setup is repaired
+  by resizing, hold, slew and load once more, all within the budget, the
+  cells legalized as above, and the changed nets routed again.
 - repairs antennas in up to three passes, fills the rows and connects the
   supplies
 - writes the database, then extracts it in a session of its own and times it
@@ -160,7 +161,8 @@ The summary holds these figures. Slack is in ns at clk 7.143 ns.
    * - ``total_changes``
      - the same sum against the base, which is held to ``budget``
    * - ``nets_rerouted``
-     - nets whose wires were taken off and routed again
+     - changed nets routed again, with or without wires before, and nets
+       routed again after the router left a violation on them
    * - ``legalize_passes``, ``resizes_reverted``
      - repair and legalizing passes made, and resizes given back because
        legalizing moved the cell more than 10 um

@@ -213,3 +213,15 @@ ninth run's sign-off below, after the flow's ECO, stage inputs of commit bae6a5d
      - 0 router violations; sign-off 0 markers
      - 2,080,342 (sign-off's cell area)
      - ninth-run
+   * - 140 MHz round 1, eighth try (on the ninth run's frozen base)
+     - 294a841
+     - ECO round through its first route and its repair on the extracted
+       route; stopped in the antenna route, no result
+     - -0.179 / -0.141 flow at 7.143, after the first route and after the
+       repair
+     - -0.92 (flow, first route)
+     - +0.153 slow, +0.033 fast (flow, first route)
+     - 
+     - shorts over service bank 1 left on 2 to 8 nets by every route
+     - 
+     - eco-round1

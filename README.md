@@ -32,29 +32,28 @@ reason (commits ab34a6c, 37f500f and the queue write-back of ecf2a5c,
 The 140 MHz revision starts from the frozen base's final database, which
 misses 7.143 ns on 41 endpoints (WNS -0.401 ns, TNS -4.738 ns, `make
 eco-start`). It is not signed off, and no ECO round has completed at this
-commit. Its first round (`eco/round1.tcl`) stopped six times on the frozen
-base, before routing: once in the setup repair's buffering and four times in
-the `repair_design` after the hold cells, each on a global route that reached
-only some pins of a small net (RSZ-0074), and once in a crash of the global
-router's callbacks with the incremental router closed.
-The round now routes the block globally first, closes and reopens the
-incremental router before each `repair_design`, and goes on past a
-`repair_design` call that stops this way, counting it. Its latest try passed
-the repairs with 277 changes against the base before routing, and its result
-is not recorded. Before its first stop it had
-resized 107 cells for setup (WNS -0.156 ns in the flow's timing, which reads
-the base 0.157 ns worse than sign-off) and upsized the drivers of six SRAM
-inputs, the base's open slew among them. `make signoff` runs the rounds and
-the revision's sign-off after the base's.
+commit (`runs/2026-12-24-eco-round1.rst`). Round 1 (`eco/round1.tcl`) now gets
+through its repairs, and on the frozen base its latest try (commit 294a841)
+resized cells for setup, added hold cells and upsized six SRAM input drivers,
+360 changes against the base. Timed on the extracted route, it read setup
+-0.179 ns at the slow corner and hold +0.033 ns at the fast corner (the
+flow's figures, which read the base 0.157 ns worse than sign-off), and its
+repair on that route brought setup to -0.141 ns. Its routing does not close.
+Each incremental route leaves shorts where changed nets cross the stack of
+service banks 0 and 1 over the macros' supply pins, and routing those nets
+again made it worse each time. The try was stopped in its antenna route after
+2 hours 57 minutes, with no result. `make signoff` runs the rounds and the
+revision's sign-off after the base's.
 
 Release 1.0 has not been made. `signoff run --release` needs nothing open,
 and the base has one open SRAM slew while the ECO revision has no completed
-round.
+round. The hand-off views of the base (`make views`) are built from its final
+database; those of the 140 MHz revision (`make eco-views`) wait for a round.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup +0.021 ns in func at the slow corner, +1.459 typ, +2.038 fast | met |
-| core clock, ECO | 140 MHz (7.143 ns) | frozen base: 41 endpoints miss (worst -0.401 ns, TNS -4.738 ns, flow, extracted, `make eco-start`) | open: no round completed |
+| core clock, ECO | 140 MHz (7.143 ns) | frozen base: 41 endpoints miss (worst -0.401 ns, TNS -4.738 ns, flow, extracted, `make eco-start`); round 1's latest try -0.179 ns after its first route, -0.141 ns after its repair (flow, 294a841) | open: no round completed |
 | hold | 50 ps uncertainty, slow and fast | sign-off: +0.178 ns slow, +0.128 typ, +0.059 fast in both modes | met |
 | shift mode | scan timing | sign-off: setup +1.823 ns; hold as above | met |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
@@ -77,7 +76,7 @@ round.
 | LVS | clean | matched | met |
 | static IR drop | 3% per rail | 0.232% (2.78 mV) | met |
 | power | workload | 72.9 mW (clock 31.0 mW) | recorded |
-| ECO | at most 1,500 instances | 140 MHz round 1 stopped before routing (see Status); the base's own closing ECO at 7.407 ns, not counted, changed 991 cells and then 248 on the extracted route in 3,636 s | open |
+| ECO | at most 1,500 instances | 140 MHz round 1: 360 changes before its last route, stopped in routing with shorts over service bank 1 (see Status, 294a841); the base's own closing ECO at 7.407 ns, not counted, changed 991 cells and then 248 on the extracted route in 3,636 s | open |
 
 The first route (commit 0e03e60) missed by 4.4 ns once extracted because every
 estimate used the technology LEF's wire capacitance, half of what extraction
