@@ -1,5 +1,5 @@
 140 MHz revision: round 1 on the frozen base
-===========================================
+============================================
 
 Round 1 (``eco/round1.tcl``) ran on a copy of the frozen base's final
 database, the ninth run's build (stage inputs of bae6a5d), with ``make
