@@ -218,6 +218,44 @@ foreach {layer adjustment} {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.0} {
 global_route -congestion_iterations 50 -allow_congestion
 global_route -start_incremental
 
+# Hold every net's wires aside while the cells change
+# The incremental router takes the wires off every net on a cell that repair or legalizing touched,
+# also when the cell ends where it began. Trial resizes that repair undoes and the legalizing
+# passes that put cells back do that to nets of unchanged cells. On the frozen base this rerouted
+# a tie net and a buffer net of about 340 um each across the top of service bank 1, whose shorts
+# with the bank's supply pins the router never cleared. The wires are detached from their nets
+# here and go back, once the incremental route is closed, to every net whose pins and cells are as
+# they were.
+proc hold_wires {} {
+    set held [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $wire detach
+        dict set held [$net getName] $wire
+    }
+    return $held
+}
+proc restore_wires {held changed} {
+    set block [ord::get_db_block]
+    set skip [dict create]
+    foreach net $changed { dict set skip [$net getName] 1 }
+    set kept 0
+    dict for {name wire} $held {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [dict exists $skip $name] || [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy $wire
+            continue
+        }
+        $wire attach $net
+        incr kept
+    }
+    return $kept
+}
+set held_wires [hold_wires]
+puts "round1: wires of [dict size $held_wires] nets held aside"
+
 # Repair hold within what is left of the budget
 proc repair_hold_in_budget {} {
     global eco_budget base_state hold_cells hold_margin
@@ -436,7 +474,7 @@ proc changed_nets {pins_then state_then} {
 }
 set touched [changed_nets $pins_before $input_state]
 
-# Take the wires off those nets
+# Take the wires off nets that the router leaves with violations
 proc strip_wires {nets} {
     set count 0
     foreach net $nets {
@@ -447,14 +485,12 @@ proc strip_wires {nets} {
     }
     return $count
 }
-# Nets whose wires are already gone are routed all the same, so each changed net counts as rerouted
 set nets_rerouted [llength $touched]
-puts "round1: wires taken off [strip_wires $touched] of $nets_rerouted changed nets"
 
-
-# Close the incremental route
+# Close the incremental route and give every unchanged net its wires back
 global_connect
 global_route -end_incremental
+puts "round1: wires back on [restore_wires $held_wires $touched] nets, $nets_rerouted changed nets to route"
 
 # Fill the rows ahead of the router
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
@@ -548,6 +584,7 @@ if {[tcl::mathfunc::min {*}[dict values $routed]] < 0.0 || $electrical_routed > 
     foreach net $clock_nets { $net setDoNotTouch 1 }
     remove_fillers
     global_route -start_incremental
+    set held_wires [hold_wires]
     repair_slew_and_load
     upsize_macro_input_drivers
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 \
@@ -561,9 +598,9 @@ if {[tcl::mathfunc::min {*}[dict values $routed]] < 0.0 || $electrical_routed > 
     set repaired_nets [llength $repaired]
     incr nets_rerouted $repaired_nets
     dict set summary routed_repair_nets $repaired_nets
-    puts "round1: routed repair, wires taken off [strip_wires $repaired] of $repaired_nets changed nets"
     global_connect
     global_route -end_incremental
+    puts "round1: routed repair, wires back on [restore_wires $held_wires $repaired] nets, $repaired_nets changed nets to route"
     filler_placement $filler_cells
     global_connect
     check_placement -verbose
