@@ -42,12 +42,12 @@ procedures from ``flow/setup.tcl``. ``round1.tcl`` does the following:
   size back and leaves it alone, puts every cell back where repair left it,
   and repairs and legalizes again, up to three passes. Such a cell sits in a
   full row, and its paths read worse at the new place than before the resize.
-- holds every net's wires aside while the cells change, since the
+- keeps a copy of every net's wires while the cells change, since the
   incremental global router takes the wires off every net on a cell that
   repair or legalizing touched, also when the cell ends where it began.
-  Once the incremental route is closed, the wires go back to every net whose
-  pins and cells are as they were, and only the nets whose pins changed or
-  moved are routed. The router stops after 16 iterations, and
+  Once the incremental route is closed, every net whose pins and cells are as
+  they were and that lost its wires gets the copy back, and only the nets
+  whose pins changed or moved are routed. The router stops after 16 iterations, and
   the signal nets of what it leaves lose their wires and are routed again, up
   to four tries. Where the router can't read an old wire back (DRT-1010) or
   finds no access point (DRT-1231), those nets lose their wires too and the

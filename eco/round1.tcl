@@ -218,43 +218,47 @@ foreach {layer adjustment} {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.0} {
 global_route -congestion_iterations 50 -allow_congestion
 global_route -start_incremental
 
-# Hold every net's wires aside while the cells change
+# Keep a copy of every net's wires while the cells change
 # The incremental router takes the wires off every net on a cell that repair or legalizing touched,
 # also when the cell ends where it began. Trial resizes that repair undoes and the legalizing
 # passes that put cells back do that to nets of unchanged cells. On the frozen base this rerouted
 # a tie net and a buffer net of about 340 um each across the top of service bank 1, whose shorts
-# with the bank's supply pins the router never cleared. The wires are detached from their nets
-# here and go back, once the incremental route is closed, to every net whose pins and cells are as
-# they were.
-proc hold_wires {} {
-    set held [dict create]
-    foreach net [[ord::get_db_block] getNets] {
+# with the bank's supply pins the router never cleared. Each net's wires are copied to a wire of
+# no net here, and once the incremental route is closed every net whose pins and cells are as they
+# were gets its wires back from the copy. The copies stay attached to no net, so repair and the
+# incremental router still see the stored wires, as they did before (detaching the wires instead
+# made the router close with GRT-0232).
+proc copy_wires {} {
+    set block [ord::get_db_block]
+    set copies [dict create]
+    foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        $wire detach
-        dict set held [$net getName] $wire
+        set copy [odb::dbWire_create $block]
+        $copy append $wire
+        dict set copies [$net getName] $copy
     }
-    return $held
+    return $copies
 }
-proc restore_wires {held changed} {
+proc restore_wires {copies changed} {
     set block [ord::get_db_block]
     set skip [dict create]
     foreach net $changed { dict set skip [$net getName] 1 }
-    set kept 0
-    dict for {name wire} $held {
+    set restored 0
+    dict for {name copy} $copies {
         set net [$block findNet $name]
-        if {$net eq "NULL" || [dict exists $skip $name] || [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy $wire
-            continue
+        if {$net ne "NULL" && ![dict exists $skip $name] && [$net getWire] eq "NULL"} {
+            set wire [odb::dbWire_create $net]
+            $wire append $copy
+            incr restored
         }
-        $wire attach $net
-        incr kept
+        odb::dbWire_destroy $copy
     }
-    return $kept
+    return $restored
 }
-set held_wires [hold_wires]
-puts "round1: wires of [dict size $held_wires] nets held aside"
+set wire_copies [copy_wires]
+puts "round1: wires of [dict size $wire_copies] nets copied"
 
 # Repair hold within what is left of the budget
 proc repair_hold_in_budget {} {
@@ -474,7 +478,7 @@ proc changed_nets {pins_then state_then} {
 }
 set touched [changed_nets $pins_before $input_state]
 
-# Take the wires off nets that the router leaves with violations
+# Take the wires off those nets
 proc strip_wires {nets} {
     set count 0
     foreach net $nets {
@@ -485,12 +489,14 @@ proc strip_wires {nets} {
     }
     return $count
 }
+# Nets whose wires are already gone are routed all the same, so each changed net counts as rerouted
 set nets_rerouted [llength $touched]
+puts "round1: wires taken off [strip_wires $touched] of $nets_rerouted changed nets"
 
-# Close the incremental route and give every unchanged net its wires back
+# Close the incremental route and give every unchanged net that lost its wires the copy
 global_connect
 global_route -end_incremental
-puts "round1: wires back on [restore_wires $held_wires $touched] nets, $nets_rerouted changed nets to route"
+puts "round1: wires put back on [restore_wires $wire_copies $touched] unchanged nets"
 
 # Fill the rows ahead of the router
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
@@ -584,7 +590,7 @@ if {[tcl::mathfunc::min {*}[dict values $routed]] < 0.0 || $electrical_routed > 
     foreach net $clock_nets { $net setDoNotTouch 1 }
     remove_fillers
     global_route -start_incremental
-    set held_wires [hold_wires]
+    set wire_copies [copy_wires]
     repair_slew_and_load
     upsize_macro_input_drivers
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 \
@@ -598,9 +604,10 @@ if {[tcl::mathfunc::min {*}[dict values $routed]] < 0.0 || $electrical_routed > 
     set repaired_nets [llength $repaired]
     incr nets_rerouted $repaired_nets
     dict set summary routed_repair_nets $repaired_nets
+    puts "round1: routed repair, wires taken off [strip_wires $repaired] of $repaired_nets changed nets"
     global_connect
     global_route -end_incremental
-    puts "round1: routed repair, wires back on [restore_wires $held_wires $repaired] nets, $repaired_nets changed nets to route"
+    puts "round1: routed repair, wires put back on [restore_wires $wire_copies $repaired] unchanged nets"
     filler_placement $filler_cells
     global_connect
     check_placement -verbose
