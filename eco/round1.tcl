@@ -529,6 +529,47 @@ proc violation_nets {report} {
     close $handle
     dict values $nets
 }
+# Give nets fresh global routes that keep off the macros
+# The incremental global router sees the stored wires of the other nets as no demand at all, and it
+# runs the guides of a changed net through the gcells along a macro's edge, which are almost all
+# macro. There the detailed router has only the gaps between the macro's Metal4 supply pins and the
+# Metal5 straps, and on the frozen base it left shorts on them above service bank 1 that further
+# iterations did not clear. For the nets that the router leaves with violations, Metal4 and Metal5
+# are blocked over every macro, out to the gcells that it touches, while the global router routes
+# them again, and the blockages come off before the detailed route.
+proc reroute_globally {nets} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    global_route -start_incremental
+    set blockages {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {([$box xMin] / $step_x) * $step_x}]
+        set y0 [expr {([$box yMin] / $step_y) * $step_y}]
+        set x1 [expr {(([$box xMax] + $step_x - 1) / $step_x) * $step_x}]
+        set y1 [expr {(([$box yMax] + $step_y - 1) / $step_y) * $step_y}]
+        foreach layer {Metal4 Metal5} {
+            lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+        }
+    }
+    foreach net $nets {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm eq ""} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set failed [catch {global_route -end_incremental} message]
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+    if {$failed} { puts "round1: global route of [llength $nets] nets around the macros stopped ($message), old guides kept" }
+    return [expr {!$failed}]
+}
+
 proc route_changes {label} {
     global round nets_rerouted route_iterations
     set block [ord::get_db_block]
@@ -542,7 +583,10 @@ proc route_changes {label} {
             set left [violation_nets ${round}_drc.rpt]
             if {![llength $left] || $attempt == 4} return
             incr nets_rerouted [strip_wires $left]
-            puts "round1: router left violations on [llength $left] signal nets, their wires taken off"
+            set names {}
+            foreach net $left { lappend names [$net getName] }
+            puts "round1: router left violations on [llength $left] signal nets, their wires taken off: [lrange $names 0 19]"
+            if {[reroute_globally $left]} { puts "round1: [llength $left] nets routed globally around the macros" }
             continue
         }
         set nets [dict create]
