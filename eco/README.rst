@@ -37,7 +37,8 @@ procedures from ``flow/setup.tcl``. ``round1.tcl`` does the following:
 - legalizes with the untouched cells locked, except those in the same row
   within 10 um of a new or resized cell, so that a resized cell finds room
   beside its old place instead of far away. A neighbour that moves counts as a
-  change.
+  change. A neighbour with a net that spans more than 150 um stays locked,
+  since moving it means routing that whole net again.
 - gives a resized cell that legalizing still moved more than 10 um its old
   size back and leaves it alone, puts every cell back where repair left it,
   and repairs and legalizes again, up to three passes. Such a cell sits in a
@@ -49,7 +50,8 @@ procedures from ``flow/setup.tcl``. ``round1.tcl`` does the following:
   they were and that lost its wires gets the copy back, and only the nets
   whose pins changed or moved are routed. The router stops after 16 iterations, and
   the signal nets of what it leaves lose their wires and are routed again, up
-  to four tries. Where the router can't read an old wire back (DRT-1010) or
+  to four tries, each after a fresh global route of those nets with Metal4
+  and Metal5 blocked over the macros. Where the router can't read an old wire back (DRT-1010) or
   finds no access point (DRT-1231), those nets lose their wires too and the
   route starts again.
 - writes the routed database, extracts it in a session of its own and times

@@ -357,8 +357,37 @@ proc changed_here {inst} {
     set name [$inst getName]
     expr {![dict exists $input_state $name] || [dict get $input_state $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}
 }
+# A row neighbour stays where it is when one of its nets spans more than 150 um. Moving it takes
+# the wires off that whole net, and on the frozen base the one net that the router could not route
+# again was such a case: net47598, about 400 um across, whose diode was moved aside for a resized
+# cell and whose new route ran into the supply pins at the top of service bank 1.
+set neighbour_net_span_max 150.0
+proc longest_net_um {inst} {
+    set longest 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set xs {}
+        set ys {}
+        foreach other [$net getITerms] {
+            lassign [[$other getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach port [$net getBTerms] {
+            foreach pin [$port getBPins] {
+                set box [$pin getBBox]
+                lappend xs [$box xMin]
+                lappend ys [$box yMin]
+            }
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set longest [expr {max($longest, $span)}]
+    }
+    expr {$longest / 1000.0}
+}
 proc legalize_in_rows {} {
-    global filler_cells
+    global filler_cells neighbour_net_span_max
     set block [ord::get_db_block]
     set bin 20000
     set changed_bins [dict create]
@@ -369,6 +398,7 @@ proc legalize_in_rows {} {
     }
     set locked {}
     set freed 0
+    set held_long 0
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || [changed_here $inst]} continue
         lassign [$inst getLocation] x y
@@ -384,11 +414,12 @@ proc legalize_in_rows {} {
             }
             if {$near} break
         }
-        if {$near} { incr freed; continue }
+        if {$near && [longest_net_um $inst] <= $neighbour_net_span_max} { incr freed; continue }
+        if {$near} { incr held_long }
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
-    puts "round1: [llength $locked] cells locked, $freed row neighbours of changed cells free to move"
+    puts "round1: [llength $locked] cells locked, $freed row neighbours of changed cells free to move, $held_long held for a net over $neighbour_net_span_max um"
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
