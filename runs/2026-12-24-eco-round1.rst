@@ -120,6 +120,52 @@ count, no final timing and no sign-off.
      - not timed
      - violations on 8 nets after two tries, stopped
 
+The ninth to eleventh tries
+---------------------------
+
+Reading the eighth try's two failing nets against the base showed that none
+of their cells had changed: the tie cell, the ``answer_next[58]`` register,
+the buffer ``wire50401`` and the gate it drives all sit where the base put
+them, at the base's size. Their wires were taken off by the incremental
+global router, which destroys the wires of every net on a cell that repair
+or legalizing touched, also when the cell ends where it began. A trial on
+the frozen base confirmed it (one cell swapped to its own size took the
+wires off both of its nets at ``global_route -end_incremental``). Trial
+resizes that repair undoes and the legalizing passes that put cells back had
+done this to the two nets.
+
+- Ninth try (commit 20d8d76) detached every net's wires while the cells
+  changed and put them back on the unchanged nets after the incremental
+  route. With no wires on any net the incremental router saw a different
+  block: it closed with ``[ERROR GRT-0232] Routing congestion too high``
+  before the route, so the try stopped after about 20 minutes.
+- Tenth try (commit aca73bd) copied the wires to wires of no net instead and
+  put the copies back on the nets that had lost them with nothing changed.
+  79 unchanged nets got their wires back, the two nets of the eighth try among
+  them, and the repairs came out as in the eighth try (277 changes). The
+  first route reached 2 violations in 1,718 s, Metal4 shorts on one net.
+- Eleventh try (commit 97f0a19) gave the nets that the router leaves a fresh
+  global route with Metal4 and Metal5 blocked over the macros. The net left
+  by the first route (1,881 s) was ``net47598``, about 400 um across, whose
+  antenna diode had been moved aside for a resized cell. Its new guides keep
+  off the macro, but the router went outside them into the top of service
+  bank 1 again and left 4 Metal4 shorts (459 s). A trial of the same fresh
+  global route on the eighth try's two nets gave the same picture: guides
+  above the macro, and 5 shorts with the bank's ``VDD`` pins at
+  y = 1,735.3 to 1,741.9 um after 16 iterations (1,130 s at 6 threads).
+  An earlier trial that blocked Metal4 over the macros for the detailed
+  router as well moved the shorts to the Metal5 straps there (20 violations
+  after 11 iterations) and was stopped.
+
+Each of these tries was stopped once its route had shown what it would do.
+The global router sees the stored wires of all other nets as no demand at
+all (a full ``global_route`` on the routed base reports a demand of 0), so
+its guides say nothing about the crowding above bank 1, and the detailed
+router takes the only free tracks it finds, over the macro's supply pins.
+The fix that follows (commit 4dcd6a7) keeps such nets out of the route: a
+row neighbour of a changed cell stays locked when one of its nets spans more
+than 150 um.
+
 What is learned
 ---------------
 

@@ -1,7 +1,7 @@
 # PTM sign-off configuration, 140 MHz ECO
 
 include = [
-    "signoff/ptm_eco_clock.toml", "signoff/ptm.limits.toml", "signoff/ptm_power.toml", "signoff/ptm_common.toml",
+    "signoff/ptm_eco_clock.toml", "signoff/ptm_eco_power.toml", "signoff/ptm.limits.toml", "signoff/ptm_power.toml", "signoff/ptm_common.toml",
 ]
 name = "ptm-eco"
 design = "design.json"
