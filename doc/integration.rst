@@ -214,7 +214,9 @@ The plan was sized as follows.
   inputs of commit 3719fbc, after the flow's ECO) 72.8 mW, the eighth
   run's (stage inputs of commit 6f66ae2) 72.9 mW, and the ninth run's on the
   frozen base (stage inputs of commit bae6a5d) 72.9 mW, 31.0 mW of it in the
-  clock tree. The second sign-off (commit 529e65b) measured 66.3 mW: clock
+  clock tree. The 140 MHz revision's sign-off (round 1, commit 354180b)
+  measured 75.2 mW with the workload at 7.143 ns, 32.0 mW of it in the clock
+  tree. The second sign-off (commit 529e65b) measured 66.3 mW: clock
   26.9 mW, SRAMs 11.1 mW, leakage 0.03 mW. Glitch power is not in these
   figures, since the activity comes from a simulation without cell delays. The plan is sized for 200 mA, twice the
   higher figure. A vectorless estimate on an early routed database, which
@@ -231,7 +233,9 @@ The plan was sized as follows.
   with the workload's activity and these feed points, measured 2.32 mV
   (0.193%) on ``VDD`` and 2.37 mV (0.197%) on ``VSS`` (the second, 2.46 mV
   and 2.38 mV; the first, with 366 feed points on ``VDD`` and 372 on
-  ``VSS``, 2.92 mV and 2.44 mV).
+  ``VSS``, 2.92 mV and 2.44 mV). The base's latest sign-off (ninth run)
+  measured a worst drop of 2.78 mV (0.232%), and the 140 MHz revision's
+  2.88 mV (0.240%).
 - Drop in your straps. At 200 mA each TopMetal2 strap over the south arm
   collects about 22 mA. Fed from both the west and the east edge of the
   block, it drops about 6 mV to the middle of the arm (14.5 mOhm per square,
@@ -368,13 +372,15 @@ proved equivalent to the frozen RTL and signed off with ``signoff/ptm_eco.toml``
      - +0.024 ns (flow)
      - ninth run
    * - 1
-     - 360 before its last route
-     - -0.179 ns after its first route, -0.141 ns after its repair (flow)
-     - +0.033 ns after its first route (flow)
-     - stopped in its antenna route, no result (its run record)
+     - 295 (21 added, 140 resized, 134 moved)
+     - -0.146 ns, TNS -0.625 ns, 9 endpoints (flow, extracted)
+     - +0.042 ns (flow)
+     - routed with no violation, 567 nets rerouted, 1,909 s (run record of
+       round 1, commit 4dcd6a7)
 
 The mean clock arrival and the port budgets are those of the base's tree.
-No figure in this table is a sign-off figure.
+The figures in this table are the flow's, which read the base 0.157 ns worse
+than sign-off. Sign-off's own figures for the revision are in the README.
 
 Known weaknesses
 ----------------

@@ -3,8 +3,9 @@
 
 Round 1 (``eco/round1.tcl``) ran on a copy of the frozen base's final
 database, the ninth run's build (stage inputs of bae6a5d), with ``make
-eco-signoff`` at 12 threads. Its seventh try, at commit f0b3cfb, was the
-first to route. Its eighth, at commit 294a841, is the one recorded here.
+eco-rounds`` or ``make eco-signoff`` at 12 threads. Its seventh try, at commit
+f0b3cfb, was the first to route. Its twelfth, at commit 4dcd6a7, was the first
+to finish, and its result is the 140 MHz revision.
 
 The seventh try
 ---------------
@@ -166,26 +167,173 @@ The fix that follows (commit 4dcd6a7) keeps such nets out of the route: a
 row neighbour of a changed cell stays locked when one of its nets spans more
 than 150 um.
 
+The twelfth try
+---------------
+
+With row neighbours on long nets held in place, the round made 240 changes
+before routing (15 added, 119 resized, 106 moved), took the wires off 467
+changed nets and put the copies back on 140 unchanged ones. 146 neighbours
+stayed locked for a net over 150 um, so 40 resizes that legalizing moved more
+than 10 um were given back over three passes, and 4 resized cells still
+moved up to 49.1 um in the last. The first route ended with no violation in
+681 s::
+
+    Completing 100% with 1340 violations.
+    Completing 100% with 387 violations.
+    Completing 100% with 292 violations.
+    Completing 100% with 6 violations.
+    Completing 100% with 6 violations.
+    Completing 100% with 0 violations.
+    round1: changes route, attempt 1, 681 s
+
+Timed on the extracted route the round read setup -0.999 ns (TNS -1.969 ns),
+worst at ``u_sched0.summary[40]``, hold +0.044 ns at the fast corner and 3
+electrical misses. The repair on the extracted route resized 20 cells and
+added 6 hold cells (its own figure -0.946 to -0.138 ns), 295 changes against
+the base. Its route of 100 changed nets ended with no violation in 767 s, and
+no net was over the antenna ratio, so no antenna pass ran. The round took
+1,909 s in all, 1,583 s of it in routing::
+
+    round1: routed repair, 21 added, 0 removed, 140 resized, 134 moved, 295 against the base
+    round1: repairs route, attempt 1, 767 s
+    round1: 0 nets over the antenna ratio after the route
+    setup_wns_slow_after -0.146
+    setup_tns_slow_after -0.625
+    hold_fast_after 0.042
+    nets_rerouted 567
+    router_violations 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (twelfth try)
+     - Changes against the base
+     - Setup, slow (flow, ns)
+     - Hold, fast (flow, ns)
+     - Router
+   * - start
+     - 0
+     - -0.401 (TNS -4.738)
+     - +0.024
+     - 
+   * - placed repairs
+     - 240
+     - not timed
+     - not timed
+     - 
+   * - first route, extracted
+     - 240
+     - -0.999 (TNS -1.969)
+     - +0.044
+     - 0 violations, 681 s
+   * - repair on the extracted route
+     - 295
+     - -0.138 (repair's own figure)
+     - not timed
+     - 
+   * - result, extracted
+     - 295 (21 added, 140 resized, 134 moved)
+     - -0.146 (TNS -0.625)
+     - +0.042
+     - 0 violations, 767 s
+
+The flow's ten worst endpoints at 7.143 ns on the result start at
+``sel_wr_data[29]`` (-0.146 ns, from ``u_sel_tbl.g_bank[2].read_q[8]``), then
+``sel_wr_data[31]`` (-0.112 ns), the clock gate of
+``u_qm.g_line[0].u_answer_fifo`` entry 4 (-0.079 ns) and
+``u_qm.wr_spare_valid`` (-0.070 ns). These are the flow's figures, which read
+the base 0.157 ns worse than sign-off.
+
+Sign-off
+--------
+
+.. image:: images/eco-round1-routed.png
+   :alt: Routed 140 MHz revision after round 1, twelfth try (commit 4dcd6a7)
+
+``make eco-finish`` wrote the revision's final database, netlist, parasitics
+and GDS from the round's result, and ``make eco-signoff`` ran ``signoff run
+signoff/ptm_eco.toml --record`` on them. The first such run failed only its
+power and IR checks, because the workload ran ``clk`` at the design's 7.407
+ns::
+
+    FAIL  power        3 of 4 items passed, 549 s
+            fail period/clk: the workload test=workload runs clk at 7.408 ns, and the mode func signs it off at 7.143 ns; pass the bench that period in power.workload
+
+The bench reads the first ``+period_ns`` it is given, so the revision's
+configuration now passes ``+period_ns=7.143`` ahead of the one that sign-off
+appends (``signoff/ptm_eco_power.toml``, commit 354180b). The run was stopped
+and run again at that commit::
+
+    PASS  equiv        6 of 6 items passed, 205 s
+    PASS  electrical   19 of 19 items passed, 220 s
+    PASS  slack        39 of 39 items passed, 227 s
+    PASS  frozen       8 of 8 items passed, 452 s
+    PASS  power        4 of 4 items passed, 785 s
+    PASS  ir           2 of 2 items passed, 1189 s
+    PASS  lvs          12 of 12 items passed, 1265 s
+    PASS  drc          3 of 3 items passed, 1336 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS ptm-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, ``ptm-eco``)
+     - Value
+   * - ``period_ns`` (clk in func)
+     - 7.143
+   * - setup, slow / typical / fast (func)
+     - +0.040 / +1.392 / +1.953 ns
+   * - setup, slow (shift)
+     - +1.825 ns
+   * - hold, slow / typical / fast
+     - +0.184 / +0.130 / +0.066 ns
+   * - ``eco_changes``
+     - 295 (21 added, 0 removed, 140 resized, 134 moved), cap 1,500
+   * - DRC, LVS, antenna
+     - 0 markers, matched, 0 nets
+   * - power, static IR drop
+     - 75.2 mW (clock 32.0 mW), 2.88 mV (0.240%)
+   * - mean clock arrival, slow / typical / fast
+     - 2.275 / 1.469 / 1.008 ns
+
+The project's own checks on the revision (``make eco-signoff-checks``) all
+passed: the targets check (9 endpoints of the flow's timing miss 7.143 ns
+against the cap of 1,500), the netlist bench on the ECO netlist (transmit and
+receive 6,000 cycles per 1,000, line 0 5,332, line 1 5,380, bulk switch 1,554
+cycles), the scan shift through all 8 chains, the four-state reset
+simulation, and the hand-off views (15 files in ``build/ptm-eco/handoff``).
+
 What is learned
 ---------------
 
-The setup repair by resizing gets the flow's figure to about -0.14 ns, and
-the flow reads the base 0.157 ns worse than sign-off, so 140 MHz is within
-reach of the cap (360 of 1,500). The routing is what fails. Every route of the
-round leaves shorts where changed nets cross the service bank stack over the
-macros' supply pins, and taking the wires off the nets of a violation and
-routing them again never removed one. The next try should keep the base's
-wires of every net that crosses a bank stack, by leaving its cells where
-they are (no row neighbour of a changed cell moved when one of its nets
-crosses a macro) or by taking nothing off such a net, and should give the
-router's last violations to a fresh global route of those nets rather than
-to the same guides.
+The routing of an ECO round fails where a net that crosses a crowded region
+must be routed again, not where the repair changed a cell. The incremental
+global router takes the wires off nets whose cells only moved and moved back,
+and its guides ignore the other nets' stored wires, so such a net is given a
+path through the most crowded tracks and the detailed router ends it over a
+macro's supply pins. Keeping those wires (a copy put back on every unchanged
+net) and leaving the neighbours of long nets in place made the first route
+clean in 681 s, against 2,023 s and 5 shorts before. The fresh global route
+with the macros blocked is still in the round for nets that the router
+leaves, but it did not clear the two cases it was tried on, and in the
+twelfth try it was not needed.
+
+Holding the neighbours on long nets cost setup: 40 resizes were given back
+because legalizing had no room for them. The first route read -0.999 ns
+where the eighth try read -0.179 ns. That path (to ``u_sched0.summary[40]``)
+was not read, and the 4 resized cells that legalizing left 10 to 49 um from
+where repair sized them are the likely cause. The repair on the extracted
+route recovered it.
 
 Not run or not checked
 ----------------------
 
-No eco-signoff, netlist bench, equivalence or hand-off views exist for the
-140 MHz revision, since no round has finished. Whether the base's route took
-the two failing nets round the bank stack or across it was not read, and the
-guides that the incremental router gave them were not looked at. The trial of
-the neighbours' rip-up was stopped at its fifth iteration.
+The revision was signed off in the ninth run's clone, where ``make`` had
+built the base's stages and the round; ``make signoff`` from a clean checkout
+has not yet been run through both revisions at this commit, and sign-off's
+lock check reads N/A outside the project's own checkout. The paths of the
+first route's -0.999 ns were not read. Whether the base's route took the
+eighth try's two nets round the bank stack or across it was not read. The
+trial of the neighbours' rip-up was stopped at its fifth iteration, and the
+trial with Metal4 blocked for the detailed router at its eleventh.

@@ -6,8 +6,10 @@ corner with 5% derates and 0.2 ns uncertainty, ideal clocks before the clock
 tree. Hold is not repaired before the tree. Records of the runs that decided
 something are beside this table.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in
-``make signoff``, and it holds the figures of the latest sign-off run (the
-ninth run's sign-off below, after the flow's ECO, stage inputs of commit bae6a5d).
+``make signoff``, and it holds the figures of the latest sign-off run of each
+revision: ``ptm-base`` from the ninth run's sign-off (stage inputs of commit
+bae6a5d), ``ptm-eco`` from the sign-off of round 1's twelfth try (commit
+354180b).
 
 .. list-table::
    :header-rows: 1
@@ -224,4 +226,14 @@ ninth run's sign-off below, after the flow's ECO, stage inputs of commit bae6a5d
      - 
      - shorts over service bank 1 left on 2 to 8 nets by every route
      - 
+     - eco-round1
+   * - 140 MHz round 1, twelfth try (on the ninth run's frozen base)
+     - 4dcd6a7, sign-off at 354180b
+     - ECO round 1 routed and signed off, SIGNOFF PASS ``ptm-eco``
+     - +0.040 sign-off at 7.143 (flow -0.146)
+     - -0.625 (flow)
+     - +0.184 slow, +0.066 fast (sign-off)
+     - 
+     - 0 router violations; sign-off 0 markers
+     - 2,081,866 (sign-off's cell area)
      - eco-round1

@@ -19,3 +19,24 @@ ptm-base,setup_slack_ns,0.020679
 ptm-base,synth_cells,56484
 ptm-base,timed_endpoints,96098
 ptm-base,wire_length_um,7.50907e+06
+ptm-eco,bench_drain_tx_cycles_per_1000,3000
+ptm-eco,bench_line0_tx_cycles_per_1000,5332
+ptm-eco,bench_line1_tx_cycles_per_1000,5380
+ptm-eco,bench_rx_cycles_per_1000,6000
+ptm-eco,bench_switch_cycles,1554
+ptm-eco,bench_tx_cycles_per_1000,6000
+ptm-eco,bench_tx_link_latency,9
+ptm-eco,cell_area_um2,2.08187e+06
+ptm-eco,core_area_um2,5.70108e+06
+ptm-eco,die_area_um2,5.80909e+06
+ptm-eco,eco_changes,295
+ptm-eco,excepted_endpoints,14279
+ptm-eco,exceptions,20
+ptm-eco,hold_slack_ns,0.066471
+ptm-eco,max_delays_ns,54.143
+ptm-eco,period_ns,7.143
+ptm-eco,power_mw,75.1932
+ptm-eco,setup_slack_ns,0.039751
+ptm-eco,synth_cells,56484
+ptm-eco,timed_endpoints,96098
+ptm-eco,wire_length_um,7.51058e+06

@@ -20,8 +20,10 @@ slack class's pending row was still listed while setup and hold are met at
 every corner in both modes (+0.021 ns setup, +0.059 ns hold at the fast
 corner); the row is removed, and the base then reads SIGNOFF OPEN. One SRAM
 address input is 0.010 ns over its slew limit (`signoff/pending`). Every
-project check passed. The figures below come from the ninth run's sign-off
-unless a row names another.
+project check passed. Run again in the same clone with the configuration of
+commit aca73bd (`signoff run` without `--record`), the base read SIGNOFF OPEN
+with electrical its only open class. The base's figures below come from the
+ninth run's sign-off unless a row names another.
 
 The netlist is frozen at the stage inputs of bae6a5d (see the
 specification's netlist freeze section). The RTL and the outline were frozen
@@ -29,31 +31,29 @@ at commit 2ce4885; three RTL changes have been made since, each with its
 reason (commits ab34a6c, 37f500f and the queue write-back of ecf2a5c,
 7fb5e0a and d3e6176). No RTL has changed since 7186b90.
 
-The 140 MHz revision starts from the frozen base's final database, which
-misses 7.143 ns on 41 endpoints (WNS -0.401 ns, TNS -4.738 ns, `make
-eco-start`). It is not signed off, and no ECO round has completed at this
-commit (`runs/2026-12-24-eco-round1.rst`). Round 1 (`eco/round1.tcl`) now gets
-through its repairs, and on the frozen base its latest try (commit 294a841)
-resized cells for setup, added hold cells and upsized six SRAM input drivers,
-360 changes against the base. Timed on the extracted route, it read setup
--0.179 ns at the slow corner and hold +0.033 ns at the fast corner (the
-flow's figures, which read the base 0.157 ns worse than sign-off), and its
-repair on that route brought setup to -0.141 ns. Its routing does not close.
-Each incremental route leaves shorts where changed nets cross the stack of
-service banks 0 and 1 over the macros' supply pins, and routing those nets
-again made it worse each time. The try was stopped in its antenna route after
-2 hours 57 minutes, with no result. `make signoff` runs the rounds and the
-revision's sign-off after the base's.
+The 140 MHz revision is signed off: SIGNOFF PASS for `ptm-eco` (sign-off of
+round 1's twelfth try, commit 354180b, `runs/2026-12-24-eco-round1.rst`). It
+starts from the frozen base's final database, which misses 7.143 ns on 41
+endpoints (WNS -0.401 ns, TNS -4.738 ns in the flow's timing, `make
+eco-start`). One ECO round (`eco/round1.tcl`) resized 140 cells, added 21 and
+moved 134, 295 changes against the cap of 1,500, rerouted only the changed
+nets with no router violation in 1,909 s, and sign-off reads setup +0.040 ns
+at the slow corner at 7.143 ns and hold +0.066 ns at the fast corner. The
+revision is equivalent to the frozen RTL (sign-off's `equiv` and `rtl`
+checks), and the netlist bench on its netlist meets the throughput and
+bulk-switch figures. The round was signed off in the ninth run's clone, where
+make had built the base's stages and the round; `make signoff` from a clean
+checkout has not yet been run through both revisions at this commit.
 
-Release 1.0 has not been made. `signoff run --release` needs nothing open,
-and the base has one open SRAM slew while the ECO revision has no completed
-round. The hand-off views of the base (`make views`) are built from its final
-database; those of the 140 MHz revision (`make eco-views`) wait for a round.
+Release 1.0 has not been made. The base has one open SRAM slew, so
+`signoff run --release` can't pass for `ptm-base`; its run for `ptm-eco` is
+still to be completed. The hand-off views of both revisions build (`make
+views`, `make eco-views`).
 
 | target | specification | measured | state |
 |---|---|---|---|
 | core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup +0.021 ns in func at the slow corner, +1.459 typ, +2.038 fast | met |
-| core clock, ECO | 140 MHz (7.143 ns) | frozen base: 41 endpoints miss (worst -0.401 ns, TNS -4.738 ns, flow, extracted, `make eco-start`); round 1's latest try -0.179 ns after its first route, -0.141 ns after its repair (flow, 294a841) | open: no round completed |
+| core clock, ECO | 140 MHz (7.143 ns) | sign-off: setup +0.040 ns in func at the slow corner, +1.392 typ, +1.953 fast; hold +0.184 slow, +0.066 fast (round 1, 354180b) | met |
 | hold | 50 ps uncertainty, slow and fast | sign-off: +0.178 ns slow, +0.128 typ, +0.059 fast in both modes | met |
 | shift mode | scan timing | sign-off: setup +1.823 ns; hold as above | met |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
@@ -70,13 +70,13 @@ database; those of the 140 MHz revision (`make eco-views`) wait for a round.
 | global routing | no overflow | 0 | met |
 | detailed routing | no violations | 0 (router); sign-off DRC 0 markers | met |
 | antenna | kit rules | 0 nets over the ratio (the ECO's repair on the extracted route and one antenna round) | met |
-| slew, load, fanout | Liberty limits | 1 SRAM input over its slew limit at the slow corner (`u_pq_tbl.g_bank[3]` `A_ADDR[7]` 0.6049 ns against 0.5952); no load or fanout miss | open |
+| slew, load, fanout | Liberty limits | 1 SRAM input over its slew limit at the slow corner (`u_pq_tbl.g_bank[3]` `A_ADDR[7]` 0.6049 ns against 0.5952), no load or fanout miss, in the base; none in the ECO revision, whose round upsized that driver | open in the base |
 | clocks | skew and slew limits | clock slew 131.4 ps at the typical corner (limit 150); port skew 0.457 ns at the slow corner in func (limit 0.5), 0.684 ns in shift (limit 1.2); mean arrival 2.278 ns slow, 1.471 typ, 1.010 fast | met |
 | RTL against netlist | register by register | every register matched | met |
 | LVS | clean | matched | met |
-| static IR drop | 3% per rail | 0.232% (2.78 mV) | met |
-| power | workload | 72.9 mW (clock 31.0 mW) | recorded |
-| ECO | at most 1,500 instances | 140 MHz round 1: 360 changes before its last route, stopped in routing with shorts over service bank 1 (see Status, 294a841); the base's own closing ECO at 7.407 ns, not counted, changed 991 cells and then 248 on the extracted route in 3,636 s | open |
+| static IR drop | 3% per rail | base 0.232% (2.78 mV); ECO 0.240% (2.88 mV) | met |
+| power | workload | base 72.9 mW (clock 31.0 mW); ECO 75.2 mW at 7.143 ns (clock 32.0 mW) | recorded |
+| ECO | at most 1,500 instances | 295 (21 added, 140 resized, 134 moved) in one round, sign-off's `eco_changes` (354180b); the base's own closing ECO at 7.407 ns, not counted, changed 991 cells and then 248 on the extracted route in 3,636 s | met |
 
 The first route (commit 0e03e60) missed by 4.4 ns once extracted because every
 estimate used the technology LEF's wire capacitance, half of what extraction
