@@ -553,6 +553,8 @@ the protection queue's forwarding result to the link-write data, from the
 selector table's read data to its write data, and into the scheduler's
 summary registers. The base itself stands at SIGNOFF OPEN at 135 MHz, with
 one SRAM input 0.010 ns over its slew limit (PTM run records, ninth run).
+One ECO round took it to 140 MHz with 295 changed instances, and the ECO
+revision is signed off at 7.143 ns (PTM run records, 140 MHz round 1).
 
 Decisions
 ---------
