@@ -297,6 +297,15 @@ and run again at that commit::
    * - mean clock arrival, slow / typical / fast
      - 2.275 / 1.469 / 1.008 ns
 
+The release run at the same commit (``signoff run signoff/ptm_eco.toml
+--release``) passed as well::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS ptm-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its report notes that the kit's extra rules were not run, since the release
+has over 10,000 cells.
+
 The project's own checks on the revision (``make eco-signoff-checks``) all
 passed: the targets check (9 endpoints of the flow's timing miss 7.143 ns
 against the cap of 1,500), the netlist bench on the ECO netlist (transmit and

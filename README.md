@@ -45,10 +45,24 @@ bulk-switch figures. The round was signed off in the ninth run's clone, where
 make had built the base's stages and the round; `make signoff` from a clean
 checkout has not yet been run through both revisions at this commit.
 
-Release 1.0 has not been made. The base has one open SRAM slew, so
-`signoff run --release` can't pass for `ptm-base`; its run for `ptm-eco` is
-still to be completed. The hand-off views of both revisions build (`make
-views`, `make eco-views`).
+## Release 1.0
+
+Release 1.0 is commit 354180b for the 140 MHz revision. `signoff run
+signoff/ptm_eco.toml --release` on the round's result at that commit gave
+SIGNOFF PASS for `ptm-eco` (30 passed; lock, rebuilt, levels and faults not
+applicable, the lock because the run was made in a clone outside the project's
+checkout, where CI compares it; the command notes that the kit's extra rules are not run for a
+release over 10,000 cells), after the `--record` sign-off of the same commit
+(`runs/2026-12-24-eco-round1.rst`). Later commits change documents only.
+
+The base revision is not released. Its one miss is an SRAM input slew at the
+slow corner, `u_pq_tbl.g_bank[3]` `A_ADDR[7]` at 0.6049 ns against 0.5952 ns,
+made by a long wire behind an `sg13g2_nand2_1` that the closing ECO's repair
+left alone (third attempt, `signoff/pending`). Its hand-off goes on from its
+final database. The hand-off views of both revisions build (`make views`,
+`make eco-views`).
+
+## Targets and results
 
 | target | specification | measured | state |
 |---|---|---|---|
