@@ -376,7 +376,8 @@ proved equivalent to the frozen RTL and signed off with ``signoff/ptm_eco.toml``
      - -0.146 ns, TNS -0.625 ns, 9 endpoints (flow, extracted)
      - +0.042 ns (flow)
      - routed with no violation, 567 nets rerouted, 1,909 s (run record of
-       round 1, commit 4dcd6a7)
+       round 1, commit 4dcd6a7); the same result in 2,226 s in the tenth
+       run's ``make signoff`` (commit c9f91fd)
 
 The mean clock arrival and the port budgets are those of the base's tree.
 The figures in this table are the flow's, which read the base 0.157 ns worse

@@ -555,6 +555,9 @@ summary registers. The base itself stands at SIGNOFF OPEN at 135 MHz, with
 one SRAM input 0.010 ns over its slew limit (PTM run records, ninth run).
 One ECO round took it to 140 MHz with 295 changed instances, and the ECO
 revision is signed off at 7.143 ns (PTM run records, 140 MHz round 1).
+The tenth run's ``make signoff`` from a clean checkout of commit c9f91fd
+rebuilt the frozen base and the ECO revision with the same netlists and DEF
+files, and gave the same verdicts (PTM run records, tenth run).
 
 Decisions
 ---------

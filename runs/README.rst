@@ -7,9 +7,8 @@ tree. Hold is not repaired before the tree. Records of the runs that decided
 something are beside this table.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in
 ``make signoff``, and it holds the figures of the latest sign-off run of each
-revision: ``ptm-base`` from the ninth run's sign-off (stage inputs of commit
-bae6a5d), ``ptm-eco`` from the sign-off of round 1's twelfth try (commit
-354180b).
+revision, both from the tenth run's ``make signoff`` (commit c9f91fd), whose
+figures equal those of the ninth run's base and of round 1's twelfth try.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +236,15 @@ bae6a5d), ``ptm-eco`` from the sign-off of round 1's twelfth try (commit
      - 0 router violations; sign-off 0 markers
      - 2,081,866 (sign-off's cell area)
      - eco-round1
+   * - tenth run (both revisions from one clean checkout)
+     - c9f91fd
+     - whole flow, closing ECO, sign-off of the base (SIGNOFF OPEN,
+       electrical, 1 SRAM slew), round 1 and sign-off of the 140 MHz
+       revision (SIGNOFF PASS ``ptm-eco``), all by one ``make signoff``
+     - +0.021 base sign-off; +0.040 ECO sign-off at 7.143
+     - -0.625 (flow, ECO)
+     - +0.059 fast base, +0.066 fast ECO (sign-off)
+     - 0
+     - 0 router violations; sign-off 0 markers in both
+     - 2,080,342 base, 2,081,866 ECO (sign-off's cell area)
+     - tenth-run

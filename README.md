@@ -11,19 +11,26 @@ revision and 140 MHz after a timing ECO.
 
 ## Status
 
-The base revision is not signed off, and its netlist is frozen. The latest
-run (the ninth, `runs/2026-12-24-ninth-run.rst`) built every stage with make
-from a clean clone of dd77e2c and went on from the ECO stage at commit
-bae6a5d, whose closing ECO now repairs hold, slew and antennas once more on
-the extracted route. Its `make signoff` gave SIGNOFF FAIL only because the
-slack class's pending row was still listed while setup and hold are met at
-every corner in both modes (+0.021 ns setup, +0.059 ns hold at the fast
-corner); the row is removed, and the base then reads SIGNOFF OPEN. One SRAM
-address input is 0.010 ns over its slew limit (`signoff/pending`). Every
-project check passed. Run again in the same clone with the configuration of
-commit aca73bd (`signoff run` without `--record`), the base read SIGNOFF OPEN
-with electrical its only open class. The base's figures below come from the
-ninth run's sign-off unless a row names another.
+Both revisions went through one `make signoff` from a clean checkout of
+commit c9f91fd (the tenth run, `runs/2026-12-25-tenth-run.rst`), in which
+make built every stage of the base, its sign-off and checks, then the
+140 MHz round on a copy of the base's final database and its sign-off and
+checks. No database was copied in by hand.
+
+- The 140 MHz revision is signed off: SIGNOFF PASS for `ptm-eco`, setup
+  +0.040 ns at the slow corner at 7.143 ns, hold +0.066 ns at the fast
+  corner, 295 changed instances against the cap of 1,500. It is equivalent
+  to the frozen RTL (sign-off's `equiv` and `rtl` checks), and the netlist
+  bench on its netlist meets the throughput and bulk-switch figures.
+- The base revision is not signed off. It reads SIGNOFF OPEN at 135 MHz,
+  with the electrical class its only open class: one SRAM address input is
+  0.010 ns over its slew limit (`signoff/pending`, third attempt). Setup
+  (+0.021 ns), hold (+0.059 ns at the fast corner), clocks, antenna, DRC,
+  LVS and IR drop pass, and every project check passed.
+
+The tenth run rebuilt the ninth run's frozen base and the twelfth try of
+round 1 exactly (same netlists and DEF files, same sign-off figures), so the
+figures below hold for both runs; each row names the run it comes from.
 
 The netlist is frozen at the stage inputs of bae6a5d (see the
 specification's netlist freeze section). The RTL and the outline were frozen
@@ -31,43 +38,43 @@ at commit 2ce4885; three RTL changes have been made since, each with its
 reason (commits ab34a6c, 37f500f and the queue write-back of ecf2a5c,
 7fb5e0a and d3e6176). No RTL has changed since 7186b90.
 
-The 140 MHz revision is signed off: SIGNOFF PASS for `ptm-eco` (sign-off of
-round 1's twelfth try, commit 354180b, `runs/2026-12-24-eco-round1.rst`). It
-starts from the frozen base's final database, which misses 7.143 ns on 41
-endpoints (WNS -0.401 ns, TNS -4.738 ns in the flow's timing, `make
-eco-start`). One ECO round (`eco/round1.tcl`) resized 140 cells, added 21 and
-moved 134, 295 changes against the cap of 1,500, rerouted only the changed
-nets with no router violation in 1,909 s, and sign-off reads setup +0.040 ns
-at the slow corner at 7.143 ns and hold +0.066 ns at the fast corner. The
-revision is equivalent to the frozen RTL (sign-off's `equiv` and `rtl`
-checks), and the netlist bench on its netlist meets the throughput and
-bulk-switch figures. The round was signed off in the ninth run's clone, where
-make had built the base's stages and the round; `make signoff` from a clean
-checkout has not yet been run through both revisions at this commit.
+The 140 MHz round starts from the frozen base's final database, which misses
+7.143 ns on 41 endpoints (WNS -0.401 ns, TNS -4.738 ns in the flow's timing,
+`make eco-start`). One round (`eco/round1.tcl`) resized 140 cells, added 21
+and moved 134, rerouted only the changed nets with no router violation, and
+took 2,226 s in the tenth run (`runs/2026-12-24-eco-round1.rst` has its
+tries and causes).
 
 ## Release 1.0
 
-Release 1.0 is commit 354180b for the 140 MHz revision. `signoff run
-signoff/ptm_eco.toml --release` on the round's result at that commit gave
-SIGNOFF PASS for `ptm-eco` (30 passed; lock, rebuilt, levels and faults not
-applicable, the lock because the run was made in a clone outside the project's
-checkout, where CI compares it; the command notes that the kit's extra rules are not run for a
-release over 10,000 cells), after the `--record` sign-off of the same commit
-(`runs/2026-12-24-eco-round1.rst`). Later commits change documents only.
+Release 1.0 is commit c9f91fd for the 140 MHz revision. At that commit the
+tenth run's `make signoff` from a clean checkout gave SIGNOFF PASS for
+`ptm-eco`, and `signoff run signoff/ptm_eco.toml --release` on the same build
+then gave SIGNOFF PASS for `ptm-eco` with release true (30 passed, its record
+check comparing 23 figures with `runs/signoff.csv`; lock, rebuilt, levels and
+faults not applicable, the lock because the run was made in a clone outside
+the project's checkout, where CI compares it). The command notes that the
+kit's extra rules are not run for a release over 10,000 cells. Later commits
+change documents and run records only. An earlier `--release` run at 354180b,
+in the ninth run's clone, gave the same verdict.
 
 The base revision is not released. Its one miss is an SRAM input slew at the
 slow corner, `u_pq_tbl.g_bank[3]` `A_ADDR[7]` at 0.6049 ns against 0.5952 ns,
 made by a long wire behind an `sg13g2_nand2_1` that the closing ECO's repair
 left alone (third attempt, `signoff/pending`). Its hand-off goes on from its
-final database. The hand-off views of both revisions build (`make views`,
-`make eco-views`).
+final database. The hand-off views of both revisions built in the tenth run
+(`make views`, `make eco-views`).
 
 ## Targets and results
+
+Sign-off figures come from the tenth run's `make signoff` at commit c9f91fd
+(base: `ptm-base`, ECO: `ptm-eco`), bench figures from its RTL bench, unless a
+row names another commit.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup +0.021 ns in func at the slow corner, +1.459 typ, +2.038 fast | met |
-| core clock, ECO | 140 MHz (7.143 ns) | sign-off: setup +0.040 ns in func at the slow corner, +1.392 typ, +1.953 fast; hold +0.184 slow, +0.066 fast (round 1, 354180b) | met |
+| core clock, ECO | 140 MHz (7.143 ns) | sign-off: setup +0.040 ns in func at the slow corner, +1.392 typ, +1.953 fast; hold +0.184 slow, +0.066 fast (tenth run, c9f91fd) | met |
 | hold | 50 ps uncertainty, slow and fast | sign-off: +0.178 ns slow, +0.128 typ, +0.059 fast in both modes | met |
 | shift mode | scan timing | sign-off: setup +1.823 ns; hold as above | met |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
@@ -90,7 +97,7 @@ final database. The hand-off views of both revisions build (`make views`,
 | LVS | clean | matched | met |
 | static IR drop | 3% per rail | base 0.232% (2.78 mV); ECO 0.240% (2.88 mV) | met |
 | power | workload | base 72.9 mW (clock 31.0 mW); ECO 75.2 mW at 7.143 ns (clock 32.0 mW) | recorded |
-| ECO | at most 1,500 instances | 295 (21 added, 140 resized, 134 moved) in one round, sign-off's `eco_changes` (354180b); the base's own closing ECO at 7.407 ns, not counted, changed 991 cells and then 248 on the extracted route in 3,636 s | met |
+| ECO | at most 1,500 instances | 295 (21 added, 140 resized, 134 moved) in one round, sign-off's `eco_changes` (tenth run, c9f91fd); the base's own closing ECO at 7.407 ns, not counted, changed 991 cells and then 248 on the extracted route in 3,835 s | met |
 
 The first route (commit 0e03e60) missed by 4.4 ns once extracted because every
 estimate used the technology LEF's wire capacitance, half of what extraction
