@@ -488,16 +488,24 @@ highest priority first:
      - 
      - working if revertive, else unchanged
 
-A fault on the working port (signal fail or degrade) must persist for the
-hold-off time before it counts; with a hold-off of 0 it counts at once.
-Faults on the protection port count at once. Signal degrade on the
-protection port alone is no request; it only keeps the working path when
-both ports degrade. An operator command is taken only when no request above
-it is in force, and a command that a higher request pre-empts is dropped, as
-in G.8031. Wait-to-restore starts only when a working fault clears while it
-holds the protection path, never under a forced or manual switch. In revertive mode,
-wait-to-restore runs for ``WTR`` ticks after the working fault clears; a new
-working fault stops it. Timers count ticks of ``TICK`` + 1 cycles. The
+The hold-off works as in G.8031. A new fault on the working port, or a
+signal fail while only a degrade counts, starts the hold-off timer. The
+timer runs its full time even if the fault drops meanwhile, and when it ends
+the working fault in force at that moment counts, whichever it is. A fault
+that counts stays counted while it lasts, also when the hold-off is written,
+and a degrade left when a signal fail clears counts at once. With a hold-off
+of 0 a working fault counts at once. Faults on the protection port count at
+once. Signal degrade on the protection port alone is no request; it only
+keeps the working path when both ports degrade. An operator command is taken
+only when no request above it is in force, and a command that a higher
+request pre-empts is dropped, as in G.8031. Wait-to-restore starts only when
+a working fault clears while it holds the protection path, never under a
+forced or manual switch. In revertive mode, wait-to-restore runs for ``WTR``
+ticks after the working fault clears. A request above wait-to-restore stops
+it, and it does not resume when that request goes. Timers count ticks of
+``TICK`` + 1 cycles. A running timer uses the current ``TICK``, hold-off and
+``WTR`` values, so a write takes effect on the tick in progress, and a
+``TICK`` below the count of the tick in progress ends that tick at once. The
 fault inputs pass through two-stage synchronizers.
 
 When a group's active path changes, the engine sweeps the tables. It rewrites
@@ -509,8 +517,15 @@ sweep ends at most 2,048 cycles after the fault edge at the pin, with a
 hold-off of 0. ``SWITCH_CYCLES`` gives the cycles from the synchronized edge
 to the last table write of the sweep's lap (row 255 of its last pass, whether
 or not that row holds a service), plus the 3 cycles of the synchronizer and
-input register, so it counts from the edge at the pin. It saturates at
-65,535.
+input register, so it counts from the edge at the pin. It counts from the
+event that started the sweep's last lap: the fault edge at the pin as above,
+the arrival of a ``GROUPn_CMD`` write, or a wait-to-restore expiry. After a
+sweep that a bridge-bit write started, its value is not defined. It
+saturates at 65,535.
+
+A write that changes a group's bridge bit sweeps the tables at once. That
+sweep sets ``IRQ_STATUS`` bit 2 at its end, and neither bit 0 or 1 nor
+``GROUPn_STATE`` bit 7.
 
 Registers
 ---------
@@ -578,7 +593,8 @@ domain and answer at any time. All others are core registers.
      - ``GROUP0_CMD``, ``GROUP1_CMD``
      - WO
      - 
-     - 2:0: 1 clear, 2 lockout of protection, 3 forced switch, 4 manual switch
+     - 2:0: 1 clear, 2 lockout of protection, 3 forced switch, 4 manual
+       switch; other values are ignored
    * - 0x00C, 0x00D
      - ``GROUP0_STATE``, ``GROUP1_STATE``
      - RO
@@ -586,7 +602,8 @@ domain and answer at any time. All others are core registers.
      - 3:0 request in force (0 none, 1 wait-to-restore, 2 manual, 3 signal
        degrade, 4 signal fail on working, 5 forced, 6 signal fail on
        protection, 7 lockout); 4: active path; 5: hold-off running; 6:
-       wait-to-restore running; 7: a sweep for this group is running; 8
+       wait-to-restore running; 7: a sweep for a path change of this group
+       is running; 8
        signal fail on working; 9 signal degrade on working; 10 signal fail on
        protection; 11 signal degrade on protection (synchronized inputs)
    * - 0x00E

@@ -40,11 +40,15 @@ module ptm_bse_group (
   localparam logic [1:0] OP_FORCED  = 2'd2;
   localparam logic [1:0] OP_MANUAL  = 2'd3;
 
+  localparam logic [1:0] LEVEL_NONE = 2'd0;
+  localparam logic [1:0] LEVEL_SD   = 2'd1;
+  localparam logic [1:0] LEVEL_SF   = 2'd2;
+
   logic [1:0] operator;
-  logic       holdoff_done;
+  logic [1:0] severity;
+  logic [1:0] admitted;
+  logic       holdoff_zero;
   logic       holdoff_expired;
-  logic       working_fault;
-  logic       fault_counts;
   logic       sf_counted;
   logic       sd_counted;
   logic [3:0] base_request;
@@ -55,30 +59,34 @@ module ptm_bse_group (
   logic       clear_cmd;
   logic       active_next;
 
-  // hold-off on working faults
-  assign working_fault = sf_working | sd_working;
-  assign fault_counts  = holdoff_done | (holdoff == 8'd0);
-  assign sf_counted    = sf_working & fault_counts;
-  assign sd_counted    = sd_working & fault_counts;
+  // Hold-off on working faults. A new or more severe defect starts the
+  // timer, which runs to its end even if the defect goes meanwhile; at the
+  // end, the defect in force then counts. A defect that counts stays counted
+  // while it lasts, also when the hold-off is written.
+  assign severity     = sf_working ? LEVEL_SF : (sd_working ? LEVEL_SD : LEVEL_NONE);
+  assign holdoff_zero = (holdoff == 8'd0);
+  assign sf_counted   = sf_working & (holdoff_zero | (admitted == LEVEL_SF));
+  assign sd_counted   = sd_working & (holdoff_zero | (admitted != LEVEL_NONE));
 
   ptm_bse_timer #(
     .LIMIT_WIDTH(8)
   ) u_holdoff (
     .clk(clk),
     .rst_n(rst_n),
-    .start(working_fault & ~holdoff_running & ~holdoff_done & ~holdoff_expired & (holdoff != 8'd0)),
-    .stop(~working_fault),
+    .start((severity > admitted) & ~holdoff_running & ~holdoff_expired & ~holdoff_zero),
+    .stop(holdoff_zero),
     .tick(tick),
     .limit(holdoff),
     .running(holdoff_running),
     .expired(holdoff_expired)
   );
 
+  // admit the defect in force at the end of the hold-off, and follow a lesser one at once
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      holdoff_done <= 1'b0;
-    end else begin
-      holdoff_done <= working_fault & (holdoff_done | holdoff_expired);
+      admitted <= LEVEL_NONE;
+    end else if (holdoff_zero | holdoff_expired | (severity < admitted)) begin
+      admitted <= severity;
     end
   end
 

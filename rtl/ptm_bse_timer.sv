@@ -18,7 +18,8 @@ module ptm_bse_timer #(
   logic                   tick_end;
   logic                   limit_reached;
 
-  assign tick_end      = (cycles == tick);
+  // A TICK written below the count ends the tick in progress at once.
+  assign tick_end      = (cycles >= tick);
   assign limit_reached = (ticks >= limit);
 
   // count cycles per tick, then ticks up to the limit

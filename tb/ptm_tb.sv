@@ -817,6 +817,7 @@ module ptm_tb;
       step::set_fault(g, 1, 1);
       step::wait_until(raised + 300);
       step::set_fault(g, 1, 0);
+      step::wait_until(raised + 2 * 200 + 40);
       step::settle_groups(2000);
       raised = step::now() + 1;
       step::set_fault(g, 1, 1);
@@ -854,9 +855,95 @@ module ptm_tb;
     step::group_command(1, CMD_CLEAR);
     step::settle_groups(2000);
     step::probe(4, 9, 6, 11);
+    step::reg_write(ADDR_GROUP_CFG + 1, step::group_cfg(1, 0, 0, 4));
+    run_g8031_timers();
+    step::probe(4, 9, 6, 11);
     step::check_tables(4);
     step::check_tables(6);
     step::check_counters();
+  endtask
+
+  // hold-off written under a counted fault, a fault that drops inside the hold-off, TICK written
+  // below the count of a running timer
+  task automatic run_g8031_timers();
+    longint raised;
+    longint written;
+    logic [31:0] state;
+    logic [31:0] expected;
+    bit signal_fail;
+    string fault_name;
+    step::reg_write(ADDR_TICK, 99);
+
+    // a counted fault stays counted when the hold-off is raised from 0
+    for (int g = 0; g < 2; g++) begin
+      signal_fail = (g == 1);
+      fault_name = signal_fail ? "signal fail" : "signal degrade";
+      ptm_tb_model::info($sformatf("g8031: hold-off raised under a counted %s on group %0d", fault_name, g));
+      step::reg_write(ADDR_GROUP_CFG + 12'(g), step::group_cfg(1, 0, 0, 1));
+      step::set_fault(g, signal_fail, 1);
+      step::settle_groups(4000);
+      expected = step::group_expected(g);
+      step::cycles(2600);
+      step::reg_write(ADDR_GROUP_CFG + 12'(g), step::group_cfg(1, 0, 4, 1));
+      written = step::now();
+      while (step::now() < written + 900) begin
+        step::reg_read(ADDR_GROUP_STATE + 12'(g), state);
+        if (state[7:0] != expected[7:0])
+          fail($sformatf("GROUP%0d_STATE %03h %0d cycles after the hold-off was raised under a counted fault, expected %03h",
+                         g, state[11:0], step::now() - written, expected[11:0]));
+        step::cycles(30);
+      end
+      step::set_fault(g, signal_fail, 0);
+      step::wait_until(step::now() + 60);
+      ptm_tb_model::wtr_expired(g, step::now());
+      step::settle_groups(4000);
+    end
+
+    // a fault that drops for 100 cycles in every 900 switches at the end of the first hold-off
+    for (int g = 0; g < 2; g++) begin
+      signal_fail = (g == 0);
+      fault_name = signal_fail ? "signal fail" : "signal degrade";
+      ptm_tb_model::info($sformatf("g8031: %s on group %0d dropping inside a hold-off of 10 ticks", fault_name, g));
+      step::reg_write(ADDR_GROUP_CFG + 12'(g), step::group_cfg(1, 0, 10, 100));
+      raised = step::now() + 1;
+      for (int i = 0; i < 6; i++) begin
+        step::set_fault(g, signal_fail, 1);
+        if (i == 1) begin
+          step::wait_until(raised + 1100);
+          step::reg_expect(ADDR_GROUP_STATE + 12'(g), step::group_expected(g), 32'h7f,
+                           "GROUP_STATE 100 cycles after the end of the hold-off that the first edge started");
+        end
+        step::wait_until(raised + 900 * i + 800);
+        step::set_fault(g, signal_fail, 0);
+        step::wait_until(raised + 900 * i + 900);
+      end
+      step::set_fault(g, signal_fail, 1);
+      step::settle_groups(4000);
+      step::set_fault(g, signal_fail, 0);
+      step::group_command(g, CMD_CLEAR);
+      step::settle_groups(4000);
+      step::reg_write(ADDR_GROUP_CFG + 12'(g), step::group_cfg(1, 0, 0, 4));
+    end
+
+    // TICK written below the count ends the tick in progress
+    ptm_tb_model::info("g8031: TICK lowered inside a tick of wait-to-restore");
+    step::reg_write(ADDR_TICK, 999);
+    step::reg_write(ADDR_GROUP_CFG, step::group_cfg(1, 0, 0, 3));
+    step::set_fault(0, 1, 1);
+    step::settle_groups(4000);
+    step::set_fault(0, 1, 0);
+    raised = step::now();
+    step::settle_groups(2000);
+    step::wait_until(raised + 500);
+    step::reg_write(ADDR_TICK, 99);
+    written = step::now();
+    step::wait_until(written + 100);
+    step::reg_expect(ADDR_GROUP_STATE, step::group_expected(0), 32'hff, "GROUP0_STATE a tick after TICK was lowered");
+    step::wait_until(written + 150);
+    ptm_tb_model::wtr_expired(0, step::now());
+    step::settle_groups(4000);
+    step::reg_write(ADDR_GROUP_CFG, step::group_cfg(1, 0, 0, 4));
+    step::reg_write(ADDR_TICK, G_TICK - 1);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -76,7 +76,9 @@ package ptm_tb_model;
   int command [2];
   bit sf [2];
   bit sd [2];
-  bit fault_counts [2];
+  int admitted [2];
+  bit holdoff_running [2];
+  longint holdoff_end [2];
   bit wtr_running [2];
   int request [2];
   bit group_active [2];
@@ -303,7 +305,9 @@ package ptm_tb_model;
       epochs[g[0]].delete();
       epochs[g[0]].push_back('{active: 0, bridged: 0, start: 0, settled: 0});
       command[g] = 0;
-      fault_counts[g] = 0;
+      admitted[g] = 0;
+      holdoff_running[g] = 0;
+      holdoff_end[g] = NEVER;
       wtr_running[g] = 0;
       request[g] = REQ_NONE;
       group_active[g] = 0;
@@ -431,8 +435,8 @@ package ptm_tb_model;
     bit p_sd;
     bit was_active;
     int was_request;
-    w_sf = sf[g] && fault_counts[g];
-    w_sd = sd[g] && fault_counts[g];
+    w_sf = sf[g] && (holdoff[g] == 0 || admitted[g] == 2);
+    w_sd = sd[g] && (holdoff[g] == 0 || admitted[g] != 0);
     p_sf = sf[1 - g];
     p_sd = sd[1 - g];
     was_active = group_active[g];
@@ -482,21 +486,54 @@ package ptm_tb_model;
     end
   endfunction
 
+  // Hold-off as in G.8031: a new or more severe working defect starts the timer, which runs to its
+  // end regardless, and the defect in force at the end counts. A lesser defect counts at once.
+  function automatic int severity(int g);
+    return sf[g] ? 2 : (sd[g] ? 1 : 0);
+  endfunction
+
+  function automatic void holdoff_start(int g, longint start);
+    if (holdoff[g] != 0 && severity(g) > admitted[g] && !holdoff_running[g]) begin
+      holdoff_running[g] = 1;
+      holdoff_end[g] = start + longint'(holdoff[g]) * (longint'(tick) + 1) + 8;
+    end
+  endfunction
+
+  // end a hold-off whose time has come, with the faults as they stood then
+  function automatic void holdoff_due(int g);
+    if (holdoff_running[g] && now >= holdoff_end[g])
+      holdoff_expired(g, holdoff_end[g]);
+  endfunction
+
   function automatic void set_fault(int port, bit signal_fail, bit value, longint start);
+    holdoff_due(port);
     if (signal_fail)
       sf[port] = value;
     else
       sd[port] = value;
-    if (!sf[port] && !sd[port])
-      fault_counts[port] = 0;
-    else if (holdoff[port] == 0)
-      fault_counts[port] = 1;
+    if (holdoff[port] == 0 || severity(port) < admitted[port])
+      admitted[port] = severity(port);
+    holdoff_start(port, start);
     group_update(start);
   endfunction
 
   function automatic void holdoff_expired(int g, longint start);
-    if (sf[g] || sd[g])
-      fault_counts[g] = 1;
+    holdoff_running[g] = 0;
+    holdoff_end[g] = NEVER;
+    admitted[g] = severity(g);
+    group_update(start);
+  endfunction
+
+  // a hold-off written while a fault is in force
+  function automatic void holdoff_written(int g, int value, longint start);
+    holdoff_due(g);
+    holdoff[g] = value;
+    if (value == 0) begin
+      holdoff_running[g] = 0;
+      holdoff_end[g] = NEVER;
+      admitted[g] = severity(g);
+    end
+    holdoff_start(g, start);
     group_update(start);
   endfunction
 

@@ -59,7 +59,7 @@ package ptm_tb_steps;
           g = addr - ADDR_GROUP_CFG;
           ptm_tb_model::revertive[g] = data[0];
           ptm_tb_model::bridge_option[g] = data[1];
-          ptm_tb_model::holdoff[g] = int'(data[15:8]);
+          ptm_tb_model::holdoff_written(g, int'(data[15:8]), now());
           ptm_tb_model::wtr[g] = int'(data[31:16]);
         end
         default: ;
@@ -382,10 +382,11 @@ package ptm_tb_steps;
     // protection groups
     static function automatic logic [31:0] group_expected(int g);
       logic [31:0] value;
+      ptm_tb_model::holdoff_due(g);
       value = '0;
       value[3:0] = 4'(ptm_tb_model::request[g]);
       value[4] = ptm_tb_model::group_active[g];
-      value[5] = (ptm_tb_model::sf[g] || ptm_tb_model::sd[g]) && !ptm_tb_model::fault_counts[g] && ptm_tb_model::holdoff[g] > 0;
+      value[5] = ptm_tb_model::holdoff_running[g];
       value[6] = ptm_tb_model::wtr_running[g];
       return value;
     endfunction
