@@ -25,16 +25,23 @@ early: build/ptm/5_place_global.odb
 # what CI runs on every landing
 ci: test flow-ci early check-floorplan check-floorplan-bad netlist-bench-bad
 
-# whole sign-off: rebuild the base to GDS, run the command and record its figures, then the project's
-# own checks; then the same for the 140 MHz revision, whose ECO rounds start from the base's final
-# database. Every part runs even when an earlier one fails, and the target fails if any did.
+# whole sign-off: rebuild the base to GDS, then run two branches side by side. One runs the command
+# on the base and records its figures, then the project's own checks. The other runs the 140 MHz
+# revision, whose ECO rounds start from a copy of the base's final database, its sign-off and its
+# checks. Every part runs even when an earlier one fails, and the target fails if any did. The
+# base's sign-off runs 4 checks at a time, so that it and the round's 12 threads fit the machine.
 SIGNOFF_OUT := build/signoff/ptm-base
-signoff: finish
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory -k eco-signoff-checks || status=1; \
+SIGNOFF_LOGS := build/signoff/logs
+signoff: finish $(GATE_SIM_CELLS)
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	( s=0; signoff run $(SIGNOFF_CONFIG) -j 4 --record --out $(SIGNOFF_OUT) || s=1; \
+	  $(MAKE) --no-print-directory -k signoff-checks || s=1; exit $$s ) > $(SIGNOFF_LOGS)/base.log 2>&1 & \
+	base=$$!; \
+	( s=0; $(MAKE) --no-print-directory eco-signoff || s=1; \
+	  $(MAKE) --no-print-directory -k eco-signoff-checks || s=1; exit $$s ) > $(SIGNOFF_LOGS)/eco.log 2>&1 & \
+	eco=$$!; \
+	wait $$base || status=1; echo "make signoff: base branch"; cat $(SIGNOFF_LOGS)/base.log; \
+	wait $$eco || status=1; echo "make signoff: 140 MHz branch"; cat $(SIGNOFF_LOGS)/eco.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: failures above"; fi; \
 	exit $$status
 
