@@ -79,7 +79,7 @@
       "+test=line_stall+drain",
       "+test=provision",
       "+test=discard",
-      "+test=counters",
+      "+test=counters+one_bank",
       "+test=table_reads"
     ]
   },
