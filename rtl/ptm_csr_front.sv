@@ -45,6 +45,7 @@ module ptm_csr_front
   logic        irq_synced;
   logic        local_access;
   logic [31:0] local_rdata;
+  logic        launch;
 
   // capture the port at the pin
   always_ff @(posedge mgmt_clk or negedge mgmt_rst_n) begin
@@ -94,32 +95,36 @@ module ptm_csr_front
     end
   end
 
-  // Hold the address and data from the cycle the request level rises until
-  // the acknowledge returns; the core samples them only after its synchronizer.
+  // Load the request word only as the request is raised, and give it no reset. The core may have
+  // caught cross_req just before mgmt_rst_n fell and then captures the word two clk edges later,
+  // while the next word is loaded no sooner than the fourth mgmt_clk edge after mgmt_rst_n rises.
+  assign launch = (state == FRONT_IDLE) & req_q & ~local_access & ~ack_synced;
+
+  always_ff @(posedge mgmt_clk) begin
+    if (launch) begin
+      cross_write <= write_q;
+      cross_addr  <= addr_q;
+      cross_wdata <= wdata_q;
+    end
+  end
+
+  // handshake with the core
   always_ff @(posedge mgmt_clk or negedge mgmt_rst_n) begin
     if (!mgmt_rst_n) begin
-      state       <= FRONT_IDLE;
-      csr_ack     <= 1'b0;
-      csr_rdata   <= 32'd0;
-      cross_req   <= 1'b0;
-      cross_write <= 1'b0;
-      cross_addr  <= 12'd0;
-      cross_wdata <= 32'd0;
+      state     <= FRONT_IDLE;
+      csr_ack   <= 1'b0;
+      csr_rdata <= 32'd0;
+      cross_req <= 1'b0;
     end else begin
       case (state)
         FRONT_IDLE: begin
-          if (req_q) begin
-            if (local_access) begin
-              csr_rdata <= local_rdata;
-              csr_ack   <= 1'b1;
-              state     <= FRONT_ACK;
-            end else if (!ack_synced) begin
-              cross_write <= write_q;
-              cross_addr  <= addr_q;
-              cross_wdata <= wdata_q;
-              cross_req   <= 1'b1;
-              state       <= FRONT_CORE;
-            end
+          if (req_q && local_access) begin
+            csr_rdata <= local_rdata;
+            csr_ack   <= 1'b1;
+            state     <= FRONT_ACK;
+          end else if (launch) begin
+            cross_req <= 1'b1;
+            state     <= FRONT_CORE;
           end
         end
         FRONT_CORE: begin

@@ -112,9 +112,11 @@ module ptm_csr_regs
   );
 
   // Capture the held address and data under the synchronized request; an
-  // access waits here until the init sweep has ended. Every clock gate in this
-  // file stays open during reset, so that a simulation whose reset never shows
-  // an edge still loads the reset values (TICK and DEPTH_LIMIT are not zero).
+  // access waits here until the init sweep has ended. A reset of the core
+  // leaves the front end's request up, so the core runs it again after init.
+  // Every clock gate in this file stays open during reset, so that a
+  // simulation whose reset never shows an edge still loads the reset values
+  // (TICK and DEPTH_LIMIT are not zero).
   assign capture = (state == CORE_IDLE) & req_synced & core_ready;
 
   ptm_clock_gate u_capture_gate (
@@ -391,10 +393,10 @@ module ptm_csr_regs
 
   // Load the read data a cycle before the acknowledge rises, so the front
   // end finds it settled when it samples under its synchronized acknowledge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cross_rdata <= 32'd0;
-    end else if (state == CORE_EXECUTE) begin
+  // It has no reset, because an acknowledge already in the front end's
+  // synchronizer outlives a reset of the core by up to two mgmt_clk edges.
+  always_ff @(posedge clk) begin
+    if (state == CORE_EXECUTE) begin
       cross_rdata <= write_q ? 32'd0 : read_value;
     end
   end

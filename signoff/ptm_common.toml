@@ -70,12 +70,12 @@ reason = "in test mode each reset synchronizer passes its reset pin straight thr
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.cross_write", "u_csr.cross_addr", "u_csr.cross_wdata"]
-reason = "the request word is held from the raised request until the acknowledge returns, and the core captures it once the synchronized request is seen"
+reason = "the request word has no reset and is loaded only at the mgmt_clk edge that raises the request, so it holds until the core captures it under the synchronized request, whichever side is reset. A reset of the core returns the core to idle with the request still up, and it captures the same word after init. A core that has caught the request in its first stage when mgmt_rst_n falls captures the word two clk periods later (under 15 ns), and the front end loads the next word no sooner than the fourth mgmt_clk edge after mgmt_rst_n rises, over 85 ns after it fell"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.cross_rdata"]
-reason = "the read word is held from the core's acknowledge until the request drops, and the register front end captures it once the synchronized acknowledge is seen"
+reason = "the read word has no reset and is loaded only while the core carries out an access, a cycle before its acknowledge rises, so it holds until the core's next access, which comes only after the request drops or, after a reset of the core, after init. The register front end captures it once the synchronized acknowledge is seen, which a reset of the core leaves in the synchronizer for at most two more mgmt_clk edges, long before init ends"
 
 # Reserved descriptor bits
 [[allow]]
