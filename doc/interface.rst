@@ -636,10 +636,11 @@ block raises ``csr_ack``, with ``csr_rdata`` valid for a read; drop
 through the second rising edge of ``mgmt_clk`` at which ``csr_req`` is high,
 counting only edges after the front end has left reset (two rising edges
 after ``mgmt_rst_n`` is released), or simply until ``csr_ack`` rises. Start
-the next request only after ``csr_ack`` is low. A core register or table access is acknowledged only when
-the core is out of reset and its init sweep has ended, so no acknowledged
-write is lost to the sweep. ``csr_irq`` is high while any enabled
-``IRQ_STATUS`` bit is set.
+the next request only after ``csr_ack`` is low. The core carries out a
+register or table access only when it is out of reset and its init sweep has
+ended, so no write is lost to the sweep. Reset and init below gives the
+outcome of an access that a reset interrupts. ``csr_irq`` is high while any
+enabled ``IRQ_STATUS`` bit is set.
 
 Table entries, as ``TBL_DATA1:TBL_DATA0`` show them:
 
@@ -684,13 +685,32 @@ sweep, eight while the controllers settle and one in the port's register.
 Configuration registers return to their reset values with ``rst_n``.
 
 A reset of the core alone clears all queues, so the packet buffer's link
-state must be reset with it. The register front end holds ``csr_ack`` low for
-core accesses until the core is ready again, then completes the pending
-access. A reset of the register front end alone leaves the core running with
-its configuration. The crossing is a four-phase handshake that returns to idle
-on either side's reset, so a reset in mid-access leaves the sides in step; an
-access that was in flight is lost if the front end was reset, and completes
-after init if the core was reset.
+state must be reset with it. The register front end and the core meet in a
+four-phase handshake that returns to idle on either side's reset, so a reset
+in mid-access leaves the sides in step. Neither reset clears the request that
+the front end holds or the read result that the core holds.
+
+A core access that is pending when ``rst_n`` falls ends in one of two ways.
+
+- If the core has carried it out and its acknowledge has reached the front
+  end, ``csr_ack`` rises no later than the third rising edge of ``mgmt_clk``
+  after ``rst_n`` falls. A read returns the value from before the reset. A
+  write took effect before the reset, so the reset undoes it.
+- Otherwise the core carries out the access once init has ended, a second
+  time if it had already done so before the reset, and ``csr_ack`` rises
+  after that. A read returns the value after init, and a write takes effect
+  after init.
+
+After that third edge ``csr_ack`` does not rise for a core access until init
+has ended. To find out which of the two applied to a write, read the
+register back after init.
+
+A reset of the register front end alone leaves the core running with its
+configuration. An access in flight when ``mgmt_rst_n`` falls is not
+acknowledged. The core may or may not carry it out, but never carries out
+anything other than the access as it was requested, so read the register back
+to find out. The next request after ``mgmt_rst_n`` is released is served as
+usual.
 
 Where requests meet
 -------------------
@@ -727,6 +747,11 @@ Where requests meet
      - all descriptor ports drop ready within one cycle of ``rst_n`` going
        low; descriptors in flight are lost; the first access after init is
        served normally
+   * - reset of the core alone during a register access
+     - acknowledged with its earlier result by the third ``mgmt_clk`` edge
+       after ``rst_n`` falls, or carried out again after init and
+       acknowledged with that result
    * - reset of the register front end alone in mid-access
-     - the core keeps running and forwarding traffic; the access is lost, and
-       the next request after ``mgmt_rst_n`` is released is served
+     - the core keeps running and forwarding traffic; the access is not
+       acknowledged and is either dropped or carried out as written, and the
+       next request after ``mgmt_rst_n`` is released is served

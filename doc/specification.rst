@@ -342,7 +342,10 @@ asserted asynchronously and released through a reset synchronizer in each
 domain. In test mode the synchronizers pass the reset port straight through.
 ``csr_irq`` is driven from a ``mgmt_clk`` register fed through a
 synchronizer. The register crossing is a four-phase handshake that returns to
-idle when either side is reset.
+idle when either side is reset. Its request word and read word are registers
+without reset, loaded only when a request is raised or the core carries out
+an access, so a reset of one side never changes a word that the other side may
+still capture.
 
 Clock gates sit behind the wrapper ``ptm_clock_gate`` (sg13g2_slgcp_1, test
 enable from ``scan_en``). Each bitmap word has its own gate (128 gates), as do
