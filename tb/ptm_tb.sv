@@ -552,6 +552,74 @@ module ptm_tb;
     step::reg_expect(ADDR_LATE_WINDOW, 300, 32'hffff_ffff, "LATE_WINDOW written across a core reset");
     step::reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID");
     step::reg_expect(ADDR_STATUS, 1, 32'h1, "STATUS");
+
+    // a read, then a write, with rst_n falling at each clk cycle of the crossing
+    watchdog = 100000;
+    for (int write = 0; write < 2; write++) begin
+      for (int phase = 0; phase <= CROSSING_CYCLES; phase++) begin
+        access_across_core_reset(write, phase);
+      end
+    end
+  endtask
+
+  // csr_ack of a quiet core access rises about 22 clk cycles after csr_req, so the sweep covers
+  // the request, the core's execution and both synchronizers.
+  localparam int CROSSING_CYCLES = 24;
+
+  // Access DEPTH_LIMIT, written 181 beforehand, with rst_n falling phase clk cycles after csr_req
+  // rises. An acknowledge that was already crossing may rise up to the third mgmt_clk edge after
+  // the fall and carries the result from before the reset. Any other comes after init, with the
+  // access executed again.
+  task automatic access_across_core_reset(input bit write, input int phase);
+    logic [31:0] value;
+    logic [31:0] expected;
+    realtime fell;
+    realtime acked;
+    realtime ready;
+    bit crossed;
+    bit ok;
+    step::reg_write(ADDR_DEPTH_LIMIT, 181);
+    fork
+      step::access(write, ADDR_DEPTH_LIMIT, 32'd333, value, ok);
+      begin
+        wait (csr_req);
+        step::cycles(phase);
+        step::core_reset_begin();
+        fell = $realtime;
+        step::cycles(4);
+        ptm_tb_model::rst_n_drive = 1;
+        wait (cli_tx_ready);
+        ready = $realtime;
+      end
+      begin
+        @(posedge csr_ack);
+        acked = $realtime;
+      end
+    join
+
+    if (!ok)
+      fail($sformatf("%0s of DEPTH_LIMIT lost to a core reset %0d cycles after csr_req", write ? "write" : "read", phase));
+    crossed = acked < fell + 3.0 * MGMT_PERIOD_NS;
+    if (!crossed && acked < ready)
+      fail($sformatf("csr_ack rose %.1f ns after rst_n fell, before init ended (core reset %0d cycles into a %0s)",
+                     acked - fell, phase, write ? "write" : "read"));
+    if (!write) begin
+      expected = crossed ? 181 : 1024;
+      if (value != expected)
+        fail($sformatf("a read of DEPTH_LIMIT across a core reset %0d cycles after csr_req returns %0d, acknowledged %.1f ns after rst_n fell; expected %0d",
+                       phase, value, acked - fell, expected));
+    end
+
+    // an acknowledged write took effect before the reset, any other after init
+    expected = (write && !crossed) ? 333 : 1024;
+    ptm_tb_model::depth_limit = int'(expected);
+    step::reg_expect(ADDR_DEPTH_LIMIT, expected, 32'hfff, "DEPTH_LIMIT after an access across a core reset");
+    if (acked < fell)
+      ptm_tb_model::info($sformatf("core reset %0d cycles into a %0s: acknowledged before it", phase, write ? "write" : "read"));
+    else
+      ptm_tb_model::info($sformatf("core reset %0d cycles into a %0s: csr_ack %.1f ns after rst_n fell, %0s",
+                                   phase, write ? "write" : "read", acked - fell,
+                                   crossed ? "result from before the reset" : "executed after init"));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -640,6 +708,107 @@ module ptm_tb;
     if (ptm_tb_model::source_max_late[0] > 24)
       fail($sformatf("cli_tx fell %0d cycles behind its schedule across the register resets", ptm_tb_model::source_max_late[0]));
     step::check_counters();
+
+    // writes of three kinds with mgmt_rst_n falling at each clk cycle of the crossing
+    for (int target = 0; target < 3; target++) begin
+      for (int phase = 0; phase <= REQUEST_CYCLES; phase++) begin
+        write_across_mgmt_reset(target, phase);
+      end
+    end
+  endtask
+
+  // The core takes a write about 8 clk cycles after csr_req rises, and csr_ack follows at about 22.
+  localparam int REQUEST_CYCLES = 16;
+
+  // Write DEPTH_LIMIT, GROUP1_CFG or the PROV entry of a fresh service, with mgmt_rst_n falling phase
+  // clk cycles after csr_req rises. The core may drop the write or carry it out as written, and
+  // nothing else. In simulation its first synchronizer stage takes cross_req at the first clk edge
+  // after the front end raises it, on the second mgmt_clk edge with csr_req high, so a reset later
+  // than one clk period after that edge must leave the write done.
+  task automatic write_across_mgmt_reset(input int target, input int phase);
+    string names [3];
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [63:0] entry;
+    realtime raised;
+    realtime fell;
+    bit caught;
+    bit done;
+    bit ok;
+    int s;
+    names = '{"DEPTH_LIMIT", "GROUP1_CFG", "PROV"};
+    s = 64 + phase;
+    case (target)
+      0: begin
+        step::reg_write(ADDR_DEPTH_LIMIT, 700);
+        addr = ADDR_DEPTH_LIMIT;
+        data = 32'd555;
+      end
+      1: begin
+        addr = ADDR_GROUP_CFG + 1;
+        data = step::group_cfg(0, 1, 3, 77);
+      end
+      default: begin
+        addr = ADDR_PROV;
+        data = {12'b0, 1'b1, 1'b1, 1'b1, 1'b1, 6'b0, 10'(s)};
+      end
+    endcase
+
+    fork
+      step::access(1, addr, data, value, ok);
+      begin
+        wait (csr_req);
+        @(posedge mgmt_clk);
+        @(posedge mgmt_clk);
+        raised = $realtime;
+      end
+      begin
+        wait (csr_req);
+        step::cycles(phase);
+        #2.0;
+        ptm_tb_model::mgmt_rst_n_drive = 0;
+        fell = $realtime;
+      end
+    join
+    caught = ok || fell > raised + period_ns;
+    step::mgmt_cycles(3);
+    #2.0;
+    ptm_tb_model::mgmt_rst_n_drive = 1;
+    @(posedge mgmt_clk);
+
+    // read back what the core did
+    case (target)
+      0: begin
+        step::reg_read(ADDR_DEPTH_LIMIT, value);
+        done = value[11:0] == 555;
+        if (!done && value[11:0] != 700)
+          fail($sformatf("DEPTH_LIMIT reads %0d after a write of 555 cut by a register reset %0d cycles after csr_req", value[11:0], phase));
+        if (done)
+          ptm_tb_model::depth_limit = 555;
+        step::reg_expect(ADDR_GROUP_CFG + 1, step::group_cfg(1, 0, 0, 5), 32'hffff_ffff, "GROUP1_CFG beside a cut DEPTH_LIMIT write");
+      end
+      1: begin
+        step::reg_read(ADDR_GROUP_CFG + 1, value);
+        done = value == data;
+        if (!done && value != step::group_cfg(1, 0, 0, 5))
+          fail($sformatf("GROUP1_CFG reads %08h after a write of %08h cut by a register reset %0d cycles after csr_req", value, data, phase));
+        step::reg_expect(ADDR_GROUP_CFG, step::group_cfg(1, 0, 0, 5), 32'hffff_ffff, "GROUP0_CFG beside a cut GROUP1_CFG write");
+        step::reg_write(ADDR_GROUP_CFG + 1, step::group_cfg(1, 0, 0, 5));
+      end
+      default: begin
+        step::read_table(TABLE_SERVICE, s, entry);
+        done = entry[0];
+        if (done)
+          ptm_tb_model::provision(s, 1, 1, 1, 1);
+        step::check_table(TABLE_SERVICE, s);
+      end
+    endcase
+    if (caught && !done)
+      fail($sformatf("a %0s write that the core had taken was dropped by a register reset %0d cycles after csr_req",
+                     names[target], phase));
+    ptm_tb_model::info($sformatf("register reset %0d cycles into a %0s write: %0s", phase, names[target],
+                                 done ? "carried out as written" : "dropped"));
   endtask
 
   // ---------------------------------------------------------------------------
