@@ -555,16 +555,19 @@ module ptm_tb;
 
     // a read, then a write, with rst_n falling at each clk cycle of the crossing
     watchdog = 100000;
+    ptm_tb_model::idle_noise = 0;
     for (int write = 0; write < 2; write++) begin
-      for (int phase = 0; phase <= CROSSING_CYCLES; phase++) begin
+      for (int phase = CROSSING_FIRST; phase <= CROSSING_LAST; phase++) begin
         access_across_core_reset(write, phase);
       end
     end
+    ptm_tb_model::idle_noise = 1;
   endtask
 
-  // csr_ack of a quiet core access rises about 22 clk cycles after csr_req, so the sweep covers
-  // the request, the core's execution and both synchronizers.
-  localparam int CROSSING_CYCLES = 24;
+  // The core takes a quiet access about 8 clk cycles after csr_req rises, and csr_ack follows at
+  // about 22. The sweep starts just before the core sees the request.
+  localparam int CROSSING_FIRST = 6;
+  localparam int CROSSING_LAST = 24;
 
   // Access DEPTH_LIMIT, written 181 beforehand, with rst_n falling phase clk cycles after csr_req
   // rises. An acknowledge that was already crossing may rise up to the third mgmt_clk edge after
@@ -710,11 +713,13 @@ module ptm_tb;
     step::check_counters();
 
     // writes of three kinds with mgmt_rst_n falling at each clk cycle of the crossing
+    ptm_tb_model::idle_noise = 0;
     for (int target = 0; target < 3; target++) begin
       for (int phase = 0; phase <= REQUEST_CYCLES; phase++) begin
         write_across_mgmt_reset(target, phase);
       end
     end
+    ptm_tb_model::idle_noise = 1;
   endtask
 
   // The core takes a write about 8 clk cycles after csr_req rises, and csr_ack follows at about 22.
