@@ -78,7 +78,7 @@
       "+test=copy_skew",
       "+test=line_stall+drain",
       "+test=provision",
-      "+test=discard",
+      "+test=discard+deprovision+move_port+late_return",
       "+test=counters",
       "+test=table_reads"
     ]

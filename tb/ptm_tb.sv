@@ -256,6 +256,9 @@ module ptm_tb;
       "line_stall": run_line_stall();
       "provision": run_provision();
       "discard": run_discard();
+      "deprovision": run_deprovision();
+      "move_port": run_move_port();
+      "late_return": run_late_return();
       "counters": run_counters();
       "table_reads": run_table_reads();
       "drain": run_drain();
@@ -1501,6 +1504,238 @@ module ptm_tb;
     for (int i = 0; i < 3; i++) begin
       ptm_tb_model::sink_stall_percent[i] = 0;
     end
+    step::check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // deprovision, move_port, late_return: frames still queued when a PROV or a switch moves their service
+
+  // line port of the queue of each watched copy, as handle * 2 + path
+  int watched_port [int];
+
+  // A watched copy must leave on its queue's line port, sent or freed.
+  function automatic void check_leaving(bit port, logic [15:0] handle, bit path, string where);
+    int key;
+    key = int'(handle) * 2 + int'(path);
+    if (!watched_port.exists(key))
+      return;
+    if (watched_port[key] != int'(port))
+      fail($sformatf("handle %s (service %0d sequence %0d) path %0d, queued for line port %0d, left by %s on line port %0d",
+                     hex16(int'(handle)), ptm_tb_model::handles[int'(handle)].service, ptm_tb_model::handles[int'(handle)].seq,
+                     path, watched_port[key], where, port));
+    watched_port.delete(key);
+  endfunction
+
+  always @(posedge clk) begin
+    if (line0_tx_valid && line0_tx_ready)
+      check_leaving(0, line0_tx_desc[15:0], line0_tx_desc[42], "line0_tx");
+    if (line1_tx_valid && line1_tx_ready)
+      check_leaving(1, line1_tx_desc[15:0], line1_tx_desc[42], "line1_tx");
+    if (lnk_wr_valid && lnk_wr_ready && int'(lnk_wr_data[95:94]) == OP_FREE)
+      check_leaving(lnk_wr_data[35], lnk_wr_data[15:0], lnk_wr_data[33], "a free");
+  end
+
+  // one descriptor, its copies watched on the queues that the service's settings choose
+  function automatic int watched_item(int s, bit mode, bit wport, bit active_path, longint at);
+    int h;
+    h = step::tx_item(s, at);
+    for (int p = 0; p < 2; p++) begin
+      if (mode || p == int'(active_path))
+        watched_port[h * 2 + p] = wport ^ p[0];
+    end
+    return h;
+  endfunction
+
+  task automatic hold_lines(input bit line0, input bit line1);
+    ptm_tb_model::sink_stalled[1] = line0;
+    ptm_tb_model::sink_stalled[2] = line1;
+  endtask
+
+  // wait until every descriptor offered is in, and report what waits in both queue entries
+  task automatic report_queued(input string name, input int s);
+    logic [63:0] entry [2];
+    while (step::sources_pending() != 0)
+      step::cycles(50);
+    step::cycles(200);
+    step::read_table(TABLE_WORKING, s, entry[0]);
+    step::read_table(TABLE_PROTECTION, s, entry[1]);
+    ptm_tb_model::info($sformatf("%s: service %0d has %0d and %0d frames in its queue entries 1 and 2",
+                                 name, s, entry[0][43:32], entry[1][43:32]));
+  endtask
+
+  task automatic check_watched(input string name);
+    int key;
+    if (watched_port.first(key))
+      fail($sformatf("%s: handle %s path %0d never left line port %0d", name, hex16(key / 2), key % 2, watched_port[key]));
+    ptm_tb_model::info($sformatf("%s: every watched copy left on its queue's line port", name));
+  endtask
+
+  // first handle of a list whose sent bits differ from the ones given, or -1
+  function automatic int first_not_sent(int list [$], bit [1:0] sent);
+    foreach (list[i]) begin
+      if (ptm_tb_model::handles[list[i]].sent != sent)
+        return list[i];
+    end
+    return -1;
+  endfunction
+
+  // Deprovisioning by the service number alone writes working port 0 to a service that works on
+  // line port 1. The frames in its queue must still leave on line port 1.
+  task automatic run_deprovision();
+    int s;
+    watchdog = 30000;
+    step::start_up();
+    step::configure(99, 255, 2);
+    watched_port.delete();
+    s = 37;
+    step::provision(s, 1, 0, 1, 0);
+
+    ptm_tb_model::info("deprovision: 30 frames of a 1:1 service on line port 1, both line outputs held");
+    hold_lines(1, 1);
+    for (int k = 0; k < 30; k++) begin
+      void'(watched_item(s, 0, 1, 0, step::now() + 6 * k));
+    end
+    report_queued("deprovision", s);
+    step::provision(s, 0, 0, 0, 0);
+    ptm_tb_model::info("deprovision: PROV with the service number alone");
+    hold_lines(0, 0);
+    step::drain(6000);
+    check_watched("deprovision");
+    step::check_counters();
+  endtask
+
+  // A 1:1 and a 1+1 service move from working port 1 to 0 with frames queued. The old frames leave on
+  // the ports they were queued for, new 1+1 frames are dropped while the old ones hold both queues.
+  task automatic run_move_port();
+    int a;
+    int b;
+    int fresh [$];
+    int late [$];
+    int h;
+    watchdog = 40000;
+    step::start_up();
+    step::configure(99, 255, 2);
+    watched_port.delete();
+    a = 41;
+    b = 46;
+    step::provision(a, 1, 0, 1, 0);
+    step::provision(b, 1, 1, 1, 0);
+
+    ptm_tb_model::info("move_port: 30 frames each of a 1:1 and a 1+1 service on working port 1, both line outputs held");
+    hold_lines(1, 1);
+    for (int k = 0; k < 30; k++) begin
+      void'(watched_item(a, 0, 1, 0, step::now() + 6 * k));
+      void'(watched_item(b, 1, 1, 0, step::now() + 6 * k + 3));
+    end
+    report_queued("move_port", a);
+    report_queued("move_port", b);
+    step::provision(a, 1, 0, 0, 0);
+    step::provision(b, 1, 1, 0, 0);
+    ptm_tb_model::info("move_port: both services moved to working port 0");
+    for (int k = 0; k < 5; k++) begin
+      fresh.push_back(watched_item(a, 0, 0, 0, step::now() + 6 * k));
+      void'(watched_item(b, 1, 0, 0, step::now() + 6 * k + 3));
+    end
+    step::cycles(100);
+    hold_lines(0, 0);
+    step::drain(8000);
+
+    // the queues start anew once the old frames have gone
+    for (int k = 0; k < 5; k++) begin
+      void'(watched_item(a, 0, 0, 0, step::now() + 6 * k));
+      late.push_back(watched_item(b, 1, 0, 0, step::now() + 6 * k + 3));
+    end
+    step::drain(2000);
+    h = first_not_sent(fresh, 2'b01);
+    if (h >= 0)
+      fail($sformatf("move_port: handle %s of the moved 1:1 service was not sent on its new working port", hex16(h)));
+    h = first_not_sent(late, 2'b11);
+    if (h >= 0)
+      fail($sformatf("move_port: handle %s of the moved 1+1 service was not sent on both line ports", hex16(h)));
+    check_watched("move_port");
+    step::check_counters();
+  endtask
+
+  // A 1:1 service switches with frames queued on a held line 0 and returns before they drain. The
+  // frames queued at the switch are freed, never sent after the newer ones that went out on line 1.
+  task automatic run_late_return();
+    int s;
+    int queued [$];
+    int newer [$];
+    int behind [$];
+    int after [$];
+    longint deadline;
+    int h;
+    watchdog = 40000;
+    step::start_up();
+    step::configure(99, 255, 2);
+    watched_port.delete();
+    s = 52;
+    step::provision(s, 1, 0, 0, 0);
+
+    ptm_tb_model::info("late_return: 20 frames of a 1:1 service with line 0 held");
+    hold_lines(1, 0);
+    for (int k = 0; k < 20; k++) begin
+      void'(watched_item(s, 0, 0, 0, step::now() + 6 * k));
+    end
+    report_queued("late_return", s);
+    for (int handle = 0; handle < 65536; handle++) begin
+      if (ptm_tb_model::handles[handle].kind == ptm_tb_model::HANDLE_TX && ptm_tb_model::handles[handle].service == s
+          && ptm_tb_model::handles[handle].appended[0] && !ptm_tb_model::handles[handle].released[0])
+        queued.push_back(handle);
+    end
+    ptm_tb_model::info($sformatf("late_return: sequence %0d to %0d wait in the working queue",
+                                 ptm_tb_model::handles[queued[0]].seq, ptm_tb_model::handles[queued[$]].seq));
+
+    // forced switch, newer frames on line 1
+    step::group_command(0, CMD_FORCED);
+    step::settle_groups(4000);
+    for (int k = 0; k < 10; k++) begin
+      newer.push_back(watched_item(s, 0, 0, 1, step::now() + 6 * k));
+    end
+    deadline = step::now() + 2000;
+    do begin
+      step::cycles(20);
+      if (step::now() > deadline)
+        fail("late_return: the frames after the switch did not go out on line1_tx");
+    end while (first_not_sent(newer, 2'b10) >= 0);
+    ptm_tb_model::info($sformatf("late_return: sequence %0d to %0d sent on line1_tx",
+                                 ptm_tb_model::handles[newer[0]].seq, ptm_tb_model::handles[newer[$]].seq));
+
+    // clear: the group returns to working at once, line 0 still held
+    step::group_command(0, CMD_CLEAR);
+    step::settle_groups(4000);
+    for (int k = 0; k < 4; k++) begin
+      behind.push_back(watched_item(s, 0, 0, 0, step::now() + 6 * k));
+    end
+    step::cycles(100);
+    hold_lines(0, 0);
+    step::drain(4000);
+    h = first_not_sent(queued, 2'b00);
+    if (h >= 0)
+      fail($sformatf("late_return: sequence %0d, queued at the switch, was sent on line0_tx after sequence %0d to %0d went out on line1_tx",
+                     ptm_tb_model::handles[h].seq, ptm_tb_model::handles[newer[0]].seq, ptm_tb_model::handles[newer[$]].seq));
+    foreach (behind[i]) begin
+      if (h < 0 && !ptm_tb_model::handles[behind[i]].dropped[0]) begin
+        h = behind[i];
+        fail($sformatf("late_return: sequence %0d was queued behind frames left from before the switch",
+                       ptm_tb_model::handles[h].seq));
+      end
+    end
+    if (h < 0)
+      ptm_tb_model::info($sformatf("late_return: %0d frames from before the switch freed, %0d after the return dropped",
+                                   queued.size(), behind.size()));
+
+    // the drained queue starts anew
+    for (int k = 0; k < 5; k++) begin
+      after.push_back(watched_item(s, 0, 0, 0, step::now() + 6 * k));
+    end
+    step::drain(2000);
+    h = first_not_sent(after, 2'b01);
+    if (h >= 0)
+      fail($sformatf("late_return: sequence %0d, sent after the queue drained, did not leave on line0_tx",
+                     ptm_tb_model::handles[h].seq));
+    check_watched("late_return");
     step::check_counters();
   endtask
 
