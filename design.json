@@ -13,7 +13,6 @@
     "rtl/ptm_sel.sv",
     "rtl/ptm_sel_tbl.sv",
     "rtl/ptm_qm_fifo.sv",
-    "rtl/ptm_qm_merge.sv",
     "rtl/ptm_qm_pipe.sv",
     "rtl/ptm_qm.sv",
     "rtl/ptm_sched.sv",

@@ -432,7 +432,7 @@ route_changes changes
 
 # Time the routed changes on extracted wires and repair what the estimates missed. Nets made above
 # are timed without wires, so in the eighth run the hold cells ahead of an SRAM whose clock pin got
-# a slew buffer were too few (-0.028 ns at sign-off on u_pq_tbl.g_bank[2]), and two hold cells
+# a slew buffer were too few (-0.028 ns at sign-off on a queue table bank), and two hold cells
 # drove long wires to SRAM inputs over their slew limit. Hold and the electrical limits are
 # repaired again here on the extracted route, together with the antennas, in one more route. Setup
 # is left as the first pass made it, since resizing here moves neighbours again.

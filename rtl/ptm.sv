@@ -142,57 +142,60 @@ module ptm #(
   logic [127:0] sel_notice_data;
   logic [127:0] sel_notice_mask;
 
-  // queue tables traffic and maintenance
-  logic        wq_rd_req;
-  logic [9:0]  wq_rd_service;
-  logic        wq_rd_gnt;
-  logic [47:0] wq_rd_data;
-  logic        wq_wr_valid;
-  logic [9:0]  wq_wr_service;
-  logic [47:0] wq_wr_data;
-  logic [47:0] wq_wr_mask;
-  logic        wq_hw_req;
-  logic [9:0]  wq_hw_service;
-  logic [47:0] wq_hw_data;
-  logic [47:0] wq_hw_mask;
-  logic        wq_hw_gnt;
-  logic        wq_mnt_valid;
-  logic [1:0]  wq_mnt_op;
-  logic [9:0]  wq_mnt_service;
-  logic [47:0] wq_mnt_data;
-  logic [47:0] wq_mnt_mask;
-  logic [3:0]  wq_mnt_credit;
-  logic        wq_mnt_rsp_valid;
-  logic [9:0]  wq_mnt_rsp_service;
-  logic [47:0] wq_mnt_rsp_data;
+  // queue tables of line ports 0 and 1, traffic and maintenance
+  logic        queue0_rd_req;
+  logic [9:0]  queue0_rd_service;
+  logic        queue0_rd_gnt;
+  logic [47:0] queue0_rd_data;
+  logic        queue0_wr_valid;
+  logic [9:0]  queue0_wr_service;
+  logic [47:0] queue0_wr_data;
+  logic [47:0] queue0_wr_mask;
+  logic        queue0_hw_req;
+  logic [9:0]  queue0_hw_service;
+  logic [47:0] queue0_hw_data;
+  logic [47:0] queue0_hw_mask;
+  logic        queue0_hw_gnt;
+  logic [3:0]  queue0_stale_valid;
+  logic [31:0] queue0_stale_row;
+  logic        queue0_mnt_valid;
+  logic [1:0]  queue0_mnt_op;
+  logic [9:0]  queue0_mnt_service;
+  logic [47:0] queue0_mnt_data;
+  logic [47:0] queue0_mnt_mask;
+  logic [3:0]  queue0_mnt_credit;
+  logic        queue0_mnt_rsp_valid;
+  logic [9:0]  queue0_mnt_rsp_service;
+  logic [47:0] queue0_mnt_rsp_data;
 
-  logic        pq_rd_req;
-  logic [9:0]  pq_rd_service;
-  logic        pq_rd_gnt;
-  logic [47:0] pq_rd_data;
-  logic        pq_wr_valid;
-  logic [9:0]  pq_wr_service;
-  logic [47:0] pq_wr_data;
-  logic [47:0] pq_wr_mask;
-  logic        pq_hw_req;
-  logic [9:0]  pq_hw_service;
-  logic [47:0] pq_hw_data;
-  logic [47:0] pq_hw_mask;
-  logic        pq_hw_gnt;
-  logic        pq_mnt_valid;
-  logic [1:0]  pq_mnt_op;
-  logic [9:0]  pq_mnt_service;
-  logic [47:0] pq_mnt_data;
-  logic [47:0] pq_mnt_mask;
-  logic [3:0]  pq_mnt_credit;
-  logic        pq_mnt_rsp_valid;
-  logic [9:0]  pq_mnt_rsp_service;
-  logic [47:0] pq_mnt_rsp_data;
+  logic        queue1_rd_req;
+  logic [9:0]  queue1_rd_service;
+  logic        queue1_rd_gnt;
+  logic [47:0] queue1_rd_data;
+  logic        queue1_wr_valid;
+  logic [9:0]  queue1_wr_service;
+  logic [47:0] queue1_wr_data;
+  logic [47:0] queue1_wr_mask;
+  logic        queue1_hw_req;
+  logic [9:0]  queue1_hw_service;
+  logic [47:0] queue1_hw_data;
+  logic [47:0] queue1_hw_mask;
+  logic        queue1_hw_gnt;
+  logic [3:0]  queue1_stale_valid;
+  logic [31:0] queue1_stale_row;
+  logic        queue1_mnt_valid;
+  logic [1:0]  queue1_mnt_op;
+  logic [9:0]  queue1_mnt_service;
+  logic [47:0] queue1_mnt_data;
+  logic [47:0] queue1_mnt_mask;
+  logic [3:0]  queue1_mnt_credit;
+  logic        queue1_mnt_rsp_valid;
+  logic [9:0]  queue1_mnt_rsp_service;
+  logic [47:0] queue1_mnt_rsp_data;
 
   // bridge to queue manager
   logic        enq_valid;
-  logic        enq_working;
-  logic        enq_protection;
+  logic [1:0]  enq_ports;
   logic        enq_two;
   logic        enq_wport;
   logic [9:0]  enq_service;
@@ -210,11 +213,6 @@ module ptm #(
   logic        rxf_port;
   logic [9:0]  rxf_service;
   logic        rxf_ready;
-
-  // working-port vector writes
-  logic        wport_we;
-  logic [9:0]  wport_service;
-  logic        wport_value;
 
   // schedulers and queue manager
   logic        deq0_valid;
@@ -304,8 +302,7 @@ module ptm #(
     .svc_notice_service(svc_notice_service),
     .svc_notice_mask(svc_notice_mask),
     .enq_valid(enq_valid),
-    .enq_working(enq_working),
-    .enq_protection(enq_protection),
+    .enq_ports(enq_ports),
     .enq_two(enq_two),
     .enq_wport(enq_wport),
     .enq_service(enq_service),
@@ -426,17 +423,14 @@ module ptm #(
   );
 
   // queue manager
-  ptm_qm #(
-    .NUM_SERVICES(NUM_SERVICES)
-  ) u_qm (
+  ptm_qm u_qm (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .core_ready(core_ready),
     .depth_limit(depth_limit),
     .enq_valid(enq_valid),
-    .enq_working(enq_working),
-    .enq_protection(enq_protection),
+    .enq_ports(enq_ports),
     .enq_two(enq_two),
     .enq_wport(enq_wport),
     .enq_service(enq_service),
@@ -452,9 +446,6 @@ module ptm #(
     .rxf_port(rxf_port),
     .rxf_service(rxf_service),
     .rxf_ready(rxf_ready),
-    .wport_we(wport_we),
-    .wport_service(wport_service),
-    .wport_value(wport_value),
     .deq0_valid(deq0_valid),
     .deq0_service(deq0_service),
     .deq0_class(deq0_class),
@@ -475,32 +466,36 @@ module ptm #(
     .upd1_port(upd1_port),
     .upd1_class(upd1_class),
     .upd1_service(upd1_service),
-    .wq_rd_req(wq_rd_req),
-    .wq_rd_service(wq_rd_service),
-    .wq_rd_gnt(wq_rd_gnt),
-    .wq_rd_data(wq_rd_data),
-    .wq_wr_valid(wq_wr_valid),
-    .wq_wr_service(wq_wr_service),
-    .wq_wr_data(wq_wr_data),
-    .wq_wr_mask(wq_wr_mask),
-    .wq_hw_req(wq_hw_req),
-    .wq_hw_service(wq_hw_service),
-    .wq_hw_data(wq_hw_data),
-    .wq_hw_mask(wq_hw_mask),
-    .wq_hw_gnt(wq_hw_gnt),
-    .pq_rd_req(pq_rd_req),
-    .pq_rd_service(pq_rd_service),
-    .pq_rd_gnt(pq_rd_gnt),
-    .pq_rd_data(pq_rd_data),
-    .pq_wr_valid(pq_wr_valid),
-    .pq_wr_service(pq_wr_service),
-    .pq_wr_data(pq_wr_data),
-    .pq_wr_mask(pq_wr_mask),
-    .pq_hw_req(pq_hw_req),
-    .pq_hw_service(pq_hw_service),
-    .pq_hw_data(pq_hw_data),
-    .pq_hw_mask(pq_hw_mask),
-    .pq_hw_gnt(pq_hw_gnt),
+    .queue0_rd_req(queue0_rd_req),
+    .queue0_rd_service(queue0_rd_service),
+    .queue0_rd_gnt(queue0_rd_gnt),
+    .queue0_rd_data(queue0_rd_data),
+    .queue0_wr_valid(queue0_wr_valid),
+    .queue0_wr_service(queue0_wr_service),
+    .queue0_wr_data(queue0_wr_data),
+    .queue0_wr_mask(queue0_wr_mask),
+    .queue0_hw_req(queue0_hw_req),
+    .queue0_hw_service(queue0_hw_service),
+    .queue0_hw_data(queue0_hw_data),
+    .queue0_hw_mask(queue0_hw_mask),
+    .queue0_hw_gnt(queue0_hw_gnt),
+    .queue0_stale_valid(queue0_stale_valid),
+    .queue0_stale_row(queue0_stale_row),
+    .queue1_rd_req(queue1_rd_req),
+    .queue1_rd_service(queue1_rd_service),
+    .queue1_rd_gnt(queue1_rd_gnt),
+    .queue1_rd_data(queue1_rd_data),
+    .queue1_wr_valid(queue1_wr_valid),
+    .queue1_wr_service(queue1_wr_service),
+    .queue1_wr_data(queue1_wr_data),
+    .queue1_wr_mask(queue1_wr_mask),
+    .queue1_hw_req(queue1_hw_req),
+    .queue1_hw_service(queue1_hw_service),
+    .queue1_hw_data(queue1_hw_data),
+    .queue1_hw_mask(queue1_hw_mask),
+    .queue1_hw_gnt(queue1_hw_gnt),
+    .queue1_stale_valid(queue1_stale_valid),
+    .queue1_stale_row(queue1_stale_row),
     .lnk_wr_valid(lnk_wr_valid),
     .lnk_wr_ready(lnk_wr_ready),
     .lnk_wr_data(lnk_wr_data),
@@ -561,66 +556,70 @@ module ptm #(
     .deq_ready(deq1_ready)
   );
 
-  // working queue table
-  ptm_queue_tbl u_wq_tbl (
+  // queue table of line port 0
+  ptm_queue_tbl u_queue0_tbl (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .init_active(init_active),
     .init_row(init_row),
-    .mnt_valid(wq_mnt_valid),
-    .mnt_op(wq_mnt_op),
-    .mnt_service(wq_mnt_service),
-    .mnt_data(wq_mnt_data),
-    .mnt_mask(wq_mnt_mask),
-    .mnt_credit(wq_mnt_credit),
-    .mnt_rsp_valid(wq_mnt_rsp_valid),
-    .mnt_rsp_service(wq_mnt_rsp_service),
-    .mnt_rsp_data(wq_mnt_rsp_data),
-    .rd_req(wq_rd_req),
-    .rd_service(wq_rd_service),
-    .rd_gnt(wq_rd_gnt),
-    .rd_data(wq_rd_data),
-    .wr_valid(wq_wr_valid),
-    .wr_service(wq_wr_service),
-    .wr_data(wq_wr_data),
-    .wr_mask(wq_wr_mask),
-    .hw_req(wq_hw_req),
-    .hw_service(wq_hw_service),
-    .hw_data(wq_hw_data),
-    .hw_mask(wq_hw_mask),
-    .hw_gnt(wq_hw_gnt)
+    .mnt_valid(queue0_mnt_valid),
+    .mnt_op(queue0_mnt_op),
+    .mnt_service(queue0_mnt_service),
+    .mnt_data(queue0_mnt_data),
+    .mnt_mask(queue0_mnt_mask),
+    .mnt_credit(queue0_mnt_credit),
+    .mnt_rsp_valid(queue0_mnt_rsp_valid),
+    .mnt_rsp_service(queue0_mnt_rsp_service),
+    .mnt_rsp_data(queue0_mnt_rsp_data),
+    .rd_req(queue0_rd_req),
+    .rd_service(queue0_rd_service),
+    .rd_gnt(queue0_rd_gnt),
+    .rd_data(queue0_rd_data),
+    .wr_valid(queue0_wr_valid),
+    .wr_service(queue0_wr_service),
+    .wr_data(queue0_wr_data),
+    .wr_mask(queue0_wr_mask),
+    .hw_req(queue0_hw_req),
+    .hw_service(queue0_hw_service),
+    .hw_data(queue0_hw_data),
+    .hw_mask(queue0_hw_mask),
+    .hw_gnt(queue0_hw_gnt),
+    .stale_valid(queue0_stale_valid),
+    .stale_row(queue0_stale_row)
   );
 
-  // protection queue table
-  ptm_queue_tbl u_pq_tbl (
+  // queue table of line port 1
+  ptm_queue_tbl u_queue1_tbl (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .init_active(init_active),
     .init_row(init_row),
-    .mnt_valid(pq_mnt_valid),
-    .mnt_op(pq_mnt_op),
-    .mnt_service(pq_mnt_service),
-    .mnt_data(pq_mnt_data),
-    .mnt_mask(pq_mnt_mask),
-    .mnt_credit(pq_mnt_credit),
-    .mnt_rsp_valid(pq_mnt_rsp_valid),
-    .mnt_rsp_service(pq_mnt_rsp_service),
-    .mnt_rsp_data(pq_mnt_rsp_data),
-    .rd_req(pq_rd_req),
-    .rd_service(pq_rd_service),
-    .rd_gnt(pq_rd_gnt),
-    .rd_data(pq_rd_data),
-    .wr_valid(pq_wr_valid),
-    .wr_service(pq_wr_service),
-    .wr_data(pq_wr_data),
-    .wr_mask(pq_wr_mask),
-    .hw_req(pq_hw_req),
-    .hw_service(pq_hw_service),
-    .hw_data(pq_hw_data),
-    .hw_mask(pq_hw_mask),
-    .hw_gnt(pq_hw_gnt)
+    .mnt_valid(queue1_mnt_valid),
+    .mnt_op(queue1_mnt_op),
+    .mnt_service(queue1_mnt_service),
+    .mnt_data(queue1_mnt_data),
+    .mnt_mask(queue1_mnt_mask),
+    .mnt_credit(queue1_mnt_credit),
+    .mnt_rsp_valid(queue1_mnt_rsp_valid),
+    .mnt_rsp_service(queue1_mnt_rsp_service),
+    .mnt_rsp_data(queue1_mnt_rsp_data),
+    .rd_req(queue1_rd_req),
+    .rd_service(queue1_rd_service),
+    .rd_gnt(queue1_rd_gnt),
+    .rd_data(queue1_rd_data),
+    .wr_valid(queue1_wr_valid),
+    .wr_service(queue1_wr_service),
+    .wr_data(queue1_wr_data),
+    .wr_mask(queue1_wr_mask),
+    .hw_req(queue1_hw_req),
+    .hw_service(queue1_hw_service),
+    .hw_data(queue1_hw_data),
+    .hw_mask(queue1_hw_mask),
+    .hw_gnt(queue1_hw_gnt),
+    .stale_valid(queue1_stale_valid),
+    .stale_row(queue1_stale_row)
   );
 
   // bulk switch engine
@@ -642,24 +641,24 @@ module ptm #(
     .svc_mnt_rsp_valid(svc_mnt_rsp_valid),
     .svc_mnt_rsp_service(svc_mnt_rsp_service),
     .svc_mnt_rsp_data(svc_mnt_rsp_data),
-    .wq_mnt_valid(wq_mnt_valid),
-    .wq_mnt_op(wq_mnt_op),
-    .wq_mnt_service(wq_mnt_service),
-    .wq_mnt_data(wq_mnt_data),
-    .wq_mnt_mask(wq_mnt_mask),
-    .wq_mnt_credit(wq_mnt_credit),
-    .wq_mnt_rsp_valid(wq_mnt_rsp_valid),
-    .wq_mnt_rsp_service(wq_mnt_rsp_service),
-    .wq_mnt_rsp_data(wq_mnt_rsp_data),
-    .pq_mnt_valid(pq_mnt_valid),
-    .pq_mnt_op(pq_mnt_op),
-    .pq_mnt_service(pq_mnt_service),
-    .pq_mnt_data(pq_mnt_data),
-    .pq_mnt_mask(pq_mnt_mask),
-    .pq_mnt_credit(pq_mnt_credit),
-    .pq_mnt_rsp_valid(pq_mnt_rsp_valid),
-    .pq_mnt_rsp_service(pq_mnt_rsp_service),
-    .pq_mnt_rsp_data(pq_mnt_rsp_data),
+    .queue0_mnt_valid(queue0_mnt_valid),
+    .queue0_mnt_op(queue0_mnt_op),
+    .queue0_mnt_service(queue0_mnt_service),
+    .queue0_mnt_data(queue0_mnt_data),
+    .queue0_mnt_mask(queue0_mnt_mask),
+    .queue0_mnt_credit(queue0_mnt_credit),
+    .queue0_mnt_rsp_valid(queue0_mnt_rsp_valid),
+    .queue0_mnt_rsp_service(queue0_mnt_rsp_service),
+    .queue0_mnt_rsp_data(queue0_mnt_rsp_data),
+    .queue1_mnt_valid(queue1_mnt_valid),
+    .queue1_mnt_op(queue1_mnt_op),
+    .queue1_mnt_service(queue1_mnt_service),
+    .queue1_mnt_data(queue1_mnt_data),
+    .queue1_mnt_mask(queue1_mnt_mask),
+    .queue1_mnt_credit(queue1_mnt_credit),
+    .queue1_mnt_rsp_valid(queue1_mnt_rsp_valid),
+    .queue1_mnt_rsp_service(queue1_mnt_rsp_service),
+    .queue1_mnt_rsp_data(queue1_mnt_rsp_data),
     .sel_mnt_valid(sel_mnt_valid),
     .sel_mnt_op(sel_mnt_op),
     .sel_mnt_service(sel_mnt_service),
@@ -669,9 +668,6 @@ module ptm #(
     .sel_mnt_rsp_valid(sel_mnt_rsp_valid),
     .sel_mnt_rsp_service(sel_mnt_rsp_service),
     .sel_mnt_rsp_data(sel_mnt_rsp_data),
-    .wport_we(wport_we),
-    .wport_service(wport_service),
-    .wport_value(wport_value),
     .tbl_req(tbl_req),
     .tbl_table(tbl_table),
     .tbl_service(tbl_service),

@@ -27,8 +27,7 @@ module ptm_bridge
   input  logic [255:0] svc_notice_mask,
 
   output logic         enq_valid,
-  output logic         enq_working,
-  output logic         enq_protection,
+  output logic [1:0]   enq_ports,
   output logic         enq_two,
   output logic         enq_wport,
   output logic [9:0]   enq_service,
@@ -331,9 +330,11 @@ module ptm_bridge
     .gated_clk(out_clk)
   );
 
+  // Name the line ports that take a copy: the working copy goes to the queue
+  // on the working port, the protection copy to the other line port's.
   always_ff @(posedge out_clk) begin
-    enq_working <= s3_working;
-    enq_protection <= s3_protection;
+    enq_ports[0] <= s3_wport ? s3_protection : s3_working;
+    enq_ports[1] <= s3_wport ? s3_working : s3_protection;
     enq_two <= s3_two;
     enq_wport <= s3_wport;
     enq_service <= s3_desc.service;

@@ -27,27 +27,27 @@ module ptm_bse
   input  logic [9:0]  svc_mnt_rsp_service,
   input  logic [63:0] svc_mnt_rsp_data,
 
-  // working queue table maintenance
-  output logic        wq_mnt_valid,
-  output logic [1:0]  wq_mnt_op,
-  output logic [9:0]  wq_mnt_service,
-  output logic [47:0] wq_mnt_data,
-  output logic [47:0] wq_mnt_mask,
-  input  logic [3:0]  wq_mnt_credit,
-  input  logic        wq_mnt_rsp_valid,
-  input  logic [9:0]  wq_mnt_rsp_service,
-  input  logic [47:0] wq_mnt_rsp_data,
+  // maintenance of the queue table of line port 0
+  output logic        queue0_mnt_valid,
+  output logic [1:0]  queue0_mnt_op,
+  output logic [9:0]  queue0_mnt_service,
+  output logic [47:0] queue0_mnt_data,
+  output logic [47:0] queue0_mnt_mask,
+  input  logic [3:0]  queue0_mnt_credit,
+  input  logic        queue0_mnt_rsp_valid,
+  input  logic [9:0]  queue0_mnt_rsp_service,
+  input  logic [47:0] queue0_mnt_rsp_data,
 
-  // protection queue table maintenance
-  output logic        pq_mnt_valid,
-  output logic [1:0]  pq_mnt_op,
-  output logic [9:0]  pq_mnt_service,
-  output logic [47:0] pq_mnt_data,
-  output logic [47:0] pq_mnt_mask,
-  input  logic [3:0]  pq_mnt_credit,
-  input  logic        pq_mnt_rsp_valid,
-  input  logic [9:0]  pq_mnt_rsp_service,
-  input  logic [47:0] pq_mnt_rsp_data,
+  // maintenance of the queue table of line port 1
+  output logic        queue1_mnt_valid,
+  output logic [1:0]  queue1_mnt_op,
+  output logic [9:0]  queue1_mnt_service,
+  output logic [47:0] queue1_mnt_data,
+  output logic [47:0] queue1_mnt_mask,
+  input  logic [3:0]  queue1_mnt_credit,
+  input  logic        queue1_mnt_rsp_valid,
+  input  logic [9:0]  queue1_mnt_rsp_service,
+  input  logic [47:0] queue1_mnt_rsp_data,
 
   // selector table maintenance
   output logic        sel_mnt_valid,
@@ -59,11 +59,6 @@ module ptm_bse
   input  logic        sel_mnt_rsp_valid,
   input  logic [9:0]  sel_mnt_rsp_service,
   input  logic [31:0] sel_mnt_rsp_data,
-
-  // working-port vector beside the schedulers
-  output logic        wport_we,
-  output logic [9:0]  wport_service,
-  output logic        wport_value,
 
   // table reads for the registers
   input  logic        tbl_req,
@@ -102,8 +97,8 @@ module ptm_bse
 );
 
   localparam logic [1:0] TABLE_SERVICE  = 2'd0;
-  localparam logic [1:0] TABLE_WORKING  = 2'd1;
-  localparam logic [1:0] TABLE_PROTECT  = 2'd2;
+  localparam logic [1:0] TABLE_QUEUE0   = 2'd1;
+  localparam logic [1:0] TABLE_QUEUE1   = 2'd2;
   localparam logic [1:0] TABLE_SELECTOR = 2'd3;
 
   // Up to three sweeps per bank may be in flight: two in the service table's
@@ -262,31 +257,31 @@ module ptm_bse
   logic [9:0]  svc_rsp_service;
   logic [63:0] svc_rsp_data;
 
-  logic        wq_issue;
-  logic [1:0]  wq_issue_op;
-  logic [9:0]  wq_issue_service;
-  logic [47:0] wq_issue_data;
-  logic [47:0] wq_issue_mask;
-  logic [3:0]  wq_available;
-  logic [7:0]  wq_count;
-  logic [3:0]  wq_return;
-  logic        wq_full;
-  logic        wq_rsp_valid;
-  logic [9:0]  wq_rsp_service;
-  logic [47:0] wq_rsp_data;
+  logic        queue0_issue;
+  logic [1:0]  queue0_issue_op;
+  logic [9:0]  queue0_issue_service;
+  logic [47:0] queue0_issue_data;
+  logic [47:0] queue0_issue_mask;
+  logic [3:0]  queue0_available;
+  logic [7:0]  queue0_count;
+  logic [3:0]  queue0_return;
+  logic        queue0_full;
+  logic        queue0_rsp_valid;
+  logic [9:0]  queue0_rsp_service;
+  logic [47:0] queue0_rsp_data;
 
-  logic        pq_issue;
-  logic [1:0]  pq_issue_op;
-  logic [9:0]  pq_issue_service;
-  logic [47:0] pq_issue_data;
-  logic [47:0] pq_issue_mask;
-  logic [3:0]  pq_available;
-  logic [7:0]  pq_count;
-  logic [3:0]  pq_return;
-  logic        pq_full;
-  logic        pq_rsp_valid;
-  logic [9:0]  pq_rsp_service;
-  logic [47:0] pq_rsp_data;
+  logic        queue1_issue;
+  logic [1:0]  queue1_issue_op;
+  logic [9:0]  queue1_issue_service;
+  logic [47:0] queue1_issue_data;
+  logic [47:0] queue1_issue_mask;
+  logic [3:0]  queue1_available;
+  logic [7:0]  queue1_count;
+  logic [3:0]  queue1_return;
+  logic        queue1_full;
+  logic        queue1_rsp_valid;
+  logic [9:0]  queue1_rsp_service;
+  logic [47:0] queue1_rsp_data;
 
   logic        sel_issue;
   logic [1:0]  sel_issue_op;
@@ -333,60 +328,60 @@ module ptm_bse
 
   ptm_bse_port #(
     .WIDTH(48)
-  ) u_wq_port (
+  ) u_queue0_port (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .issue(wq_issue),
-    .issue_op(wq_issue_op),
-    .issue_service(wq_issue_service),
-    .issue_data(wq_issue_data),
-    .issue_mask(wq_issue_mask),
-    .credit_available(wq_available),
-    .credit_count(wq_count),
-    .credit_return(wq_return),
-    .credit_full(wq_full),
-    .rsp_valid(wq_rsp_valid),
-    .rsp_service(wq_rsp_service),
-    .rsp_data(wq_rsp_data),
-    .mnt_valid(wq_mnt_valid),
-    .mnt_op(wq_mnt_op),
-    .mnt_service(wq_mnt_service),
-    .mnt_data(wq_mnt_data),
-    .mnt_mask(wq_mnt_mask),
-    .mnt_credit(wq_mnt_credit),
-    .mnt_rsp_valid(wq_mnt_rsp_valid),
-    .mnt_rsp_service(wq_mnt_rsp_service),
-    .mnt_rsp_data(wq_mnt_rsp_data)
+    .issue(queue0_issue),
+    .issue_op(queue0_issue_op),
+    .issue_service(queue0_issue_service),
+    .issue_data(queue0_issue_data),
+    .issue_mask(queue0_issue_mask),
+    .credit_available(queue0_available),
+    .credit_count(queue0_count),
+    .credit_return(queue0_return),
+    .credit_full(queue0_full),
+    .rsp_valid(queue0_rsp_valid),
+    .rsp_service(queue0_rsp_service),
+    .rsp_data(queue0_rsp_data),
+    .mnt_valid(queue0_mnt_valid),
+    .mnt_op(queue0_mnt_op),
+    .mnt_service(queue0_mnt_service),
+    .mnt_data(queue0_mnt_data),
+    .mnt_mask(queue0_mnt_mask),
+    .mnt_credit(queue0_mnt_credit),
+    .mnt_rsp_valid(queue0_mnt_rsp_valid),
+    .mnt_rsp_service(queue0_mnt_rsp_service),
+    .mnt_rsp_data(queue0_mnt_rsp_data)
   );
 
   ptm_bse_port #(
     .WIDTH(48)
-  ) u_pq_port (
+  ) u_queue1_port (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .issue(pq_issue),
-    .issue_op(pq_issue_op),
-    .issue_service(pq_issue_service),
-    .issue_data(pq_issue_data),
-    .issue_mask(pq_issue_mask),
-    .credit_available(pq_available),
-    .credit_count(pq_count),
-    .credit_return(pq_return),
-    .credit_full(pq_full),
-    .rsp_valid(pq_rsp_valid),
-    .rsp_service(pq_rsp_service),
-    .rsp_data(pq_rsp_data),
-    .mnt_valid(pq_mnt_valid),
-    .mnt_op(pq_mnt_op),
-    .mnt_service(pq_mnt_service),
-    .mnt_data(pq_mnt_data),
-    .mnt_mask(pq_mnt_mask),
-    .mnt_credit(pq_mnt_credit),
-    .mnt_rsp_valid(pq_mnt_rsp_valid),
-    .mnt_rsp_service(pq_mnt_rsp_service),
-    .mnt_rsp_data(pq_mnt_rsp_data)
+    .issue(queue1_issue),
+    .issue_op(queue1_issue_op),
+    .issue_service(queue1_issue_service),
+    .issue_data(queue1_issue_data),
+    .issue_mask(queue1_issue_mask),
+    .credit_available(queue1_available),
+    .credit_count(queue1_count),
+    .credit_return(queue1_return),
+    .credit_full(queue1_full),
+    .rsp_valid(queue1_rsp_valid),
+    .rsp_service(queue1_rsp_service),
+    .rsp_data(queue1_rsp_data),
+    .mnt_valid(queue1_mnt_valid),
+    .mnt_op(queue1_mnt_op),
+    .mnt_service(queue1_mnt_service),
+    .mnt_data(queue1_mnt_data),
+    .mnt_mask(queue1_mnt_mask),
+    .mnt_credit(queue1_mnt_credit),
+    .mnt_rsp_valid(queue1_mnt_rsp_valid),
+    .mnt_rsp_service(queue1_mnt_rsp_service),
+    .mnt_rsp_data(queue1_mnt_rsp_data)
   );
 
   ptm_bse_port #(
@@ -463,11 +458,11 @@ module ptm_bse
   logic [1:0] outstanding [4];
 
   logic [7:0] answer_row     [4][3];
-  logic [3:0] answer_fields  [4][3];
+  logic [4:0] answer_fields  [4][3];
   logic [1:0] answer_count   [4];
   logic       answer_push;
   logic [1:0] answer_bank;
-  logic [3:0] answer_fields_in;
+  logic [4:0] answer_fields_in;
 
   logic [3:0] drain_ready;
   logic       drain_found;
@@ -478,6 +473,7 @@ module ptm_bse
   logic [7:0] drain_row;
   logic       drain_valid;
   logic       drain_mode;
+  logic       drain_wport;
   logic       drain_active;
   logic       drain_bridged;
 
@@ -506,16 +502,16 @@ module ptm_bse
   end
 
   assign prov_issue = prov_pending & ~prov_issued & ~prov_hold & core_ready
-                      & svc_available[prov_bank] & wq_available[prov_bank]
-                      & pq_available[prov_bank] & sel_available[prov_bank];
+                      & svc_available[prov_bank] & queue0_available[prov_bank]
+                      & queue1_available[prov_bank] & sel_available[prov_bank];
 
   assign tbl_bank = tbl_service_q[1:0];
 
   always_comb begin
     case (tbl_table_q)
       TABLE_SERVICE:  tbl_credit = svc_available[tbl_bank] & (outstanding[tbl_bank] == 2'd0);
-      TABLE_WORKING:  tbl_credit = wq_available[tbl_bank];
-      TABLE_PROTECT:  tbl_credit = pq_available[tbl_bank];
+      TABLE_QUEUE0:   tbl_credit = queue0_available[tbl_bank];
+      TABLE_QUEUE1:   tbl_credit = queue1_available[tbl_bank];
       default:        tbl_credit = sel_available[tbl_bank];
     endcase
   end
@@ -533,7 +529,7 @@ module ptm_bse
   // pick the next bank whose answer can be written, round robin
   for (genvar b = 0; b < 4; b++) begin : g_drain_ready
     assign drain_ready[b] = (answer_count[b] != 2'd0)
-                            & (~answer_fields[b][0][3] | (sel_available[b] & wq_available[b] & pq_available[b]));
+                            & (~answer_fields[b][0][4] | (sel_available[b] & queue0_available[b] & queue1_available[b]));
   end
 
   always_comb begin
@@ -549,22 +545,31 @@ module ptm_bse
 
   assign drain_pop     = drain_found & ~prov_issue & ~tbl_on_other;
   assign drain_row     = answer_row[drain_bank][0];
-  assign drain_valid   = answer_fields[drain_bank][0][3];
-  assign drain_mode    = answer_fields[drain_bank][0][2];
+  assign drain_valid   = answer_fields[drain_bank][0][4];
+  assign drain_mode    = answer_fields[drain_bank][0][3];
+  assign drain_wport   = answer_fields[drain_bank][0][2];
   assign drain_active  = answer_fields[drain_bank][0][1];
   assign drain_bridged = answer_fields[drain_bank][0][0];
   assign drain_write   = drain_pop & drain_valid;
 
-  logic prov_discard_working;
-  logic prov_discard_protect;
-  logic drain_discard_working;
-  logic drain_discard_protect;
+  logic       prov_discard_working;
+  logic       prov_discard_protect;
+  logic       drain_discard_working;
+  logic       drain_discard_protect;
+  logic [1:0] prov_discard;
+  logic [1:0] drain_discard;
 
   // discard a 1:1 queue that traffic has left, unless bridged
   assign prov_discard_working  = (prov_mode_q == MODE_1TO1) & prov_active & ~prov_bridged;
   assign prov_discard_protect  = (prov_mode_q == MODE_1TO1) & ~prov_active & ~prov_bridged;
   assign drain_discard_working = (drain_mode == MODE_1TO1) & drain_active & ~drain_bridged;
   assign drain_discard_protect = (drain_mode == MODE_1TO1) & ~drain_active & ~drain_bridged;
+
+  // the working queue is the one on the working port
+  assign prov_discard[0]  = prov_wport_q ? prov_discard_protect : prov_discard_working;
+  assign prov_discard[1]  = prov_wport_q ? prov_discard_working : prov_discard_protect;
+  assign drain_discard[0] = drain_wport ? drain_discard_protect : drain_discard_working;
+  assign drain_discard[1] = drain_wport ? drain_discard_working : drain_discard_protect;
 
   // build the service table command
   always_comb begin
@@ -595,47 +600,55 @@ module ptm_bse
     end
   end
 
-  // build the working queue command
+  // Build the queue commands. A write that sets discard also marks the frames
+  // in the queue stale; one that clears discard leaves the mark.
   always_comb begin
-    wq_issue         = 1'b0;
-    wq_issue_op      = MNT_WRITE;
-    wq_issue_service = prov_service_q;
-    wq_issue_data    = '0;
-    wq_issue_mask    = '0;
-    wq_issue_mask[QUE_DISCARD_BIT] = 1'b1;
+    queue0_issue         = 1'b0;
+    queue0_issue_op      = MNT_WRITE;
+    queue0_issue_service = prov_service_q;
+    queue0_issue_data    = '0;
+    queue0_issue_mask    = '0;
+    queue0_issue_mask[QUE_DISCARD_BIT] = 1'b1;
     if (prov_issue) begin
-      wq_issue                       = 1'b1;
-      wq_issue_data[QUE_DISCARD_BIT] = prov_discard_working;
-    end else if (tbl_on_other & (tbl_table_q == TABLE_WORKING)) begin
-      wq_issue         = 1'b1;
-      wq_issue_op      = MNT_READ;
-      wq_issue_service = tbl_service_q;
+      queue0_issue                       = 1'b1;
+      queue0_issue_data[QUE_DISCARD_BIT] = prov_discard[0];
+      queue0_issue_data[QUE_STALE_BIT]   = prov_discard[0];
+      queue0_issue_mask[QUE_STALE_BIT]   = prov_discard[0];
+    end else if (tbl_on_other & (tbl_table_q == TABLE_QUEUE0)) begin
+      queue0_issue         = 1'b1;
+      queue0_issue_op      = MNT_READ;
+      queue0_issue_service = tbl_service_q;
     end else if (drain_write) begin
-      wq_issue                       = 1'b1;
-      wq_issue_service               = {drain_row, drain_bank};
-      wq_issue_data[QUE_DISCARD_BIT] = drain_discard_working;
+      queue0_issue                       = 1'b1;
+      queue0_issue_service               = {drain_row, drain_bank};
+      queue0_issue_data[QUE_DISCARD_BIT] = drain_discard[0];
+      queue0_issue_data[QUE_STALE_BIT]   = drain_discard[0];
+      queue0_issue_mask[QUE_STALE_BIT]   = drain_discard[0];
     end
   end
 
-  // build the protection queue command
   always_comb begin
-    pq_issue         = 1'b0;
-    pq_issue_op      = MNT_WRITE;
-    pq_issue_service = prov_service_q;
-    pq_issue_data    = '0;
-    pq_issue_mask    = '0;
-    pq_issue_mask[QUE_DISCARD_BIT] = 1'b1;
+    queue1_issue         = 1'b0;
+    queue1_issue_op      = MNT_WRITE;
+    queue1_issue_service = prov_service_q;
+    queue1_issue_data    = '0;
+    queue1_issue_mask    = '0;
+    queue1_issue_mask[QUE_DISCARD_BIT] = 1'b1;
     if (prov_issue) begin
-      pq_issue                       = 1'b1;
-      pq_issue_data[QUE_DISCARD_BIT] = prov_discard_protect;
-    end else if (tbl_on_other & (tbl_table_q == TABLE_PROTECT)) begin
-      pq_issue         = 1'b1;
-      pq_issue_op      = MNT_READ;
-      pq_issue_service = tbl_service_q;
+      queue1_issue                       = 1'b1;
+      queue1_issue_data[QUE_DISCARD_BIT] = prov_discard[1];
+      queue1_issue_data[QUE_STALE_BIT]   = prov_discard[1];
+      queue1_issue_mask[QUE_STALE_BIT]   = prov_discard[1];
+    end else if (tbl_on_other & (tbl_table_q == TABLE_QUEUE1)) begin
+      queue1_issue         = 1'b1;
+      queue1_issue_op      = MNT_READ;
+      queue1_issue_service = tbl_service_q;
     end else if (drain_write) begin
-      pq_issue                       = 1'b1;
-      pq_issue_service               = {drain_row, drain_bank};
-      pq_issue_data[QUE_DISCARD_BIT] = drain_discard_protect;
+      queue1_issue                       = 1'b1;
+      queue1_issue_service               = {drain_row, drain_bank};
+      queue1_issue_data[QUE_DISCARD_BIT] = drain_discard[1];
+      queue1_issue_data[QUE_STALE_BIT]   = drain_discard[1];
+      queue1_issue_mask[QUE_STALE_BIT]   = drain_discard[1];
     end
   end
 
@@ -666,32 +679,17 @@ module ptm_bse
     end
   end
 
-  // write the working-port vector in the cycle of the queue writes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wport_we      <= 1'b0;
-      wport_service <= 10'd0;
-      wport_value   <= 1'b0;
-    end else begin
-      wport_we <= prov_issue;
-      if (prov_issue) begin
-        wport_service <= prov_service_q;
-        wport_value   <= prov_wport_q;
-      end
-    end
-  end
-
   logic [3:0] prov_bank_idle;
   logic [3:0] prov_returns;
   logic       prov_written;
 
   // hold each request until the engine has served it
   assign prov_bank_idle = {sel_count[2*prov_bank +: 2] == 2'd2,
-                           pq_count[2*prov_bank +: 2] == 2'd2,
-                           wq_count[2*prov_bank +: 2] == 2'd2,
+                           queue1_count[2*prov_bank +: 2] == 2'd2,
+                           queue0_count[2*prov_bank +: 2] == 2'd2,
                            svc_count[2*prov_bank +: 2] == 2'd2};
-  assign prov_returns   = {sel_return[prov_bank], pq_return[prov_bank],
-                           wq_return[prov_bank], svc_return[prov_bank]};
+  assign prov_returns   = {sel_return[prov_bank], queue1_return[prov_bank],
+                           queue0_return[prov_bank], svc_return[prov_bank]};
   assign prov_written   = prov_issued & (prov_wait[0] == 2'd0) & (prov_wait[1] == 2'd0)
                           & (prov_wait[2] == 2'd0) & (prov_wait[3] == 2'd0);
 
@@ -743,8 +741,8 @@ module ptm_bse
   end
 
   assign tbl_answer = tbl_issued & (((tbl_table_q == TABLE_SERVICE) & svc_rsp_valid & (svc_rsp_service == tbl_service_q))
-                                  | ((tbl_table_q == TABLE_WORKING) & wq_rsp_valid & (wq_rsp_service == tbl_service_q))
-                                  | ((tbl_table_q == TABLE_PROTECT) & pq_rsp_valid & (pq_rsp_service == tbl_service_q))
+                                  | ((tbl_table_q == TABLE_QUEUE0) & queue0_rsp_valid & (queue0_rsp_service == tbl_service_q))
+                                  | ((tbl_table_q == TABLE_QUEUE1) & queue1_rsp_valid & (queue1_rsp_service == tbl_service_q))
                                   | ((tbl_table_q == TABLE_SELECTOR) & sel_rsp_valid & (sel_rsp_service == tbl_service_q)));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -771,8 +769,8 @@ module ptm_bse
         tbl_done    <= 1'b1;
         case (tbl_table_q)
           TABLE_SERVICE:  tbl_data <= svc_rsp_data;
-          TABLE_WORKING:  tbl_data <= {16'd0, wq_rsp_data};
-          TABLE_PROTECT:  tbl_data <= {16'd0, pq_rsp_data};
+          TABLE_QUEUE0:   tbl_data <= {16'd0, queue0_rsp_data};
+          TABLE_QUEUE1:   tbl_data <= {16'd0, queue1_rsp_data};
           default:        tbl_data <= {32'd0, sel_rsp_data};
         endcase
       end
@@ -783,17 +781,18 @@ module ptm_bse
   assign sweep_kick  = (|path_change) | bridge_change | sweep_held;
   assign sweep_start = sweep_kick & core_ready;
 
-  // Sweep answers carry the entry as written: valid, mode, active and bridged.
+  // Sweep answers carry the entry as written: valid, mode, working port,
+  // active and bridged.
   assign answer_push      = svc_rsp_valid & ~(tbl_issued & (tbl_table_q == TABLE_SERVICE)
                                               & (svc_rsp_service == tbl_service_q));
   assign answer_bank      = svc_rsp_service[1:0];
-  assign answer_fields_in = {svc_rsp_data[SVC_VALID_BIT], svc_rsp_data[SVC_MODE_BIT],
+  assign answer_fields_in = {svc_rsp_data[SVC_VALID_BIT], svc_rsp_data[SVC_MODE_BIT], svc_rsp_data[SVC_WPORT_BIT],
                              svc_rsp_data[SVC_ACTIVE_BIT], svc_rsp_data[SVC_BRIDGED_BIT]};
 
   assign sweep_end = sweep_busy & ~sweep_issuing & ~sweep_start
                      & (outstanding[0] == 2'd0) & (outstanding[1] == 2'd0)
                      & (outstanding[2] == 2'd0) & (outstanding[3] == 2'd0)
-                     & svc_full & wq_full & pq_full & sel_full;
+                     & svc_full & queue0_full & queue1_full & sel_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -863,7 +862,7 @@ module ptm_bse
       if (!rst_n) begin
         for (int i = 0; i < 3; i++) begin
           answer_row[b][i]    <= 8'd0;
-          answer_fields[b][i] <= 4'd0;
+          answer_fields[b][i] <= 5'd0;
         end
       end else begin
         if (popped_here) begin

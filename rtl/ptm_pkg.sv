@@ -46,6 +46,8 @@ package ptm_pkg;
   localparam int QUE_DEPTH_LSB   = 32;
   localparam int QUE_DISCARD_BIT = 44;
   localparam int QUE_PENDING_BIT = 45;
+  localparam int QUE_PATH_BIT    = 46;
+  localparam int QUE_STALE_BIT   = 47;
 
   // selector table entry
   localparam int SEL_VALID_BIT    = 0;

@@ -2,19 +2,16 @@
 
 module ptm_qm
   import ptm_pkg::*;
-#(
-  parameter int NUM_SERVICES = 1024
-) (
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        core_ready,
   input  logic [11:0] depth_limit,
 
-  // enqueue from the bridge
+  // enqueue from the bridge, with the line ports whose queues take a copy
   input  logic        enq_valid,
-  input  logic        enq_working,
-  input  logic        enq_protection,
+  input  logic [1:0]  enq_ports,
   input  logic        enq_two,
   input  logic        enq_wport,
   input  logic [9:0]  enq_service,
@@ -32,11 +29,6 @@ module ptm_qm
   input  logic        rxf_port,
   input  logic [9:0]  rxf_service,
   output logic        rxf_ready,
-
-  // working-port vector from the engine
-  input  logic        wport_we,
-  input  logic [9:0]  wport_service,
-  input  logic        wport_value,
 
   // schedulers
   input  logic        deq0_valid,
@@ -60,35 +52,39 @@ module ptm_qm
   output logic        upd1_class,
   output logic [9:0]  upd1_service,
 
-  // working queue table
-  output logic        wq_rd_req,
-  output logic [9:0]  wq_rd_service,
-  input  logic        wq_rd_gnt,
-  input  logic [47:0] wq_rd_data,
-  output logic        wq_wr_valid,
-  output logic [9:0]  wq_wr_service,
-  output logic [47:0] wq_wr_data,
-  output logic [47:0] wq_wr_mask,
-  output logic        wq_hw_req,
-  output logic [9:0]  wq_hw_service,
-  output logic [47:0] wq_hw_data,
-  output logic [47:0] wq_hw_mask,
-  input  logic        wq_hw_gnt,
+  // queue table of line port 0
+  output logic        queue0_rd_req,
+  output logic [9:0]  queue0_rd_service,
+  input  logic        queue0_rd_gnt,
+  input  logic [47:0] queue0_rd_data,
+  output logic        queue0_wr_valid,
+  output logic [9:0]  queue0_wr_service,
+  output logic [47:0] queue0_wr_data,
+  output logic [47:0] queue0_wr_mask,
+  output logic        queue0_hw_req,
+  output logic [9:0]  queue0_hw_service,
+  output logic [47:0] queue0_hw_data,
+  output logic [47:0] queue0_hw_mask,
+  input  logic        queue0_hw_gnt,
+  input  logic [3:0]  queue0_stale_valid,
+  input  logic [31:0] queue0_stale_row,
 
-  // protection queue table
-  output logic        pq_rd_req,
-  output logic [9:0]  pq_rd_service,
-  input  logic        pq_rd_gnt,
-  input  logic [47:0] pq_rd_data,
-  output logic        pq_wr_valid,
-  output logic [9:0]  pq_wr_service,
-  output logic [47:0] pq_wr_data,
-  output logic [47:0] pq_wr_mask,
-  output logic        pq_hw_req,
-  output logic [9:0]  pq_hw_service,
-  output logic [47:0] pq_hw_data,
-  output logic [47:0] pq_hw_mask,
-  input  logic        pq_hw_gnt,
+  // queue table of line port 1
+  output logic        queue1_rd_req,
+  output logic [9:0]  queue1_rd_service,
+  input  logic        queue1_rd_gnt,
+  input  logic [47:0] queue1_rd_data,
+  output logic        queue1_wr_valid,
+  output logic [9:0]  queue1_wr_service,
+  output logic [47:0] queue1_wr_data,
+  output logic [47:0] queue1_wr_mask,
+  output logic        queue1_hw_req,
+  output logic [9:0]  queue1_hw_service,
+  output logic [47:0] queue1_hw_data,
+  output logic [47:0] queue1_hw_mask,
+  input  logic        queue1_hw_gnt,
+  input  logic [3:0]  queue1_stale_valid,
+  input  logic [31:0] queue1_stale_row,
 
   // packet buffer
   output logic        lnk_wr_valid,
@@ -116,11 +112,9 @@ module ptm_qm
   localparam int ENQ_STORE_DEPTH = 7;
   localparam int ANSWER_DEPTH = 8;
   localparam int RXF_DEPTH = 8;
-  localparam int WORDS = (NUM_SERVICES + 31) / 32;
 
   typedef struct packed {
-    logic        working;
-    logic        protection;
+    logic [1:0]  ports;
     logic        two;
     logic        wport;
     logic [9:0]  service;
@@ -165,18 +159,16 @@ module ptm_qm
 
   enq_t        enq_in;
   enq_t        enq_store_head;
-  // The head keeps its copy flags in need_working and need_protection.
+  // The head keeps its copy flags in need_port.
   /* verilator lint_off UNUSEDSIGNAL */
   enq_t        enq_head;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        enq_store_empty;
   logic [2:0]  enq_store_count;
   logic        enq_head_valid;
-  logic        need_working;
-  logic        need_protection;
+  logic [1:0]  need_port;
   logic        need_free;
-  logic        taken_working;
-  logic        taken_protection;
+  logic [1:0]  taken_port;
   logic        taken_free;
   logic        head_done;
   logic        head_open;
@@ -184,14 +176,12 @@ module ptm_qm
   logic        load_from_input;
   logic        enq_head_clk;
   logic [9:0]  fresh_service;
-  logic        fresh_working;
-  logic        fresh_protection;
+  logic [1:0]  fresh_ports;
   logic [3:0]  enq_count;
   logic [3:0]  enq_count_next;
 
   assign enq_in = '{
-    working: enq_working,
-    protection: enq_protection,
+    ports: enq_ports,
     two: enq_two,
     wport: enq_wport,
     service: enq_service,
@@ -204,7 +194,7 @@ module ptm_qm
 
   // The head clears a cycle after its last grant, to keep the table grant
   // off the reload path.
-  assign head_done = enq_head_valid && !need_working && !need_protection && !need_free;
+  assign head_done = enq_head_valid && need_port == 2'b00 && !need_free;
   assign head_open = !enq_head_valid || head_done;
   assign load_from_store = head_open && !enq_store_empty;
   assign load_from_input = head_open && enq_store_empty && enq_valid;
@@ -243,12 +233,10 @@ module ptm_qm
   always_comb begin
     if (enq_store_empty) begin
       fresh_service = enq_in.service;
-      fresh_working = enq_valid && enq_working;
-      fresh_protection = enq_valid && enq_protection;
+      fresh_ports = enq_valid ? enq_ports : 2'b00;
     end else begin
       fresh_service = enq_store_head.service;
-      fresh_working = enq_store_head.working;
-      fresh_protection = enq_store_head.protection;
+      fresh_ports = enq_store_head.ports;
     end
   end
 
@@ -256,23 +244,19 @@ module ptm_qm
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enq_head_valid <= 1'b0;
-      need_working <= 1'b0;
-      need_protection <= 1'b0;
+      need_port <= 2'b00;
       need_free <= 1'b0;
     end else if (load_from_store) begin
       enq_head_valid <= 1'b1;
-      need_working <= enq_store_head.working;
-      need_protection <= enq_store_head.protection;
-      need_free <= !enq_store_head.working && !enq_store_head.protection;
+      need_port <= enq_store_head.ports;
+      need_free <= enq_store_head.ports == 2'b00;
     end else if (load_from_input) begin
       enq_head_valid <= 1'b1;
-      need_working <= enq_working;
-      need_protection <= enq_protection;
-      need_free <= !enq_working && !enq_protection;
+      need_port <= enq_ports;
+      need_free <= enq_ports == 2'b00;
     end else begin
       enq_head_valid <= enq_head_valid && !head_done;
-      need_working <= need_working && !taken_working;
-      need_protection <= need_protection && !taken_protection;
+      need_port <= need_port & ~taken_port;
       need_free <= need_free && !taken_free;
     end
   end
@@ -292,60 +276,10 @@ module ptm_qm
   end
 
   // ------------------------------------------------------------------
-  // Working-port vector
+  // Dequeue requests
 
-  logic [WORDS*32-1:0] wport_bits;
-  logic [1023:0]       wport_lookup;
-  logic                wport_we_q;
-  logic [9:0]          wport_service_q;
-  logic                wport_value_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wport_we_q <= 1'b0;
-      wport_service_q <= '0;
-      wport_value_q <= 1'b0;
-    end else begin
-      wport_we_q <= wport_we;
-      wport_service_q <= wport_service;
-      wport_value_q <= wport_value;
-    end
-  end
-
-  for (genvar w = 0; w < WORDS; w++) begin : g_wport_word
-    logic        word_clk;
-    logic [31:0] word_q;
-
-    ptm_clock_gate u_gate (
-      .clk(clk),
-      .enable(wport_we_q && wport_service_q[9:5] == 5'(w)),
-      .scan_en(scan_en),
-      .gated_clk(word_clk)
-    );
-
-    always_ff @(posedge word_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        word_q <= '0;
-      end else begin
-        for (int b = 0; b < 32; b++) begin
-          if (wport_service_q[4:0] == 5'(b)) begin
-            word_q[b] <= wport_value_q;
-          end
-        end
-      end
-    end
-
-    assign wport_bits[w*32 +: 32] = word_q;
-  end
-
-  assign wport_lookup = 1024'(wport_bits);
-
-  // ------------------------------------------------------------------
-  // Dequeue requests, table chosen by the working-port vector on the way in
-
-  // Register each dequeue with its table before it competes for a read. The
-  // vector lookup is a NUM_SERVICES-way mux fed from the scheduler across the
-  // die, too long to also steer the issue in the same cycle.
+  // Register each dequeue before it competes for a read. It comes from the
+  // scheduler across the die, too far to also steer the issue in the same cycle.
   logic [1:0]      deq_in_valid;
   logic [1:0][9:0] deq_in_service;
   logic [1:0]      deq_in_class;
@@ -353,17 +287,13 @@ module ptm_qm
   logic [1:0]      look_valid;
   logic [1:0][9:0] look_service;
   logic [1:0]      look_class;
-  logic [1:0]      look_table;
   logic [1:0]      look_taken;
-  logic [1:0]      working_taken;
-  logic [1:0]      protection_taken;
 
   assign deq_in_valid = {deq1_valid, deq0_valid};
   assign deq_in_service = {deq1_service, deq0_service};
   assign deq_in_class = {deq1_class, deq0_class};
   assign deq0_ready = deq_ready_q[0];
   assign deq1_ready = deq_ready_q[1];
-  assign look_taken = working_taken | protection_taken;
 
   for (genvar p = 0; p < 2; p++) begin : g_deq_port
     logic accept;
@@ -382,12 +312,10 @@ module ptm_qm
       end
     end
 
-    // A queue on its service's working port is the working queue.
     always_ff @(posedge clk) begin
       if (accept) begin
         look_service[p] <= deq_in_service[p];
         look_class[p] <= deq_in_class[p];
-        look_table[p] <= (wport_lookup[deq_in_service[p]] != 1'(p));
       end
     end
   end
@@ -438,9 +366,9 @@ module ptm_qm
     handle: answer_q[LNK_PREV_LSB +: 16]
   };
 
-  // write the next handle into the queue head
-  assign head_valid[0] = answer_live && answer_q[LNK_FLAG_BIT] && !answer_q[LNK_PATH_BIT];
-  assign head_valid[1] = answer_live && answer_q[LNK_FLAG_BIT] && answer_q[LNK_PATH_BIT];
+  // write the next handle into the queue head, in the table of the answer's line port
+  assign head_valid[0] = answer_live && answer_q[LNK_FLAG_BIT] && !answer_q[LNK_PORT_BIT];
+  assign head_valid[1] = answer_live && answer_q[LNK_FLAG_BIT] && answer_q[LNK_PORT_BIT];
 
   // ------------------------------------------------------------------
   // Answer FIFOs and line transmit, one per line port
@@ -597,7 +525,7 @@ module ptm_qm
   end
 
   // ------------------------------------------------------------------
-  // Table pipelines
+  // Table pipelines, one per line port
 
   logic [1:0]       app_valid;
   logic [1:0][95:0] app_data;
@@ -609,58 +537,54 @@ module ptm_qm
   logic [1:0][95:0] drop_data;
   logic [1:0]       drop_take;
   logic [1:0]       ignore_valid;
-  logic [1:0]       ignore_port;
   logic [1:0]       drop_full;
   logic [1:0]       app_claim;
   logic [1:0]       rel_claim;
-  logic             update_stop;
-  logic [1:0]       upd_valid;
-  logic [1:0]       upd_set;
-  logic [1:0]       upd_port;
-  logic [1:0]       upd_class;
-  logic [1:0][9:0]  upd_service;
 
+  // The queue on a service's working port holds its working path, the queue
+  // on the other line port its protection path.
   ptm_qm_pipe #(
-    .PATH(1'b0)
-  ) u_working (
+    .PORT(1'b0)
+  ) u_pipe0 (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .depth_limit(depth_limit),
-    .enq_valid(enq_head_valid && need_working),
+    .enq_valid(enq_head_valid && need_port[0]),
     .enq_next_open(head_open),
-    .enq_fresh_valid(fresh_working),
+    .enq_fresh_valid(fresh_ports[0]),
     .enq_fresh_service(fresh_service),
     .enq_held_service(enq_head.service),
     .enq_handle(enq_head.handle),
     .enq_two(enq_head.two),
-    .enq_port(enq_head.wport),
+    .enq_path(enq_head.wport),
     .enq_class(enq_head.class_bit),
     .enq_sequence(enq_head.seqno),
     .enq_length(enq_head.length),
     .enq_tag(enq_head.tag),
-    .enq_taken(taken_working),
-    .deq_valid(look_valid & ~look_table),
-    .deq_service(look_service),
-    .deq_class(look_class),
-    .deq_taken(working_taken),
-    .rd_req(wq_rd_req),
-    .rd_service(wq_rd_service),
-    .rd_gnt(wq_rd_gnt),
-    .rd_data(wq_rd_data),
-    .wr_valid(wq_wr_valid),
-    .wr_service(wq_wr_service),
-    .wr_data(wq_wr_data),
-    .wr_mask(wq_wr_mask),
-    .hw_req(wq_hw_req),
-    .hw_service(wq_hw_service),
-    .hw_data(wq_hw_data),
-    .hw_mask(wq_hw_mask),
-    .hw_gnt(wq_hw_gnt),
+    .enq_taken(taken_port[0]),
+    .deq_valid(look_valid[0]),
+    .deq_service(look_service[0]),
+    .deq_class(look_class[0]),
+    .deq_taken(look_taken[0]),
+    .rd_req(queue0_rd_req),
+    .rd_service(queue0_rd_service),
+    .rd_gnt(queue0_rd_gnt),
+    .rd_data(queue0_rd_data),
+    .wr_valid(queue0_wr_valid),
+    .wr_service(queue0_wr_service),
+    .wr_data(queue0_wr_data),
+    .wr_mask(queue0_wr_mask),
+    .hw_req(queue0_hw_req),
+    .hw_service(queue0_hw_service),
+    .hw_data(queue0_hw_data),
+    .hw_mask(queue0_hw_mask),
+    .hw_gnt(queue0_hw_gnt),
+    .stale_valid(queue0_stale_valid),
+    .stale_row(queue0_stale_row),
     .head_valid(head_valid[0]),
     .head_service(answer_q[LNK_SERVICE_LSB +: 10]),
     .head_handle(answer_q[LNK_HANDLE_LSB +: 16]),
-    .head_port(answer_q[LNK_PORT_BIT]),
     .head_class(answer_q[LNK_CLASS_BIT]),
     .app_claim(app_claim[0]),
     .rel_claim(rel_claim[0]),
@@ -674,57 +598,55 @@ module ptm_qm
     .drop_data(drop_data[0]),
     .drop_take(drop_take[0]),
     .ignore_valid(ignore_valid[0]),
-    .ignore_port(ignore_port[0]),
     .drop_full(drop_full[0]),
-    .update_stop(update_stop),
-    .upd_valid(upd_valid[0]),
-    .upd_set(upd_set[0]),
-    .upd_port(upd_port[0]),
-    .upd_class(upd_class[0]),
-    .upd_service(upd_service[0])
+    .upd_valid(upd0_valid),
+    .upd_set(upd0_set),
+    .upd_class(upd0_class),
+    .upd_service(upd0_service)
   );
 
   ptm_qm_pipe #(
-    .PATH(1'b1)
-  ) u_protection (
+    .PORT(1'b1)
+  ) u_pipe1 (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .depth_limit(depth_limit),
-    .enq_valid(enq_head_valid && need_protection),
+    .enq_valid(enq_head_valid && need_port[1]),
     .enq_next_open(head_open),
-    .enq_fresh_valid(fresh_protection),
+    .enq_fresh_valid(fresh_ports[1]),
     .enq_fresh_service(fresh_service),
     .enq_held_service(enq_head.service),
     .enq_handle(enq_head.handle),
     .enq_two(enq_head.two),
-    .enq_port(!enq_head.wport),
+    .enq_path(!enq_head.wport),
     .enq_class(enq_head.class_bit),
     .enq_sequence(enq_head.seqno),
     .enq_length(enq_head.length),
     .enq_tag(enq_head.tag),
-    .enq_taken(taken_protection),
-    .deq_valid(look_valid & look_table),
-    .deq_service(look_service),
-    .deq_class(look_class),
-    .deq_taken(protection_taken),
-    .rd_req(pq_rd_req),
-    .rd_service(pq_rd_service),
-    .rd_gnt(pq_rd_gnt),
-    .rd_data(pq_rd_data),
-    .wr_valid(pq_wr_valid),
-    .wr_service(pq_wr_service),
-    .wr_data(pq_wr_data),
-    .wr_mask(pq_wr_mask),
-    .hw_req(pq_hw_req),
-    .hw_service(pq_hw_service),
-    .hw_data(pq_hw_data),
-    .hw_mask(pq_hw_mask),
-    .hw_gnt(pq_hw_gnt),
+    .enq_taken(taken_port[1]),
+    .deq_valid(look_valid[1]),
+    .deq_service(look_service[1]),
+    .deq_class(look_class[1]),
+    .deq_taken(look_taken[1]),
+    .rd_req(queue1_rd_req),
+    .rd_service(queue1_rd_service),
+    .rd_gnt(queue1_rd_gnt),
+    .rd_data(queue1_rd_data),
+    .wr_valid(queue1_wr_valid),
+    .wr_service(queue1_wr_service),
+    .wr_data(queue1_wr_data),
+    .wr_mask(queue1_wr_mask),
+    .hw_req(queue1_hw_req),
+    .hw_service(queue1_hw_service),
+    .hw_data(queue1_hw_data),
+    .hw_mask(queue1_hw_mask),
+    .hw_gnt(queue1_hw_gnt),
+    .stale_valid(queue1_stale_valid),
+    .stale_row(queue1_stale_row),
     .head_valid(head_valid[1]),
     .head_service(answer_q[LNK_SERVICE_LSB +: 10]),
     .head_handle(answer_q[LNK_HANDLE_LSB +: 16]),
-    .head_port(answer_q[LNK_PORT_BIT]),
     .head_class(answer_q[LNK_CLASS_BIT]),
     .app_claim(app_claim[1]),
     .rel_claim(rel_claim[1]),
@@ -738,50 +660,15 @@ module ptm_qm
     .drop_data(drop_data[1]),
     .drop_take(drop_take[1]),
     .ignore_valid(ignore_valid[1]),
-    .ignore_port(ignore_port[1]),
     .drop_full(drop_full[1]),
-    .update_stop(update_stop),
-    .upd_valid(upd_valid[1]),
-    .upd_set(upd_set[1]),
-    .upd_port(upd_port[1]),
-    .upd_class(upd_class[1]),
-    .upd_service(upd_service[1])
+    .upd_valid(upd1_valid),
+    .upd_set(upd1_set),
+    .upd_class(upd1_class),
+    .upd_service(upd1_service)
   );
 
-  // ------------------------------------------------------------------
-  // Bitmap updates, merged into one a cycle for each scheduler
-
-  logic [1:0][3:0]  merge_count;
-  logic [1:0][11:0] merge_out;
-  logic [1:0]       merge_valid;
-
-  // Each queue holds the updates of one port, so the port bit is not stored.
-  for (genvar p = 0; p < 2; p++) begin : g_merge
-    ptm_qm_merge #(
-      .WIDTH(12),
-      .DEPTH(8)
-    ) u_merge (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .first_valid(upd_valid[0] && upd_port[0] == 1'(p)),
-      .first_data({upd_set[0], upd_class[0], upd_service[0]}),
-      .second_valid(upd_valid[1] && upd_port[1] == 1'(p)),
-      .second_data({upd_set[1], upd_class[1], upd_service[1]}),
-      .out_valid(merge_valid[p]),
-      .out_data(merge_out[p]),
-      .count_next(merge_count[p])
-    );
-  end
-
-  // Stop new ops early enough that the results in flight still fit.
-  assign update_stop = (merge_count[0] >= 4'd3) || (merge_count[1] >= 4'd3);
-
-  assign upd0_valid = merge_valid[0];
-  assign {upd0_set, upd0_class, upd0_service} = merge_out[0];
+  // Each scheduler takes the updates of its own table's pipeline.
   assign upd0_port = 1'b0;
-  assign upd1_valid = merge_valid[1];
-  assign {upd1_set, upd1_class, upd1_service} = merge_out[1];
   assign upd1_port = 1'b1;
 
   // ------------------------------------------------------------------
@@ -975,9 +862,7 @@ module ptm_qm
   logic [1:0] credit_next [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_credit
-    assign credit_next[p] = 2'(take_line[p] || take_discard[p])
-                          + 2'(ignore_valid[0] && ignore_port[0] == 1'(p))
-                          + 2'(ignore_valid[1] && ignore_port[1] == 1'(p));
+    assign credit_next[p] = 2'(take_line[p] || take_discard[p]) + 2'(ignore_valid[p]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

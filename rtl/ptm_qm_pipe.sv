@@ -3,7 +3,7 @@
 module ptm_qm_pipe
   import ptm_pkg::*;
 #(
-  parameter logic PATH = 1'b0
+  parameter logic PORT = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -19,18 +19,18 @@ module ptm_qm_pipe
   input  logic [9:0]        enq_held_service,
   input  logic [15:0]       enq_handle,
   input  logic              enq_two,
-  input  logic              enq_port,
+  input  logic              enq_path,
   input  logic              enq_class,
   input  logic [15:0]       enq_sequence,
   input  logic [13:0]       enq_length,
   input  logic [15:0]       enq_tag,
   output logic              enq_taken,
 
-  // dequeue candidates, one per line port
-  input  logic [1:0]        deq_valid,
-  input  logic [1:0][9:0]   deq_service,
-  input  logic [1:0]        deq_class,
-  output logic [1:0]        deq_taken,
+  // dequeue candidate of this line port
+  input  logic              deq_valid,
+  input  logic [9:0]        deq_service,
+  input  logic              deq_class,
+  output logic              deq_taken,
 
   // queue table
   output logic              rd_req,
@@ -46,12 +46,13 @@ module ptm_qm_pipe
   output logic [47:0]       hw_data,
   output logic [47:0]       hw_mask,
   input  logic              hw_gnt,
+  input  logic [3:0]        stale_valid,
+  input  logic [3:0][7:0]   stale_row,
 
   // head writes from answers
   input  logic              head_valid,
   input  logic [9:0]        head_service,
   input  logic [15:0]       head_handle,
-  input  logic              head_port,
   input  logic              head_class,
 
   // link messages: queue head, or this cycle's result while the queue is
@@ -70,19 +71,18 @@ module ptm_qm_pipe
 
   // results for credits and counters
   output logic              ignore_valid,
-  output logic              ignore_port,
   output logic              drop_full,
 
-  // bitmap update, and a hold while the update queues fill
-  input  logic              update_stop,
+  // bitmap update
   output logic              upd_valid,
   output logic              upd_set,
-  output logic              upd_port,
   output logic              upd_class,
   output logic [9:0]        upd_service
 );
 
-  localparam logic [47:0] TRAFFIC_MASK = 48'h2FFF_FFFF_FFFF;
+  // Traffic writes every field but the binding. The table keeps a stale mark
+  // that maintenance set after the op's read.
+  localparam logic [47:0] TRAFFIC_MASK = 48'hEFFF_FFFF_FFFF;
   localparam logic [47:0] HEAD_MASK    = 48'h2000_0000_FFFF;
   localparam int HEAD_DEPTH = 8;
   localparam int HEAD_BLOCK = 3;
@@ -93,7 +93,7 @@ module ptm_qm_pipe
     logic [9:0]  service;
     logic [15:0] handle;
     logic        two;
-    logic        port;
+    logic        path;
     logic        class_bit;
     logic [15:0] seqno;
     logic [13:0] length;
@@ -103,18 +103,17 @@ module ptm_qm_pipe
   typedef struct packed {
     logic [9:0]  service;
     logic [15:0] handle;
-    logic        port;
     logic        class_bit;
   } head_t;
 
-  // stored append: tag, length, class, sequence, service, port, copies, has-prev, prev, handle
+  // stored append: tag, length, class, sequence, service, path, copies, has-prev, prev, handle
   typedef struct packed {
     logic [15:0] tag;
     logic [13:0] length;
     logic        class_bit;
     logic [15:0] seqno;
     logic [9:0]  service;
-    logic        port;
+    logic        path;
     logic        two;
     logic        linked;
     logic [15:0] previous;
@@ -126,13 +125,13 @@ module ptm_qm_pipe
     logic        discard;
     logic        wanted;
     logic [9:0]  service;
-    logic        port;
+    logic        path;
     logic [15:0] handle;
   } release_t;
 
   typedef struct packed {
     logic [9:0]  service;
-    logic        port;
+    logic        path;
     logic        two;
     logic [15:0] handle;
   } drop_t;
@@ -152,13 +151,11 @@ module ptm_qm_pipe
   logic        head_from_input;
   logic        head_clk;
   logic        hold_valid;
-  logic        update_block;
   logic        head_done;
-  logic        done_port;
   logic        done_class;
   logic [9:0]  done_service;
 
-  assign head_in = '{service: head_service, handle: head_handle, port: head_port, class_bit: head_class};
+  assign head_in = '{service: head_service, handle: head_handle, class_bit: head_class};
   assign head_open = !head_request || hw_gnt;
   assign head_from_fifo = head_open && !head_fifo_empty;
   assign head_from_input = head_open && head_fifo_empty && head_valid;
@@ -200,7 +197,7 @@ module ptm_qm_pipe
   end
 
   // A deferred bitmap set blocks the next head write, so an update is never lost.
-  assign hw_req = head_request && !hold_valid && !head_done && !update_block;
+  assign hw_req = head_request && !hold_valid && !head_done;
   assign hw_service = head_next.service;
   assign hw_data = {32'd0, head_next.handle};
   assign hw_mask = HEAD_MASK;
@@ -209,7 +206,8 @@ module ptm_qm_pipe
   // Issue
 
   // The read request comes from registers and is chosen a cycle ahead, so
-  // that only the table's grant crosses the die within the cycle.
+  // that only the table's grant crosses the die within the cycle. Choice 0 is
+  // the enqueue, choice 1 the dequeue.
   logic [2:0]  app_count;
   logic [2:0]  rel_count;
   logic [2:0]  drop_count;
@@ -219,58 +217,37 @@ module ptm_qm_pipe
   logic        deq_room;
   logic [1:0]  head_wait;
   logic [1:0][1:0] head_wait_bank;
-  logic [1:0][1:0] deq_ready;
+  logic [1:0]  deq_ready;
   logic [1:0][1:0] enq_ready;
   logic [1:0][9:0] enq_next_service;
   logic        issue_hold;
-  logic [1:0][1:0][2:0] outcome_held;
-  logic [1:0][1:0][2:0] outcome_after;
-  logic [1:0]  turn;
-  logic [1:0]  turn_after;
-  logic [1:0]  choice;
-  logic [1:0]  choice_after;
+  logic [1:0][1:0][1:0] outcome_held;
+  logic [1:0][1:0][1:0] outcome_after;
+  logic        turn;
+  logic        choice;
+  logic        choice_after;
   logic        chosen;
   logic        chosen_after;
-  logic [9:0]  candidate_service [3];
+  logic [9:0]  candidate_service [2];
   logic        request_valid;
-  logic [1:0]  request_choice;
+  logic        request_choice;
   logic [9:0]  request_service;
-  op_t         candidate [3];
+  op_t         enqueue_op;
+  op_t         dequeue_op;
   op_t         issue_op;
 
-  function automatic logic [1:0] next_turn(input logic [1:0] last);
-    return (last == 2'd2) ? 2'd0 : last + 2'd1;
-  endfunction
-
-  // pick round robin from the turn
-  function automatic logic [2:0] pick(input logic [2:0] want, input logic [1:0] from);
-    logic [2:0] result;
-    result = {1'b0, from};
-    for (int k = 2; k >= 0; k--) begin
-      logic [2:0] index;
-      index = {1'b0, from} + 3'(k);
-      if (index >= 3'd3) begin
-        index = index - 3'd3;
-      end
-      if (want[index[1:0]]) begin
-        result = {1'b1, index[1:0]};
-      end
+  // pick the wanted candidate, the turn first
+  function automatic logic [1:0] pick(input logic [1:0] want, input logic from);
+    if (want[from]) begin
+      return {1'b1, from};
     end
-    return result;
+    return {want[!from], !from};
   endfunction
 
   // Two ops in flight plus the next one must fit in the message FIFOs. The
   // counts are a cycle old here, so the op in stage 2 counts as pushed.
   assign enq_room = (app_count + 3'(is_enqueue) <= 3'd1) && (drop_count + 3'(is_enqueue) <= 3'd1);
   assign deq_room = (rel_count + 3'(is_dequeue) <= 3'd1);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      update_block <= 1'b0;
-    end else begin
-      update_block <= update_stop;
-    end
-  end
 
   // Keep off the bank of the head write that waits in the next cycle, worked
   // out for both answers of the head-write grant, which comes back from the
@@ -292,8 +269,7 @@ module ptm_qm_pipe
   assign enq_next_service[0] = enq_held_service;
   assign enq_next_service[1] = enq_fresh_service;
   assign candidate_service[0] = enq_next_open ? enq_fresh_service : enq_held_service;
-  assign candidate_service[1] = deq_service[0];
-  assign candidate_service[2] = deq_service[1];
+  assign candidate_service[1] = deq_service;
 
   // Check the bank of the held and the loaded enqueue head apart, so that the
   // open decision picks one bit.
@@ -301,36 +277,31 @@ module ptm_qm_pipe
     for (int g = 0; g < 2; g++) begin
       enq_ready[g][0] = enq_valid && enq_room;
       enq_ready[g][1] = enq_fresh_valid && enq_room;
-      deq_ready[g][0] = deq_valid[0] && deq_room;
-      deq_ready[g][1] = deq_valid[1] && deq_room;
+      deq_ready[g] = deq_valid && deq_room;
       for (int o = 0; o < 2; o++) begin
         if (head_wait[g] && enq_next_service[o][1:0] == head_wait_bank[g]) begin
           enq_ready[g][o] = 1'b0;
         end
       end
-      for (int p = 0; p < 2; p++) begin
-        if (head_wait[g] && candidate_service[p+1][1:0] == head_wait_bank[g]) begin
-          deq_ready[g][p] = 1'b0;
-        end
+      if (head_wait[g] && deq_service[1:0] == head_wait_bank[g]) begin
+        deq_ready[g] = 1'b0;
       end
     end
   end
 
-  // Holds stop every candidate, so they only clear the request at the end.
-  assign issue_hold = (head_count >= 4'(HEAD_BLOCK)) || update_stop;
+  // A hold stops every candidate, so it only clears the request at the end.
+  assign issue_hold = (head_count >= 4'(HEAD_BLOCK));
 
   // Choose for every outcome of the late inputs: this cycle's read grant,
   // whether the enqueue head opens, and the head-write grant. They then only
   // steer the final mux.
-  assign turn_after = next_turn(request_choice);
-
   for (genvar g = 0; g < 2; g++) begin : g_grant
     for (genvar o = 0; o < 2; o++) begin : g_open
-      logic [2:0] want;
+      logic [1:0] want;
 
       assign want = {deq_ready[g], enq_ready[g][o]};
       assign outcome_held[g][o] = pick(want, turn);
-      assign outcome_after[g][o] = pick(want & ~(3'b001 << request_choice), turn_after);
+      assign outcome_after[g][o] = pick(want & ~(2'b01 << request_choice), !request_choice);
     end
   end
 
@@ -340,59 +311,57 @@ module ptm_qm_pipe
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
-      request_choice <= 2'd0;
+      request_choice <= 1'b0;
       request_service <= '0;
-      turn <= 2'd0;
+      turn <= 1'b0;
     end else begin
       if (rd_gnt) begin
         request_valid <= chosen_after && !issue_hold;
         request_choice <= choice_after;
         request_service <= candidate_service[choice_after];
-        turn <= turn_after;
+        turn <= !request_choice;
       end else begin
         request_valid <= chosen && !issue_hold;
         request_choice <= choice;
         request_service <= candidate_service[choice];
       end
-      assert (!request_valid || request_choice != 2'd0 || enq_valid);
-      assert (!request_valid || request_choice == 2'd0 || deq_valid[request_choice[1]]);
-      assert (!request_valid || request_choice == 2'd0 || request_service == deq_service[request_choice[1]]);
+      assert (!request_valid || request_choice || enq_valid);
+      assert (!request_valid || !request_choice || deq_valid);
+      assert (!request_valid || !request_choice || request_service == deq_service);
     end
   end
 
-  assign candidate[0] = '{
+  // The path of a dequeue comes from the entry it reads.
+  assign enqueue_op = '{
     dequeue: 1'b0,
     service: request_service,
     handle: enq_handle,
     two: enq_two,
-    port: enq_port,
+    path: enq_path,
     class_bit: enq_class,
     seqno: enq_sequence,
     length: enq_length,
     tag: enq_tag
   };
 
-  for (genvar p = 0; p < 2; p++) begin : g_deq_candidate
-    assign candidate[p+1] = '{
-      dequeue: 1'b1,
-      service: request_service,
-      handle: '0,
-      two: 1'b0,
-      port: 1'(p),
-      class_bit: deq_class[p],
-      seqno: '0,
-      length: '0,
-      tag: '0
-    };
-  end
+  assign dequeue_op = '{
+    dequeue: 1'b1,
+    service: request_service,
+    handle: '0,
+    two: 1'b0,
+    path: 1'b0,
+    class_bit: deq_class,
+    seqno: '0,
+    length: '0,
+    tag: '0
+  };
 
-  assign issue_op = candidate[request_choice];
+  assign issue_op = request_choice ? dequeue_op : enqueue_op;
   assign rd_req = request_valid;
   assign rd_service = request_service;
 
-  assign enq_taken = rd_gnt && request_choice == 2'd0;
-  assign deq_taken[0] = rd_gnt && request_choice == 2'd1;
-  assign deq_taken[1] = rd_gnt && request_choice == 2'd2;
+  assign enq_taken = rd_gnt && !request_choice;
+  assign deq_taken = rd_gnt && request_choice;
 
   // ------------------------------------------------------------------
   // Ops in flight
@@ -455,26 +424,37 @@ module ptm_qm_pipe
   logic        forward_write;
   logic        forward_head;
   logic [15:0] forward_head_handle;
-  logic [44:0] forward_result_data;
-  logic [44:0] forward_waiting_data;
-  logic [44:0] forward_chosen;
+  logic [46:0] forward_result_data;
+  logic [46:0] forward_waiting_data;
+  logic [46:0] forward_chosen;
   logic [15:0] forward_write_head;
   logic [15:0] forward_write_tail;
   logic [11:0] forward_write_depth;
   logic        forward_write_pending;
+  logic        forward_write_path;
+  logic        forward_write_stale;
+  logic        marked;
+  logic        marked_q;
 
   assign forward_result = stage1_valid && result_valid && stage2_op.service == stage1_op.service;
   assign forward_waiting = stage1_valid && wr_valid && wr_service == stage1_op.service;
+
+  // A maintenance write that marked the row stale between the read of a
+  // waiting write's op and this op's read is missing from the waiting data.
+  assign marked = stage1_valid && stale_valid[stage1_op.service[1:0]]
+               && stale_row[stage1_op.service[1:0]] == stage1_op.service[9:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       forward_result_q <= 1'b0;
       forward_waiting_q <= 1'b0;
       forward_head <= 1'b0;
+      marked_q <= 1'b0;
     end else begin
       forward_result_q <= forward_result;
       forward_waiting_q <= forward_waiting;
       forward_head <= stage1_valid && hw_gnt && hw_service == stage1_op.service;
+      marked_q <= marked;
       assert (!(hw_gnt && (forward_result || forward_waiting) && hw_service[1:0] == stage1_op.service[1:0]));
     end
   end
@@ -490,16 +470,19 @@ module ptm_qm_pipe
 
   always_ff @(posedge forward_clk) begin
     forward_head_handle <= hw_data[15:0];
-    forward_result_data <= {result_data[QUE_PENDING_BIT], result_data[QUE_DEPTH_LSB +: 12],
-                            result_data[QUE_TAIL_LSB +: 16], result_data[QUE_HEAD_LSB +: 16]};
-    forward_waiting_data <= {wr_data[QUE_PENDING_BIT], wr_data[QUE_DEPTH_LSB +: 12],
-                             wr_data[QUE_TAIL_LSB +: 16], wr_data[QUE_HEAD_LSB +: 16]};
+    forward_result_data <= {result_data[QUE_STALE_BIT], result_data[QUE_PATH_BIT], result_data[QUE_PENDING_BIT],
+                            result_data[QUE_DEPTH_LSB +: 12], result_data[QUE_TAIL_LSB +: 16],
+                            result_data[QUE_HEAD_LSB +: 16]};
+    forward_waiting_data <= {wr_data[QUE_STALE_BIT], wr_data[QUE_PATH_BIT], wr_data[QUE_PENDING_BIT],
+                             wr_data[QUE_DEPTH_LSB +: 12], wr_data[QUE_TAIL_LSB +: 16],
+                             wr_data[QUE_HEAD_LSB +: 16]};
   end
 
   // choose from registers only, newest first
   assign forward_write = forward_result_q || forward_waiting_q;
   assign forward_chosen = forward_result_q ? forward_result_data : forward_waiting_data;
-  assign {forward_write_pending, forward_write_depth, forward_write_tail, forward_write_head} = forward_chosen;
+  assign {forward_write_stale, forward_write_path, forward_write_pending, forward_write_depth,
+          forward_write_tail, forward_write_head} = forward_chosen;
 
   // ------------------------------------------------------------------
   // Resolve the entry and form the result
@@ -508,10 +491,13 @@ module ptm_qm_pipe
   logic [15:0] tail;
   logic [11:0] depth;
   logic        pending;
+  logic        path;
+  logic        stale;
   logic        discard;
   logic        empty_queue;
   logic        single;
   logic        full;
+  logic        refuse;
   logic        do_append;
   logic        do_drop;
   logic        do_release;
@@ -522,23 +508,30 @@ module ptm_qm_pipe
   logic [15:0] new_tail;
   logic [11:0] new_depth;
   logic        new_pending;
+  logic        new_path;
+  logic        new_stale;
 
   always_comb begin
     head = rd_data[QUE_HEAD_LSB +: 16];
     tail = rd_data[QUE_TAIL_LSB +: 16];
     depth = rd_data[QUE_DEPTH_LSB +: 12];
     pending = rd_data[QUE_PENDING_BIT];
+    path = rd_data[QUE_PATH_BIT];
+    stale = rd_data[QUE_STALE_BIT];
     discard = rd_data[QUE_DISCARD_BIT];
     if (forward_write) begin
       head = forward_write_head;
       tail = forward_write_tail;
       depth = forward_write_depth;
       pending = forward_write_pending;
+      path = forward_write_path;
+      stale = forward_write_stale;
     end
     if (forward_head) begin
       head = forward_head_handle;
       pending = 1'b0;
     end
+    stale = stale || marked_q;
   end
 
   assign empty_queue = (depth == 12'd0);
@@ -547,8 +540,12 @@ module ptm_qm_pipe
   assign is_enqueue = stage2_valid && !stage2_op.dequeue;
   assign is_dequeue = stage2_valid && stage2_op.dequeue;
 
-  assign do_drop = is_enqueue && full;
-  assign do_append = is_enqueue && !full;
+  // A queue links the frames of one path only, and nothing joins frames that
+  // were queued before their path was left. Such an enqueue is dropped as if
+  // the queue were full.
+  assign refuse = stale || path != stage2_op.path;
+  assign do_drop = is_enqueue && (full || (refuse && !empty_queue));
+  assign do_append = is_enqueue && !do_drop;
   assign do_ignore = is_dequeue && (empty_queue || pending);
   assign do_release = is_dequeue && !empty_queue && !pending;
 
@@ -558,18 +555,23 @@ module ptm_qm_pipe
     new_tail = tail;
     new_depth = depth;
     new_pending = pending;
+    new_path = path;
+    new_stale = stale;
     if (is_enqueue) begin
       new_tail = stage2_op.handle;
       new_depth = depth + 12'd1;
       if (empty_queue) begin
         new_head = stage2_op.handle;
         new_pending = 1'b0;
+        new_path = stage2_op.path;
+        new_stale = 1'b0;
       end
     end else if (single) begin
       new_head = '0;
       new_tail = '0;
       new_depth = '0;
       new_pending = 1'b0;
+      new_stale = 1'b0;
     end else begin
       new_depth = depth - 12'd1;
       new_pending = 1'b1;
@@ -584,6 +586,8 @@ module ptm_qm_pipe
     result_data[QUE_TAIL_LSB +: 16] = new_tail;
     result_data[QUE_DEPTH_LSB +: 12] = new_depth;
     result_data[QUE_PENDING_BIT] = new_pending;
+    result_data[QUE_PATH_BIT] = new_path;
+    result_data[QUE_STALE_BIT] = new_stale;
   end
 
   // Write the result back from a register a cycle later. The depth compare
@@ -613,7 +617,6 @@ module ptm_qm_pipe
   assign wr_mask = TRAFFIC_MASK;
 
   assign ignore_valid = do_ignore;
-  assign ignore_port = stage2_op.port;
   assign drop_full = do_drop;
 
   // Every dequeue clears the bit; an enqueue sets it on an empty queue.
@@ -644,24 +647,26 @@ module ptm_qm_pipe
     class_bit: stage2_op.class_bit,
     seqno: stage2_op.seqno,
     service: stage2_op.service,
-    port: stage2_op.port,
+    path: stage2_op.path,
     two: stage2_op.two,
     linked: !empty_queue,
     previous: empty_queue ? 16'd0 : tail,
     handle: stage2_op.handle
   };
 
+  // Frames queued before their path was left are freed like those of a
+  // discard queue.
   assign release_result = '{
-    discard: discard,
+    discard: discard || stale,
     wanted: !single,
     service: stage2_op.service,
-    port: stage2_op.port,
+    path: path,
     handle: head
   };
 
   assign drop_result = '{
     service: stage2_op.service,
-    port: stage2_op.port,
+    path: stage2_op.path,
     two: stage2_op.two,
     handle: stage2_op.handle
   };
@@ -732,9 +737,9 @@ module ptm_qm_pipe
     app_data[LNK_CLASS_BIT] = append_out.class_bit;
     app_data[LNK_SEQUENCE_LSB +: 16] = append_out.seqno;
     app_data[LNK_SERVICE_LSB +: 10] = append_out.service;
-    app_data[LNK_PORT_BIT] = append_out.port;
+    app_data[LNK_PORT_BIT] = PORT;
     app_data[LNK_COPIES_BIT] = append_out.two;
-    app_data[LNK_PATH_BIT] = PATH;
+    app_data[LNK_PATH_BIT] = append_out.path;
     app_data[LNK_FLAG_BIT] = append_out.linked;
     app_data[LNK_PREV_LSB +: 16] = append_out.previous;
     app_data[LNK_HANDLE_LSB +: 16] = append_out.handle;
@@ -745,8 +750,8 @@ module ptm_qm_pipe
     rel_data[LNK_OP_LSB +: 2] = LNK_OP_RELEASE;
     rel_data[LNK_DISCARD_BIT] = release_out.discard;
     rel_data[LNK_SERVICE_LSB +: 10] = release_out.service;
-    rel_data[LNK_PORT_BIT] = release_out.port;
-    rel_data[LNK_PATH_BIT] = PATH;
+    rel_data[LNK_PORT_BIT] = PORT;
+    rel_data[LNK_PATH_BIT] = release_out.path;
     rel_data[LNK_FLAG_BIT] = release_out.wanted;
     rel_data[LNK_HANDLE_LSB +: 16] = release_out.handle;
   end
@@ -755,9 +760,9 @@ module ptm_qm_pipe
     drop_data = '0;
     drop_data[LNK_OP_LSB +: 2] = LNK_OP_FREE;
     drop_data[LNK_SERVICE_LSB +: 10] = drop_out.service;
-    drop_data[LNK_PORT_BIT] = drop_out.port;
+    drop_data[LNK_PORT_BIT] = PORT;
     drop_data[LNK_COPIES_BIT] = drop_out.two;
-    drop_data[LNK_PATH_BIT] = PATH;
+    drop_data[LNK_PATH_BIT] = drop_out.path;
     drop_data[LNK_HANDLE_LSB +: 16] = drop_out.handle;
   end
 
@@ -767,30 +772,25 @@ module ptm_qm_pipe
   // Register the head write's grant before its set goes out, which keeps the
   // table's grant logic off the update path. The set waits in the hold
   // register when an op result takes the update port in the same cycle.
-  logic        hold_port;
   logic        hold_class;
   logic [9:0]  hold_service;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_done <= 1'b0;
-      done_port <= 1'b0;
       done_class <= 1'b0;
       done_service <= '0;
       hold_valid <= 1'b0;
-      hold_port <= 1'b0;
       hold_class <= 1'b0;
       hold_service <= '0;
     end else begin
       head_done <= hw_gnt;
       if (hw_gnt) begin
-        done_port <= head_next.port;
         done_class <= head_next.class_bit;
         done_service <= head_next.service;
       end
       if (head_done && update_valid) begin
         hold_valid <= 1'b1;
-        hold_port <= done_port;
         hold_class <= done_class;
         hold_service <= done_service;
       end else if (!update_valid) begin
@@ -801,30 +801,26 @@ module ptm_qm_pipe
 
   logic        merge_valid;
   logic        merge_set;
-  logic        merge_port;
   logic        merge_class;
   logic [9:0]  merge_service;
 
   always_comb begin
     merge_valid = update_valid || hold_valid || head_done;
     merge_set = 1'b1;
-    merge_port = done_port;
     merge_class = done_class;
     merge_service = done_service;
     if (update_valid) begin
       merge_set = update_set;
-      merge_port = stage2_op.port;
       merge_class = stage2_op.class_bit;
       merge_service = stage2_op.service;
     end else if (hold_valid) begin
-      merge_port = hold_port;
       merge_class = hold_class;
       merge_service = hold_service;
     end
   end
 
-  // Register the update here, which keeps the read data off the merge
-  // queues. The merge passes it on without a register of its own.
+  // Register the update here, which keeps the read data off the wires to the
+  // scheduler, whose input register takes it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upd_valid <= 1'b0;
@@ -835,7 +831,6 @@ module ptm_qm_pipe
 
   always_ff @(posedge clk) begin
     upd_set <= merge_set;
-    upd_port <= merge_port;
     upd_class <= merge_class;
     upd_service <= merge_service;
   end

@@ -40,7 +40,11 @@ module ptm_queue_tbl
   input  logic [9:0]  hw_service,
   input  logic [47:0] hw_data,
   input  logic [47:0] hw_mask,
-  output logic        hw_gnt
+  output logic        hw_gnt,
+
+  // rows that a maintenance write marked stale two cycles ago
+  output logic [3:0]      stale_valid,
+  output logic [3:0][7:0] stale_row
 );
 
   // Read data is captured two cycles after the grant, and the write goes to
@@ -208,6 +212,43 @@ module ptm_queue_tbl
   end
 
   // ------------------------------------------------------------------
+  // Stale marks
+
+  // A traffic write one or two cycles after a maintenance write that marked
+  // its row stale comes from a read before the mark, so it leaves the mark
+  // alone. The mark of two cycles back also goes to the pipeline, for an op
+  // read just after it that forwards from an op read before it.
+  logic [3:0]      mark;
+  logic [3:0]      mark_recent;
+  logic [3:0][7:0] mark_row;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      mark[b] = maintenance_go[b] && command_head[b].write && command_head[b].mask[QUE_STALE_BIT];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_recent <= '0;
+      stale_valid <= '0;
+    end else begin
+      mark_recent <= mark;
+      stale_valid <= mark_recent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (mark[b]) begin
+        mark_row[b] <= command_head[b].row;
+      end
+    end
+  end
+
+  assign stale_row = mark_row;
+
+  // ------------------------------------------------------------------
   // Traffic grants
 
   logic [1:0] read_bank;
@@ -248,6 +289,7 @@ module ptm_queue_tbl
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic        traffic_read;
     logic        traffic_write;
+    logic        keep_stale;
     logic        head_write;
     logic        enable;
     logic        write;
@@ -264,6 +306,7 @@ module ptm_queue_tbl
     assign traffic_read = rd_gnt && read_bank == 2'(b);
     assign traffic_write = write_slot[b];
     assign head_write = hw_gnt && head_bank == 2'(b);
+    assign keep_stale = (mark_recent[b] || stale_valid[b]) && mark_row[b] == wr_service[9:2];
 
     assign enable = init_q || maintenance_go[b] || traffic_read || traffic_write || head_write;
     assign write = init_q || (maintenance_go[b] && command_head[b].write) || traffic_write || head_write;
@@ -286,6 +329,7 @@ module ptm_queue_tbl
         address = wr_service[9:2];
         write_data = wr_data;
         write_mask = wr_mask & {48{wr_valid}};
+        write_mask[QUE_STALE_BIT] = wr_mask[QUE_STALE_BIT] && wr_valid && !keep_stale;
       end else begin
         address = hw_service[9:2];
         write_data = hw_data;

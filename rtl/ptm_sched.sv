@@ -81,8 +81,8 @@ module ptm_sched #(
   // ------------------------------------------------------------------
   // Bitmap update input register
 
-  // Register the update on arrival. It comes from the queue manager's merge
-  // queue across the die, which leaves no time for the word and summary
+  // Register the update on arrival. It comes from the queue manager's
+  // pipeline across the die, which leaves no time for the word and summary
   // update in the same cycle.
   logic       update_valid;
   logic       update_set;
