@@ -1145,7 +1145,7 @@ module ptm_tb;
 
     // full protection queue and the drops
     step::wait_until(start + 6 * 5000 + 100);
-    step::check_table(TABLE_PROTECTION, m);
+    step::check_table(TABLE_QUEUE1, m);
     step::reg_read(ADDR_COUNTERS + CNT_TX_DROP_FULL, value);
     if (value != ptm_tb_model::counts[CNT_TX_DROP_FULL] || value < 3900)
       fail($sformatf("TX_DROP_FULL reads %0d, expected %0d", value, ptm_tb_model::counts[CNT_TX_DROP_FULL]));
@@ -1363,11 +1363,11 @@ module ptm_tb;
     // count the backlogged queues of each line port and class
     members = '{'{0, 0}, '{0, 0}};
     for (int i = 0; i < NUM_SERVICES; i++) begin
-      for (int p = 0; p < 2; p++) begin
+      for (int port = 0; port < 2; port++) begin
         int q;
-        q = 2 * i + p;
+        q = 2 * i + port;
         if (ptm_tb_model::queue_list[q[10:0]].size() > 0)
-          members[ptm_tb_model::services[i].wport ^ p[0]][ptm_tb_model::services[i].cls]++;
+          members[port][ptm_tb_model::services[i].cls]++;
       end
     end
     for (int p = 0; p < 2; p++) begin
@@ -1447,7 +1447,7 @@ module ptm_tb;
       void'(step::tx_item(f, step::now() + 6 * k + 3));
     end
     step::cycles(300);
-    step::read_table(TABLE_WORKING, d, entry);
+    step::read_table(TABLE_QUEUE0, d, entry);
     ptm_tb_model::info($sformatf("discard: %0d frames in the working queue", entry[43:32]));
     step::set_fault(0, 1, 1);
     step::settle_groups(4000);
@@ -1557,9 +1557,9 @@ module ptm_tb;
     while (step::sources_pending() != 0)
       step::cycles(50);
     step::cycles(200);
-    step::read_table(TABLE_WORKING, s, entry[0]);
-    step::read_table(TABLE_PROTECTION, s, entry[1]);
-    ptm_tb_model::info($sformatf("%s: service %0d has %0d and %0d frames in its queue entries 1 and 2",
+    step::read_table(TABLE_QUEUE0, s, entry[0]);
+    step::read_table(TABLE_QUEUE1, s, entry[1]);
+    ptm_tb_model::info($sformatf("%s: service %0d has %0d and %0d frames in its queues on line ports 0 and 1",
                                  name, s, entry[0][43:32], entry[1][43:32]));
   endtask
 
@@ -1962,7 +1962,7 @@ module ptm_tb;
       else
         s = $urandom_range(NUM_SERVICES - 1, 0);
       pick = $urandom_range(11, 0);
-      t = pick == 0 ? TABLE_SERVICE : pick < 4 ? TABLE_WORKING : pick < 7 ? TABLE_PROTECTION : TABLE_SELECTOR;
+      t = pick == 0 ? TABLE_SERVICE : pick < 4 ? TABLE_QUEUE0 : pick < 7 ? TABLE_QUEUE1 : TABLE_SELECTOR;
       began = step::now();
       if (carries_traffic.exists(s))
         step::check_table_live(t, s);
@@ -1982,8 +1982,8 @@ module ptm_tb;
     step::drain(30000);
     ptm_tb_model::info("table_reads: drained");
     foreach (busy[i]) begin
-      step::check_table(TABLE_WORKING, busy[i]);
-      step::check_table(TABLE_PROTECTION, busy[i]);
+      step::check_table(TABLE_QUEUE0, busy[i]);
+      step::check_table(TABLE_QUEUE1, busy[i]);
     end
     ptm_tb_model::info("table_reads: every queue of the services with traffic reads depth 0");
     for (int b = 0; b < 4; b++) begin
@@ -1993,7 +1993,7 @@ module ptm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // drain: both line ports served from the protection queue table at once
+  // drain: both line ports drain their protection queues at once
 
   localparam int DRAIN_SKIP = 20;
   localparam int DRAIN_COUNT = 300;
@@ -2018,9 +2018,8 @@ module ptm_tb;
     step::settle_groups(4000);
     ptm_tb_model::info("drain: both groups forced to protection");
 
-    // One descriptor per queue. A release from a deeper queue is followed by a head write when its
-    // answer comes back, and with both ports on one table those writes, not the picks, set the pace.
-    // The eight credits cover the loop at one pick per three cycles up to a round trip of 13.
+    // One descriptor per queue. The eight credits cover the loop at one pick per three cycles up to
+    // a round trip of 13.
     ptm_tb_model::round_trip = 8;
     ptm_tb_model::sink_stalled[1] = 1;
     ptm_tb_model::sink_stalled[2] = 1;

@@ -59,8 +59,32 @@ package ptm_tb_model;
   // index Verilator writes through a cleared copy of the element, and the queue loses its contents.
   selector_state_t history [1024][$];
 
+  // Queues are kept by row, service * 2 + line port, as the block keeps one queue table per line port.
+  // A run lasts from the append that starts a queue to the release of its last handle.
   int queue_list [2048][$];
   int last_released [2048];
+  bit row_path [2048];
+  longint row_start [2048];
+  longint row_emptied [2048];
+  longint row_previous_release [2048];
+  bit row_earlier_path [2048];
+  longint row_earlier_start [2048];
+
+  // Writes that set a queue's binding to discard also mark its frames stale. Each provisioning
+  // write is kept with the bits it may and must have set on the two rows of its service, and each
+  // sweep that a GROUPn_CFG write starts with its start time.
+  typedef struct {
+    longint   start;
+    longint   finish;
+    bit [1:0] may;
+    bit [1:0] must;
+  } mark_t;
+
+  mark_t  prov_marks [1024][$];
+  longint config_sweeps [$];
+
+  // slack between a queue's table write and its link message
+  localparam longint ROW_SLACK = 64;
 
   // group configurations over time; each may hold from its start until the next one has settled
   typedef struct {
@@ -108,6 +132,7 @@ package ptm_tb_model;
     logic [1:0][15:0] next;
     bit       port;
     bit       path;
+    bit       wport;
     bit       done;
   } handle_t;
 
@@ -241,7 +266,7 @@ package ptm_tb_model;
         p = answers[i].path;
         a = '{op: OP_RELEASE, discard: handles[h].discard[p], tag: handles[h].tag, length: handles[h].length,
               cls: handles[h].cls, seq: handles[h].seq, service: handles[h].service,
-              port: services[handles[h].service].wport ^ p, two: handles[h].copies == 2, path: p,
+              port: handles[h].wport ^ p, two: handles[h].copies == 2, path: p,
               flag: handles[h].wanted[p], prev: h, handle: handles[h].linked[p] ? int'(handles[h].next[p]) : 0};
         answers[i].stale_data = link_pack(a);
       end
@@ -298,7 +323,17 @@ package ptm_tb_model;
     for (int q = 0; q < 2048; q++) begin
       queue_list[q[10:0]].delete();
       last_released[q] = -1;
+      row_path[q] = 0;
+      row_start[q] = 0;
+      row_emptied[q] = 0;
+      row_previous_release[q] = -1;
+      row_earlier_path[q] = 0;
+      row_earlier_start[q] = 0;
     end
+    for (int s = 0; s < 1024; s++) begin
+      prov_marks[s[9:0]].delete();
+    end
+    config_sweeps.delete();
     for (int g = 0; g < 2; g++) begin
       epochs[g[0]].delete();
       epochs[g[0]].push_back('{active: 0, bridged: 0, start: 0, settled: 0});
@@ -408,8 +443,10 @@ package ptm_tb_model;
     return s < NUM_SERVICES && services[s].valid;
   endfunction
 
-  // provisioning as acknowledged on PROV
-  function automatic void provision(int s, bit valid, bit mode, bit wport, bit cls);
+  // provisioning as acknowledged on PROV, requested at the time given
+  function automatic void provision(int s, bit valid, bit mode, bit wport, bit cls, longint requested = -1);
+    bit [3:0] allowed;
+    mark_t mark;
     services[s].valid = valid;
     services[s].mode = mode;
     services[s].wport = wport;
@@ -421,6 +458,78 @@ package ptm_tb_model;
     services[s].expected = 0;
     services[s].drops = 0;
     history[s[9:0]].push_back('{at: now, sync: 0, expected: 0, accept_time: 0});
+
+    // the binding written to the queue on each line port
+    mark.start = requested < 0 ? now : requested;
+    mark.finish = now;
+    mark.may = '0;
+    mark.must = '1;
+    allowed = configs(s, mark.start, now);
+    for (int port = 0; port < 2; port++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (allowed[c]) begin
+          if (sends(mode, c, port[0] ^ wport))
+            mark.must[port] = 0;
+          else
+            mark.may[port] = 1;
+        end
+      end
+    end
+    prov_marks[s[9:0]].push_back(mark);
+  endfunction
+
+  // Whether the frames of a run on one line port may, or must, be marked stale by now. A run that
+  // started before a discard write and still held frames after it is marked. Only writes that end
+  // before ended_by count as certain.
+  function automatic bit [1:0] stale_marks(int s, bit port, longint run_start, longint ended_by);
+    bit maybe;
+    bit certain;
+    bit role;
+    role = port ^ services[s].wport;
+    maybe = 0;
+    certain = 0;
+    foreach (prov_marks[s[9:0]][i]) begin
+      mark_t m;
+      m = prov_marks[s[9:0]][i];
+      if (m.finish >= run_start - ROW_SLACK && m.start <= now && m.may[port])
+        maybe = 1;
+      if (m.start > run_start && m.finish < ended_by && m.must[port])
+        certain = 1;
+    end
+
+    // A sweep rewrites the binding of every provisioned service, and runs until a later event of its
+    // group has settled.
+    for (int g = 0; g < 2; g++) begin
+      for (int i = 1; i < epochs[g[0]].size(); i++) begin
+        epoch_t e;
+        longint ends;
+        e = epochs[g[0]][i];
+        ends = NEVER;
+        for (int j = i; j < epochs[g[0]].size() && ends == NEVER; j++) begin
+          ends = epochs[g[0]][j].settled;
+        end
+        if (ends >= run_start - ROW_SLACK && e.start <= now) begin
+          if (e.start < services[s].prov_time) begin
+            maybe = 1;
+          end else begin
+            bit [3:0] allowed;
+            allowed = configs(s, e.start, ends);
+            for (int c = 0; c < 4; c++) begin
+              if (allowed[c] && !sends(services[s].mode, c, role))
+                maybe = 1;
+            end
+          end
+        end
+        if (g == int'(services[s].wport) && services[s].valid && e.start > services[s].prov_time
+            && e.start > run_start && e.settled < ended_by && !sends(services[s].mode, {e.active, e.bridged}, role))
+          certain = 1;
+      end
+    end
+    foreach (config_sweeps[i]) begin
+      if (config_sweeps[i] + 2200 >= run_start - ROW_SLACK && config_sweeps[i] <= now)
+        maybe = 1;
+    end
+    return {certain, maybe || certain};
   endfunction
 
   // protection group decision
@@ -528,6 +637,7 @@ package ptm_tb_model;
     handles[h].length = d.length;
     handles[h].tag = d.tag;
     handles[h].t_in = now;
+    handles[h].wport = services[s].wport;
     if (latency_watch)
       accept_time[h] = now;
     if (!provisioned(s)) begin
@@ -578,7 +688,7 @@ package ptm_tb_model;
     h = m.handle;
     p = m.path;
     s = handles[h].service;
-    q = s * 2 + p;
+    q = s * 2 + int'(m.port);
     if (handles[h].kind != HANDLE_TX)
       fail($sformatf("append of handle %s, which is not a transmit descriptor in flight", hex16(h)));
     if (handles[h].unprov)
@@ -592,7 +702,7 @@ package ptm_tb_model;
       fail($sformatf("append of handle %s stores service %0d sequence %0d class %0d length %0d tag %04h, expected %0d %0d %0d %0d %04h",
                      hex16(h), m.service, m.seq, m.cls, m.length, m.tag,
                      s, handles[h].seq, handles[h].cls, handles[h].length, handles[h].tag));
-    if (m.port != (services[s].wport ^ p))
+    if (m.port != (handles[h].wport ^ p))
       fail($sformatf("append of handle %s on path %0d names line port %0d", hex16(h), p, m.port));
     if (!m.flag && m.prev != 0)
       fail($sformatf("append of handle %s starts its queue but names previous tail %s", hex16(h), hex16(m.prev)));
@@ -604,6 +714,9 @@ package ptm_tb_model;
       if (handles[prev].kind != HANDLE_TX || !handles[prev].appended[p] || handles[prev].service != s)
         fail($sformatf("append of handle %s links after %s, which is not queued for service %0d path %0d",
                        hex16(h), hex16(prev), s, p));
+      if (stale_marks(s, m.port, row_start[q], handles[h].t_in) & 2'b10)
+        fail($sformatf("append of handle %s (service %0d line port %0d) links behind frames queued before their path was left",
+                       hex16(h), s, m.port));
       if (handles[prev].linked[p])
         fail($sformatf("append of handle %s links after %s, which already links to %s",
                        hex16(h), hex16(prev), hex16(handles[prev].next[p])));
@@ -614,16 +727,22 @@ package ptm_tb_model;
         fail($sformatf("append of handle %s links after %s, whose release was already answered",
                        hex16(h), hex16(prev)));
       if (queue_list[q[10:0]].size() > 0 && queue_list[q[10:0]][$] != prev)
-        fail($sformatf("append of handle %s links after %s, the tail of service %0d path %0d is %s",
-                       hex16(h), hex16(prev), s, p, hex16(queue_list[q[10:0]][$])));
+        fail($sformatf("append of handle %s links after %s, the tail of service %0d line port %0d is %s",
+                       hex16(h), hex16(prev), s, m.port, hex16(queue_list[q[10:0]][$])));
       if (queue_list[q[10:0]].size() == 0 && last_released[q] != prev)
-        fail($sformatf("append of handle %s links after %s, the queue of service %0d path %0d is empty",
-                       hex16(h), hex16(prev), s, p));
+        fail($sformatf("append of handle %s links after %s, the queue of service %0d line port %0d is empty",
+                       hex16(h), hex16(prev), s, m.port));
       handles[prev].linked[p] = 1;
       handles[prev].next[p] = h[15:0];
     end else if (queue_list[q[10:0]].size() > 1) begin
-      fail($sformatf("append of handle %s starts service %0d path %0d anew while %0d descriptors are queued",
-                     hex16(h), s, p, queue_list[q[10:0]].size()));
+      fail($sformatf("append of handle %s starts service %0d line port %0d anew while %0d descriptors are queued",
+                     hex16(h), s, m.port, queue_list[q[10:0]].size()));
+    end else begin
+      row_earlier_path[q] = row_path[q];
+      row_earlier_start[q] = row_start[q];
+      row_path[q] = p;
+      row_start[q] = now;
+      row_previous_release[q] = -1;
     end
 
     handles[h].appended[p] = 1;
@@ -639,8 +758,8 @@ package ptm_tb_model;
         append_first[h] = now;
     end
     if (queue_list[q[10:0]].size() > depth_limit + 2)
-      fail($sformatf("service %0d path %0d holds %0d descriptors, DEPTH_LIMIT is %0d",
-                     s, p, queue_list[q[10:0]].size(), depth_limit));
+      fail($sformatf("service %0d line port %0d holds %0d descriptors, DEPTH_LIMIT is %0d",
+                     s, m.port, queue_list[q[10:0]].size(), depth_limit));
   endfunction
 
   function automatic void on_release(link_t m);
@@ -648,39 +767,54 @@ package ptm_tb_model;
     int s;
     int q;
     bit p;
+    bit role;
     bit [3:0] allowed;
+    bit [1:0] stale;
     bit ok;
     h = m.handle;
     p = m.path;
     s = handles[h].service;
-    q = s * 2 + p;
+    q = s * 2 + int'(m.port);
     if (handles[h].kind != HANDLE_TX || !handles[h].appended[p])
       fail($sformatf("release of handle %s path %0d, which was never appended", hex16(h), p));
     if (handles[h].released[p])
       fail($sformatf("second release of handle %s path %0d", hex16(h), p));
     if (queue_list[q[10:0]].size() == 0 || queue_list[q[10:0]][0] != h)
-      fail($sformatf("release of handle %s, the head of service %0d path %0d is %s",
-                     hex16(h), s, p, queue_list[q[10:0]].size() ? hex16(queue_list[q[10:0]][0]) : "none"));
-    if (m.service != s || m.port != (services[s].wport ^ p) || m.two || m.prev != 0)
+      fail($sformatf("release of handle %s path %0d, the head of service %0d line port %0d is %s",
+                     hex16(h), p, s, m.port, queue_list[q[10:0]].size() ? hex16(queue_list[q[10:0]][0]) : "none"));
+    if (m.service != s || m.port != (handles[h].wport ^ p) || m.two || m.prev != 0)
       fail($sformatf("release of handle %s carries service %0d port %0d copies bit %0d previous %s",
                      hex16(h), m.service, m.port, m.two, hex16(m.prev)));
     if (m.tag != 0 || m.length != 0 || m.cls || m.seq != 0)
       fail($sformatf("release of handle %s carries tag %04h length %0d class %0d sequence %0d, unused fields must be 0",
                      hex16(h), m.tag, m.length, m.cls, m.seq));
 
-    // binding as the dequeue's read may have seen it
+    // Binding as the dequeue's read may have seen it. The queue on the working port is bound as
+    // the working queue, whatever the path of its frames; frames marked stale are discarded.
+    role = m.port ^ services[s].wport;
     allowed = configs(s, now - 48, now);
-    ok = 0;
+    ok = services[s].prov_time >= now - 48;
     for (int c = 0; c < 4; c++) begin
-      if (allowed[c] && sends(services[s].mode, c, p) == !m.discard)
+      if (allowed[c] && sends(services[s].mode, c, role) == !m.discard)
         ok = 1;
     end
+    stale = stale_marks(s, m.port, row_start[q], row_previous_release[q] < 0 ? 0 : row_previous_release[q]);
+    if (m.discard && stale[0])
+      ok = 1;
+    if (!m.discard && stale[1])
+      ok = 0;
     if (!ok)
-      fail($sformatf("release of handle %s (service %0d path %0d) with discard %0d, the binding allows %b",
-                     hex16(h), s, p, m.discard, allowed));
+      fail($sformatf("release of handle %s (service %0d path %0d line port %0d) with discard %0d, the binding allows %b, stale marks %b",
+                     hex16(h), s, p, m.port, m.discard, allowed, stale));
 
     void'(queue_list[q[10:0]].pop_front());
     last_released[q] = h;
+    if (m.flag) begin
+      row_previous_release[q] = now;
+    end else if (queue_list[q[10:0]].size() == 0) begin
+      row_emptied[q] = now;
+      row_previous_release[q] = -1;
+    end
     handles[h].released[p] = 1;
     handles[h].discard[p] = m.discard;
     handles[h].wanted[p] = m.flag;
@@ -719,7 +853,7 @@ package ptm_tb_model;
     a.cls = handles[h].cls;
     a.seq = handles[h].seq;
     a.service = s;
-    a.port = services[s].wport ^ p;
+    a.port = handles[h].wport ^ p;
     a.two = handles[h].copies == 2;
     a.path = p;
     a.flag = handles[h].wanted[p];
@@ -729,11 +863,31 @@ package ptm_tb_model;
   endfunction
 
   function automatic void answer_taken(int h, bit p);
-    int s;
-    s = handles[h].service;
     handles[h].answered[p] = 1;
     if (!handles[h].discard[p])
-      line_expect[services[s].wport ^ p].push_back(h * 2 + p);
+      line_expect[handles[h].wport ^ p].push_back(h * 2 + p);
+  endfunction
+
+  // A queue refuses a copy when it is full, or holds frames of the other path or frames marked
+  // stale. The queue may have emptied, and even started anew, between the drop and its free.
+  function automatic bit may_refuse(int h, bit p, int port);
+    int s;
+    int q;
+    bit busy;
+    bit other_path;
+    longint run_start;
+    s = handles[h].service;
+    q = s * 2 + port;
+    if (queue_list[q[10:0]].size() >= depth_limit - 2)
+      return 1;
+    busy = queue_list[q[10:0]].size() > 0 || row_emptied[q] >= handles[h].t_in;
+    other_path = row_path[q] != p;
+    run_start = row_start[q];
+    if (row_start[q] >= handles[h].t_in) begin
+      other_path = other_path || row_earlier_path[q] != p;
+      run_start = row_earlier_start[q];
+    end
+    return busy && (other_path || stale_marks(s, port[0], run_start, 0) != 2'b00);
   endfunction
 
   function automatic void on_free(link_t m);
@@ -761,7 +915,7 @@ package ptm_tb_model;
       end else if (handles[h].appended[p]) begin
         if (!handles[h].answered[p] || !handles[h].discard[p] || handles[h].freed[p])
           fail($sformatf("free of queued handle %s path %0d without a discarded answer", hex16(h), p));
-        if (m.two != (handles[h].copies == 2) || m.port != (services[s].wport ^ p))
+        if (m.two != (handles[h].copies == 2) || m.port != (handles[h].wport ^ p))
           fail($sformatf("free of discarded handle %s carries copies bit %0d port %0d", hex16(h), m.two, m.port));
         handles[h].freed[p] = 1;
         counts[CNT_DISCARDED]++;
@@ -769,11 +923,12 @@ package ptm_tb_model;
         if (handles[h].dropped[p])
           fail($sformatf("second drop of handle %s path %0d", hex16(h), p));
         settle_copies(h, p, m.two, "queue-full free");
-        if (m.port != (services[s].wport ^ p))
+        if (m.port != (handles[h].wport ^ p))
           fail($sformatf("free of dropped handle %s path %0d names line port %0d", hex16(h), p, m.port));
-        if (queue_list[2 * s[9:0] + p].size() < depth_limit - 2)
-          fail($sformatf("handle %s dropped on path %0d while service %0d holds %0d descriptors, DEPTH_LIMIT %0d",
-                         hex16(h), p, s, queue_list[2 * s[9:0] + p].size(), depth_limit));
+        if (!may_refuse(h, p, int'(m.port)))
+          fail($sformatf("handle %s dropped on path %0d while service %0d holds %0d descriptors of path %0d on line port %0d, DEPTH_LIMIT %0d",
+                         hex16(h), p, s, queue_list[2 * s[9:0] + m.port].size(), row_path[2 * s[9:0] + m.port],
+                         m.port, depth_limit));
         handles[h].dropped[p] = 1;
         counts[CNT_TX_DROP_FULL]++;
       end
@@ -1020,7 +1175,7 @@ package ptm_tb_model;
     end
     for (int q = 0; q < 2048; q++) begin
       if (queue_list[q[10:0]].size() != 0)
-        return $sformatf("service %0d path %0d still holds %0d descriptors", q / 2, q % 2, queue_list[q[10:0]].size());
+        return $sformatf("service %0d line port %0d still holds %0d descriptors", q / 2, q % 2, queue_list[q[10:0]].size());
     end
     return "";
   endfunction
@@ -1077,24 +1232,29 @@ package ptm_tb_model;
     value[63:32] = services[s].stamped[31:0];
   endfunction
 
-  function automatic void queue_entry(int s, bit p, output logic [63:0] value, output logic [63:0] mask);
+  // The stale mark is not checked, since the model knows it only as a window.
+  function automatic void queue_entry(int s, bit port, output logic [63:0] value, output logic [63:0] mask);
     int q;
     int c;
     epoch_t e;
-    q = s * 2 + p;
+    q = s * 2 + port;
     value = '0;
     mask = '0;
     mask[63:32] = '1;
+    mask[47] = 0;
+    mask[46] = 0;
     value[43:32] = queue_list[q[10:0]].size();
     if (queue_list[q[10:0]].size() > 0) begin
       mask[31:0] = '1;
+      mask[46] = 1;
       value[15:0] = queue_list[q[10:0]][0];
       value[31:16] = queue_list[q[10:0]][$];
+      value[46] = row_path[q];
     end
     if (services[s].valid || services[s].prov_time != 0) begin
       e = epochs[services[s].wport][$];
       c = {e.active, e.bridged};
-      value[44] = !sends(services[s].mode, c, p);
+      value[44] = !sends(services[s].mode, c, port ^ services[s].wport);
     end
   endfunction
 

@@ -56,10 +56,10 @@ package ptm_tb_pkg;
   localparam int REQ_LOCKOUT = 7;
 
   // tables behind TBL_ADDR
-  localparam int TABLE_SERVICE    = 0;
-  localparam int TABLE_WORKING    = 1;
-  localparam int TABLE_PROTECTION = 2;
-  localparam int TABLE_SELECTOR   = 3;
+  localparam int TABLE_SERVICE  = 0;
+  localparam int TABLE_QUEUE0   = 1;
+  localparam int TABLE_QUEUE1   = 2;
+  localparam int TABLE_SELECTOR = 3;
 
   // link operations
   localparam int OP_APPEND  = 0;

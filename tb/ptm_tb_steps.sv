@@ -57,6 +57,8 @@ package ptm_tb_steps;
         ADDR_GROUP_CFG, ADDR_GROUP_CFG + 1: begin
           int g;
           g = addr - ADDR_GROUP_CFG;
+          if (ptm_tb_model::bridge_option[g] != data[1])
+            ptm_tb_model::config_sweeps.push_back(now());
           ptm_tb_model::revertive[g] = data[0];
           ptm_tb_model::bridge_option[g] = data[1];
           ptm_tb_model::holdoff[g] = int'(data[15:8]);
@@ -79,8 +81,10 @@ package ptm_tb_steps;
     endfunction
 
     static task automatic provision(input int s, input bit valid, input bit mode, input bit wport, input bit cls);
+      longint requested;
+      requested = now();
       reg_write(ADDR_PROV, {12'b0, cls, wport, mode, valid, 6'b0, s[9:0]});
-      ptm_tb_model::provision(s, valid, mode, wport, cls);
+      ptm_tb_model::provision(s, valid, mode, wport, cls, requested);
     endtask
 
     static task automatic read_table(input int table_index, input int s, output logic [63:0] value);
@@ -100,16 +104,16 @@ package ptm_tb_steps;
       logic [63:0] expected;
       logic [63:0] mask;
       string names [4];
-      names = '{"service", "working queue", "protection queue", "selector"};
+      names = '{"service", "line port 0 queue", "line port 1 queue", "selector"};
       read_table(table_index, s, value);
       case (table_index)
         TABLE_SERVICE: ptm_tb_model::service_entry(s, expected, mask);
-        TABLE_WORKING: ptm_tb_model::queue_entry(s, 0, expected, mask);
-        TABLE_PROTECTION: ptm_tb_model::queue_entry(s, 1, expected, mask);
+        TABLE_QUEUE0: ptm_tb_model::queue_entry(s, 0, expected, mask);
+        TABLE_QUEUE1: ptm_tb_model::queue_entry(s, 1, expected, mask);
         default: ptm_tb_model::selector_entry(s, expected, mask);
       endcase
       if (in_sweep) begin
-        if (table_index == TABLE_WORKING || table_index == TABLE_PROTECTION)
+        if (table_index == TABLE_QUEUE0 || table_index == TABLE_QUEUE1)
           mask[44] = 0;
         else
           mask[4:3] = '0;
@@ -140,9 +144,10 @@ package ptm_tb_steps;
       bit sync_before;
       int ahead;
       int depth;
+      bit port;
       bit p;
       string names [4];
-      names = '{"service", "working queue", "protection queue", "selector"};
+      names = '{"service", "line port 0 queue", "line port 1 queue", "selector"};
       stamped_before = ptm_tb_model::services[s].stamped;
       expected_before = ptm_tb_model::services[s].expected;
       sync_before = ptm_tb_model::services[s].sync;
@@ -155,9 +160,9 @@ package ptm_tb_steps;
           mask[21:6] = '0;
           mask[63:32] = '0;
         end
-        TABLE_WORKING, TABLE_PROTECTION: begin
-          ptm_tb_model::queue_entry(s, table_index == TABLE_PROTECTION, expected, mask);
-          mask = 64'hffff_d000_0000_0000;
+        TABLE_QUEUE0, TABLE_QUEUE1: begin
+          ptm_tb_model::queue_entry(s, table_index == TABLE_QUEUE1, expected, mask);
+          mask = 64'hffff_1000_0000_0000;
         end
         default: begin
           ptm_tb_model::selector_entry(s, expected, mask);
@@ -176,8 +181,9 @@ package ptm_tb_steps;
             fail($sformatf("service entry of service %0d counts %0d frames with next sequence %0d, the model stamped %0d to %0d",
                            s, value[63:32], value[21:6], stamped_before, ptm_tb_model::services[s].stamped));
         end
-        TABLE_WORKING, TABLE_PROTECTION: begin
-          p = table_index == TABLE_PROTECTION;
+        TABLE_QUEUE0, TABLE_QUEUE1: begin
+          port = table_index == TABLE_QUEUE1;
+          p = value[46];
           depth = int'(value[43:32]);
           if (depth > ptm_tb_model::depth_limit)
             fail($sformatf("%s entry of service %0d holds depth %0d, DEPTH_LIMIT is %0d",
@@ -186,9 +192,10 @@ package ptm_tb_steps;
             int ends [2];
             ends = '{int'(value[15:0]), int'(value[31:16])};
             foreach (ends[i]) begin
-              if (ptm_tb_model::handles[ends[i]].service != s || !ptm_tb_model::handles[ends[i]].appended[p])
-                fail($sformatf("%s entry of service %0d reads head %s tail %s at depth %0d, handle %s was never appended there",
-                               names[table_index], s, hex16(ends[0]), hex16(ends[1]), depth, hex16(ends[i])));
+              if (ptm_tb_model::handles[ends[i]].service != s || !ptm_tb_model::handles[ends[i]].appended[p]
+                  || (ptm_tb_model::handles[ends[i]].wport ^ p) != port)
+                fail($sformatf("%s entry of service %0d reads head %s tail %s at depth %0d path %0d, handle %s was never appended there",
+                               names[table_index], s, hex16(ends[0]), hex16(ends[1]), depth, p, hex16(ends[i])));
             end
           end
         end
@@ -283,6 +290,8 @@ package ptm_tb_steps;
       ptm_tb_model::mgmt_rst_n_drive = 0;
       ptm_tb_model::fault_sf_drive = '0;
       ptm_tb_model::fault_sd_drive = '0;
+      ptm_tb_model::sf = '{0, 0};
+      ptm_tb_model::sd = '{0, 0};
       ptm_tb_model::core_reset();
       cycles(12);
       ptm_tb_model::rst_n_drive = 1;
