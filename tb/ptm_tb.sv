@@ -1621,7 +1621,10 @@ module ptm_tb;
     step::provision(a, 1, 0, 1, 0);
     step::provision(b, 1, 1, 1, 0);
 
+    // lnk_wr held back now and then, so that messages wait in their FIFOs
     ptm_tb_model::info("move_port: 30 frames each of a 1:1 and a 1+1 service on working port 1, both line outputs held");
+    ptm_tb_model::link_stall_percent = 25;
+    ptm_tb_model::round_trip_random = 1;
     hold_lines(1, 1);
     for (int k = 0; k < 30; k++) begin
       void'(watched_item(a, 0, 1, 0, step::now() + 6 * k));
@@ -1652,6 +1655,8 @@ module ptm_tb;
     h = first_not_sent(late, 2'b11);
     if (h >= 0)
       fail($sformatf("move_port: handle %s of the moved 1+1 service was not sent on both line ports", hex16(h)));
+    ptm_tb_model::link_stall_percent = 0;
+    ptm_tb_model::round_trip_random = 0;
     check_watched("move_port");
     step::check_counters();
   endtask
@@ -1670,10 +1675,11 @@ module ptm_tb;
     step::start_up();
     step::configure(99, 255, 2);
     watched_port.delete();
-    s = 52;
+    s = 55;
     step::provision(s, 1, 0, 0, 0);
 
     ptm_tb_model::info("late_return: 20 frames of a 1:1 service with line 0 held");
+    ptm_tb_model::link_stall_percent = 20;
     hold_lines(1, 0);
     for (int k = 0; k < 20; k++) begin
       void'(watched_item(s, 0, 0, 0, step::now() + 6 * k));
@@ -1735,7 +1741,56 @@ module ptm_tb;
     if (h >= 0)
       fail($sformatf("late_return: sequence %0d, sent after the queue drained, did not leave on line0_tx",
                      ptm_tb_model::handles[h].seq));
+    ptm_tb_model::link_stall_percent = 0;
     check_watched("late_return");
+    step::check_counters();
+    late_return_load();
+  endtask
+
+  // Eight 1:1 services, one descriptor per four cycles between them, through two rounds of switch
+  // and return. The line of the queues being left is held, so that every return finds stale frames,
+  // and the sweeps' marks meet traffic on the rows they write.
+  task automatic late_return_load();
+    int list [$];
+    longint start;
+    ptm_tb_model::info("late_return: eight services under load, two rounds of switch and return");
+    for (int s = 0; s < 8; s++) begin
+      list.push_back(s);
+      step::provision(s, 1, 0, 0, 0);
+    end
+    ptm_tb_model::round_trip_random = 1;
+    ptm_tb_model::link_stall_percent = 10;
+    ptm_tb_model::sink_stall_percent[1] = 30;
+    ptm_tb_model::sink_stall_percent[2] = 30;
+    start = step::now() + 10;
+    for (int k = 0; k < 3400; k++) begin
+      void'(step::tx_item(list[k % 8], start + 4 * k + $urandom_range(3, 0)));
+    end
+    for (int round = 0; round < 2; round++) begin
+      step::cycles(200 + 37 * round);
+      hold_lines(1, 0);
+      step::cycles(100);
+      step::group_command(0, CMD_FORCED);
+      step::settle_groups(4000);
+      hold_lines(1, 1);
+      step::cycles(100);
+      step::group_command(0, CMD_CLEAR);
+      step::settle_groups(4000);
+      hold_lines(0, 1);
+      step::cycles(400);
+      step::group_command(0, CMD_FORCED);
+      step::settle_groups(4000);
+      hold_lines(0, 0);
+      step::cycles(400);
+      step::group_command(0, CMD_CLEAR);
+      step::settle_groups(4000);
+      ptm_tb_model::info($sformatf("late_return: round %0d under load done", round));
+    end
+    ptm_tb_model::sink_stall_percent[1] = 0;
+    ptm_tb_model::sink_stall_percent[2] = 0;
+    ptm_tb_model::link_stall_percent = 0;
+    step::drain(20000);
+    ptm_tb_model::round_trip_random = 0;
     step::check_counters();
   endtask
 

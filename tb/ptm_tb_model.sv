@@ -133,6 +133,7 @@ package ptm_tb_model;
     bit       port;
     bit       path;
     bit       wport;
+    longint   run_start [2];
     bit       done;
   } handle_t;
 
@@ -746,6 +747,7 @@ package ptm_tb_model;
     end
 
     handles[h].appended[p] = 1;
+    handles[h].run_start[p] = row_start[q];
     queue_list[q[10:0]].push_back(h);
     if (s == watch_service) begin
       watch_times.push_back(handles[h].t_in);
@@ -798,7 +800,9 @@ package ptm_tb_model;
       if (allowed[c] && sends(services[s].mode, c, role) == !m.discard)
         ok = 1;
     end
-    stale = stale_marks(s, m.port, row_start[q], row_previous_release[q] < 0 ? 0 : row_previous_release[q]);
+    // The release of a queue's last handle can come after an append that started the queue anew.
+    stale = stale_marks(s, m.port, handles[h].run_start[p], row_start[q] != handles[h].run_start[p] ? 0 :
+                        row_previous_release[q] < 0 ? 0 : row_previous_release[q]);
     if (m.discard && stale[0])
       ok = 1;
     if (!m.discard && stale[1])
