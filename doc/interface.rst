@@ -231,7 +231,7 @@ The block sends three kinds of message on ``lnk_wr``:
      - 0
      - yes
    * - 33
-     - path (0 working queue, 1 protection queue)
+     - path (0 working, 1 protection)
      - yes
      - yes
      - yes
@@ -332,11 +332,21 @@ provisioning and wrapping at 65,536) and enqueues the descriptor:
      - working and protection
      - 2
 
-Each service has a working queue on its working port and a protection queue
-on the other line port, and a queue stays on its line port. An enqueue into a
-queue that holds ``DEPTH_LIMIT`` descriptors is dropped: its copy is freed,
-with the copies of the descriptor, and ``TX_DROP_FULL`` counts it. A full
-queue on one path never holds back the other.
+The block keeps one queue table for each line port, with a queue for every
+service in each. A service's working queue is its queue on its working port,
+and its protection queue is the one on the other line port. Each copy joins
+the queue that its path and the service's working port give when the
+descriptor is taken, and it leaves on that queue's line port, sent or freed,
+whatever a later ``PROV`` writes. When a ``PROV`` changes a service's working
+port, the frames already queued stay where they are and take the binding that
+the write gives their queue in its new role (see Binding).
+
+An enqueue into a queue that holds ``DEPTH_LIMIT`` descriptors is dropped: its
+copy is freed, with the copies of the descriptor, and ``TX_DROP_FULL`` counts
+it. A queue holds the frames of one path at a time, because the packet buffer
+links them per handle and path, so an enqueue of the other path into a
+non-empty queue is dropped in the same way. A full queue on one path never
+holds back the other.
 
 The sustained rate of one descriptor per direction every six cycles holds for
 load spread over the services as the bench's workload spreads it, with no
@@ -346,10 +356,9 @@ its release is out.
 
 Each line port picks at most once every three cycles, twice its line rate.
 When both line ports drain a backlog of queues that hold one descriptor each,
-all of them working queues or all protection queues, each port sends at that
-rate, provided the packet buffer answers within 13 cycles. The bound for
-verification is 3,500 cycles per 1,000 descriptors on each port, half a cycle
-per descriptor above the pick rate.
+each port sends at that rate, provided the packet buffer answers within 13
+cycles. The bound for verification is 3,500 cycles per 1,000 descriptors on
+each port, half a cycle per descriptor above the pick rate.
 
 Uncontended, the first append of a descriptor is transferred on ``lnk_wr``
 at most 9 cycles after the descriptor's transfer on ``cli_tx``, and the
@@ -390,6 +399,14 @@ and the answer is freed (with the copies of the append) instead of being
 sent. ``DISCARDED`` counts these. So after a 1:1 switch, the frames left in
 the old queue are drained as that line port allows and never sent out of
 date.
+
+Every write of a discard binding, by the sweep or by provisioning, also marks
+the frames that are in the queue at that moment as stale. A stale frame is
+released with the discard bit set even when the binding has returned to send
+before it drains, for example when the group reverts at once after a clear.
+The mark stays until the queue is empty, and until then an enqueue into the
+queue is dropped as into a full queue and counted in ``TX_DROP_FULL``, so that
+no new frame waits behind stale ones.
 
 Receive
 -------
@@ -598,8 +615,8 @@ domain and answer at any time. All others are core registers.
      - ``TBL_ADDR``
      - RW
      - 0
-     - 9:0 service; 17:16 table (0 service, 1 working queue, 2 protection
-       queue, 3 selector)
+     - 9:0 service; 17:16 table (0 service, 1 queue on line port 0, 2 queue
+       on line port 1, 3 selector)
    * - 0x011
      - ``TBL_CMD``
      - WO
@@ -653,18 +670,25 @@ Table entries, as ``TBL_DATA1:TBL_DATA0`` show them:
        bridged; 5 class; 21:6 next sequence; 31:22 reserved; 63:32 transmit
        frame count (stamped descriptors, wrapping, not cleared by
        provisioning)
-   * - working or protection queue
-     - 15:0 head; 31:16 tail; 43:32 depth; 44 discard; 45 head pending; 47:46
-       reserved
+   * - queue on line port 0 or 1
+     - 15:0 head; 31:16 tail; 43:32 depth; 44 discard; 45 head pending; 46
+       path of its frames (when depth is not 0); 47 stale
    * - selector
      - 0 valid; 1 mode; 2 working port; 3 active path; 4 sync; 20:5 expected
        sequence; 23:21 tick of last acceptance; 31:24 drop count
 
 Provisioning writes valid, mode, working port and class, with the group's
 active path, bridged and binding bits, into all four tables, clears the
-selector's sync bit and drop count, and sets the next sequence to 0. It does
-not touch a queue's head, tail or depth. Deprovisioning (valid 0) stops new
-enqueues; frames already queued drain as usual.
+selector's sync bit and drop count, and sets the next sequence to 0. The
+working binding goes to the service's queue on the working port that the
+write names, and the protection binding to its queue on the other line port.
+It does not touch a queue's head, tail, depth or path. Deprovisioning
+(valid 0) stops new enqueues. Frames already queued drain on their line port,
+sent or freed by the binding that the write gives their queue. Note that a
+write of the service number alone names mode 1:1 and working port 0, so the
+queued frames of a service on working port 1 are then freed unless group 0 is
+on protection. Write the service's own mode and working port with valid 0 to
+keep their binding.
 
 Reset and init
 --------------
@@ -708,8 +732,9 @@ Where requests meet
      - ignored, the credit is returned
    * - a sweep write and traffic on one queue or entry
      - the order is free; a traffic operation whose table read comes before
-       the sweep's write uses the old path or binding; the write never
-       changes head, tail, depth, sequence or counts
+       the sweep's write uses the old path or binding, and a frame that it
+       queues is marked stale with the others; the write never changes head,
+       tail, depth, sequence or counts
    * - register read of an entry during traffic
      - returns the entry as stored at some cycle during the access
    * - two line copies of one frame, at any skew

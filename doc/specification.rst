@@ -13,7 +13,7 @@ The number of services is the parameter ``NUM_SERVICES`` (768 to 1,024). The
 tables are always 1,024 entries deep. A descriptor refers to a frame that
 already sits in the neighbouring packet buffer by its 16-bit handle. Queues
 are linked lists whose links stay in the packet buffer; the block holds only
-each queue's head, tail, depth and binding.
+each queue's head, tail, depth, binding, path and stale mark.
 
 The design is one flat level, ``ptm``. About 31,000 cells and 16 SRAMs place
 and route in a few hours, so no partition is planned, and there is no
@@ -24,12 +24,14 @@ Data flow
 
 Transmit. ``cli_tx`` enters the bridge, which reads the service table, stamps
 the sequence number and path, writes the next sequence back, and hands one or
-two enqueues to the queue manager. The queue manager updates the working or
-protection queue table and sends an append on ``lnk_wr``. Each line port's
-scheduler picks a non-empty queue. The queue manager then releases the queue's
-head on ``lnk_wr``, takes the next handle and the stored descriptor from
-``lnk_rd``, and sends the descriptor on ``line0_tx`` or ``line1_tx``. Every
-frame that the block drops is freed on ``lnk_wr``, so no handle leaks.
+two enqueues to the queue manager, each naming the line port whose queue takes
+the copy: the working port for the working copy, the other line port for the
+protection copy. The queue manager updates that line port's queue table and
+sends an append on ``lnk_wr``. Each line port's scheduler picks a non-empty
+queue of its own table. The queue manager then releases the queue's head on
+``lnk_wr``, takes the next handle and the stored descriptor from ``lnk_rd``,
+and sends the descriptor on ``line0_tx`` or ``line1_tx``. Every frame that the
+block drops is freed on ``lnk_wr``, so no handle leaks.
 
 Receive. ``line0_rx`` and ``line1_rx`` enter the selector, which reads the
 selector table, accepts a descriptor that is in order on an allowed path,
@@ -63,8 +65,9 @@ Units
      - west arm
    * - queue manager
      - ``u_qm``
-     - enqueue and dequeue read-modify-write with forwarding, working-port
-       vector, answer FIFOs, ``lnk_wr``, ``lnk_rd``, line transmit outputs
+     - enqueue and dequeue read-modify-write with forwarding, one pipeline
+       per line port, answer FIFOs, ``lnk_wr``, ``lnk_rd``, line transmit
+       outputs
      - south arm, east
    * - egress scheduler (two)
      - ``u_sched0``, ``u_sched1``
@@ -87,7 +90,7 @@ Units
        counters, interrupt
      - west arm, south end
    * - table controllers
-     - ``u_svc_tbl``, ``u_wq_tbl``, ``u_pq_tbl``, ``u_sel_tbl``
+     - ``u_svc_tbl``, ``u_queue0_tbl``, ``u_queue1_tbl``, ``u_sel_tbl``
      - bank arbitration, SRAM wrappers, read registers
      - beside their macros
 
@@ -110,11 +113,11 @@ fall into different banks and a sweep runs all four banks in parallel.
      - 4
      - valid, mode, working port, active path, bridged, class, next sequence
        (16), transmit frame count (32)
-   * - working queue
+   * - queue, line port 0
      - RM_IHPSG13_1P_256x48_c2_bm_bist (596.48 x 118.78 um)
      - 4
-     - head (16), tail (16), depth (12), discard, head pending
-   * - protection queue
+     - head (16), tail (16), depth (12), discard, head pending, path, stale
+   * - queue, line port 1
      - same
      - 4
      - same
@@ -127,8 +130,10 @@ fall into different banks and a sweep runs all four banks in parallel.
 The macros cover 1,137,475 um2. Every write uses the bit mask, so each client
 writes only its own fields: the engine writes path, bridged and binding bits
 and provisioning fields, the traffic units write sequence, pointers, depth,
-stamps and counts. ``A_DLY`` is tied high and the BIST inputs are tied
-inactive.
+a queue's path, stamps and counts. Only the stale mark has two writers. The
+engine sets it with every discard binding, and the queue manager clears it
+when it empties or starts a queue. ``A_DLY`` is tied high and the BIST inputs
+are tied inactive.
 
 The SRAM's clock-to-output at the slow corner is 5.15 to 5.40 ns. With 5%
 derate and 0.2 ns uncertainty about 1.3 ns of the 7.407 ns cycle (1.1 ns at
@@ -160,7 +165,7 @@ waits, and the engine is served once per bank every six cycles.
    * - service
      - bridge read and write of one descriptor (2)
      - 2 (sweep read and write)
-   * - working or protection queue
+   * - queue, either line port
      - one enqueue (2) and one dequeue (2), one head write
      - 1 (masked write)
    * - selector
@@ -200,7 +205,8 @@ Transmit, counted in clock edges from the one that accepts ``cli_tx``:
    * - 8
      - tail, depth and forwarding resolved, append registered on ``lnk_wr``
 
-The two queue tables have their own pipelines, so the second append of a
+The two queue tables have their own pipelines, and the two copies of a
+descriptor always go to different line ports, so the second append of a
 bridged descriptor follows at edge 9 and both copies meet the 9-cycle limit
 without contention. No stage may be added on this path. The bridge forwards
 its own sequence write-back to a following descriptor of the same service,
@@ -216,14 +222,26 @@ with a release in flight is therefore masked from its scheduler's pick until
 the answer arrives. A dequeue that finds a queue empty or pending (a stale
 pick) is ignored and returns its credit.
 
+A queue holds one path at a time, because the packet buffer links per handle
+and path. The append that starts a queue writes its path, an append of the
+other path to a non-empty queue is dropped as full, and a release takes its
+path from the entry. A release is discarded when the queue's binding is
+discard or its stale mark is set, and an append to a non-empty queue with the
+mark set is dropped as full.
+
 The result of an op is written back one cycle after it is formed, from the
 queue pipeline's write register (the bank samples the write at edge 9). The
 depth compare therefore never reaches the mask inputs of the banks, whose
 clock runs ahead of the registers'. An op read one or two cycles after another
-op on the same queue takes head, tail, depth and pending from the newer of that
-op's result and the write register. A head write waits while its bank has a
-result being formed or a write pending, because it would otherwise land
-between that op's read and its write and be overwritten with the old head.
+op on the same queue takes head, tail, depth, pending, path and the stale mark
+from the newer of that op's result and the write register. The engine writes
+only at phase 0, so it can set a stale mark between an op's read and its write
+at phase 1 or 2. The table controller then keeps the mark against that write,
+and passes the mark of two cycles back to the pipeline, which adds it to an op
+read just after the mark that forwards from an op read just before it. A head
+write waits while its bank has a result being formed or a write pending,
+because it would otherwise land between that op's read and its write and be
+overwritten with the old head.
 Each bank's read data register loads on every read of its table and holds zero
 when another bank was read, so the table's read data is the OR of its four
 banks' registers. The selector table does the same. Because of the OR, neither
@@ -243,8 +261,7 @@ FIFO:
      - Cycles
    * - pick (three registered steps)
      - 3
-   * - dequeue request to queue manager input register, with the
-       working-port lookup
+   * - dequeue request to queue manager input register
      - 2
    * - queue bank read, data capture, ``lnk_wr`` register
      - 3
@@ -272,14 +289,12 @@ Each bitmap is 32 words of 32 bits (at 1,024 services) with a 32-bit summary
 of non-empty words. A pick takes three registered steps: round-robin
 find-next over the summary from the pointer, word select, find-next within
 the word. A port can pick every three cycles, twice its line rate, so a stale
-pick costs only headroom. Note that the headroom is lost when both ports drain
-queues deeper than one descriptor from one queue table: every release then
-needs a head write when its answer arrives, the table's pipeline takes one such
-write every other cycle and stops issuing while they back up, and each port
-sends at about its line rate (6 cycles per descriptor, measured with the bench's
-drain run). Bitmap updates are registered on arrival at the
-scheduler, and the scheduler clears a picked bit itself one cycle after the
-pick; the dequeue's own update follows and leaves the same value. Class 0 has strict priority over class 1, with
+pick costs only headroom. Each line port's queue table has a pipeline of its
+own, which alone sends that port's scheduler its bitmap updates, so the head
+writes after one port's answers never hold back the other port. Bitmap updates
+are registered on arrival at the scheduler, and the scheduler clears a picked
+bit itself one cycle after the pick; the dequeue's own update follows and
+leaves the same value. Class 0 has strict priority over class 1, with
 round robin within each class. The bitmaps hold 2 ports x 2 classes x
 ``NUM_SERVICES`` bits (4,096 flip-flops at 1,024) and dominate the cell count,
 so ``NUM_SERVICES`` is the sizing parameter.
@@ -292,8 +307,9 @@ cycles, so 256 rows take 1,536 cycles. For each row and bank the engine sends
 a sweep command to the service table, which reads the entry and, if it is
 valid, writes its active path and bridged bit from the state of the entry's
 group. From the answer the engine writes the selector's active path and both
-queues' binding. The engine's command buses to the far table controllers are
-registered at both ends.
+queues' binding, the working binding to the table of the entry's working port
+and the protection binding to the other. The engine's command buses to the
+far table controllers are registered at both ends.
 
 .. list-table::
    :header-rows: 1
@@ -534,6 +550,15 @@ Changes after the freeze:
        select came from the depth compare, and the selector's read-bank
        select reached 32 bits of four banks. The ORed read data would mix
        a maintenance read with a traffic read of another bank.
+   * - 4fcb269
+     - The queue tables are indexed by line port, each with its own
+       pipeline, and each queue entry keeps the path of its frames and a
+       stale mark. The working-port vector and the bitmap-update merge
+       queues are gone.
+     - The bench runs deprovision, move_port and late_return: a ``PROV``
+       that changed a service's working port stranded its queued frames or
+       moved them to the other line port, and frames left in a 1:1 queue
+       were sent out of date when the path returned before they drained.
 
 Netlist freeze
 --------------
@@ -572,17 +597,18 @@ These rules settle cases that the plan left open. Each has a bench test.
 - Binding. A queue always stays on its line port, and its binding is send or
   discard. At a 1:1 switch the sweep sets discard on the queue that traffic
   leaves, so its frames are freed as the line port drains them rather than
-  sent late or stranded.
+  sent late or stranded. The same write marks them stale, so they are freed
+  even when the path returns before they have drained.
 - Restart. A frame behind the expected sequence by no more than
   ``LATE_WINDOW`` is late only if the service accepted a frame within the last
   two age ticks. A far end that restarts at 0 is followed even when the
   expected value is small.
 - Answer FIFOs have eight entries each, from the loop above.
-- Working-port vector. A flip-flop per service beside the schedulers holds the
-  working port, written at provisioning, so a dequeue on line port p of
-  service s reads the working table if p is the working port and the
-  protection table otherwise. This costs ``NUM_SERVICES`` flip-flops and
-  avoids reading both tables, which would exceed the slots.
+- Queue tables by line port. Table p holds every service's queue on line port
+  p, so a dequeue of line port p reads table p alone, and a queue stays on its
+  line port whatever a later ``PROV`` writes to the service's working port. A
+  table chosen by role would need the working port at every dequeue and would
+  lose a queue's frames when that port changes.
 
 Model findings
 --------------
