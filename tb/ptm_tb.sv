@@ -1649,6 +1649,20 @@ module ptm_tb;
       late.push_back(watched_item(b, 1, 0, 0, step::now() + 6 * k + 3));
     end
     step::drain(2000);
+
+    // Hold lnk_wr for 30 cycles at a time while both services send, so that appends wait in every
+    // entry of the message FIFOs while releases pass.
+    ptm_tb_model::info("move_port: eight bursts of both services, lnk_wr held for 30 cycles in each");
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        void'(watched_item(a, 0, 0, 0, step::now() + 4 * j));
+        void'(watched_item(b, 1, 0, 0, step::now() + 4 * j + 2));
+      end
+      step::cycles(10);
+      ptm_tb_model::link_stall_until = step::now() + 30;
+      step::cycles(50);
+    end
+    step::drain(2000);
     h = first_not_sent(fresh, 2'b01);
     if (h >= 0)
       fail($sformatf("move_port: handle %s of the moved 1:1 service was not sent on its new working port", hex16(h)));
