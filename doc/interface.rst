@@ -308,7 +308,9 @@ Transmit
 
 A descriptor taken on ``cli_tx`` looks up its service. An unprovisioned
 service, or a service number of ``NUM_SERVICES`` or more, is dropped: the
-handle is freed with one copy and ``TX_DROP_UNPROV`` counts it. Otherwise the
+handle is freed with one copy and ``TX_DROP_UNPROV`` counts it. A ``PROV``
+of a service of ``NUM_SERVICES`` or more writes its entries, and its
+descriptors are still dropped. Otherwise the
 block stamps the service's next sequence number (starting at 0 after
 provisioning and wrapping at 65,536) and enqueues the descriptor:
 
@@ -697,7 +699,8 @@ Table entries, as ``TBL_DATA1:TBL_DATA0`` show them:
 
 Provisioning writes valid, mode, working port and class, with the group's
 active path, bridged and binding bits, into all four tables, clears the
-selector's sync bit and drop count, and sets the next sequence to 0. The
+selector's sync bit, expected sequence and drop count (the tick field keeps
+its value), and sets the next sequence to 0. The
 working binding goes to the service's queue on the working port that the
 write names, and the protection binding to its queue on the other line port.
 It does not touch a queue's head, tail, depth or path. Deprovisioning

@@ -267,13 +267,14 @@ FIFO:
      - 3
    * - packet buffer round trip, release to answer (bound)
      - 32
-   * - answer input register, FIFO write, line output register
-     - 3
+   * - answer input register, FIFO write, line output register (the input
+       register loads at the answer's transfer edge)
+     - 2
    * - total
-     - 43
+     - 42
 
-At one descriptor every six cycles a port needs 43 / 6, so 8 credits. Each
-FIFO has 8 entries, which cover a 48-cycle loop, a margin of 5 cycles.
+At one descriptor every six cycles a port needs 42 / 6 = 7 credits. Each FIFO
+has 8 entries, which cover a 48-cycle loop, a margin of 6 cycles.
 
 Receive: edge 0 input registers, 1 arbitration and selector bank address, 2
 read data captured, 3 accept decision registered, 4 write-back and ``cli_rx``
