@@ -2423,17 +2423,22 @@ module ptm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // drain: both line ports drain their protection queues at once
+  // drain: both line ports drain their protection queues at once, then deep queues at three round trips
 
   localparam int DRAIN_SKIP = 20;
   localparam int DRAIN_COUNT = 300;
   localparam int DRAIN_BOUND = 3500;
+  localparam int DEEP_SERVICES = 48;
+  localparam int DEEP_DEPTH = 20;
+  localparam int DEEP_COUNT = 900;
+  localparam int DEEP_BOUND = 6300;
 
   task automatic run_drain();
     longint released;
     longint span [2];
     longint figure;
-    watchdog = 80000;
+    int deep [$];
+    watchdog = 100000;
     step::start_up();
     step::configure(99, 255, 5);
 
@@ -2487,6 +2492,72 @@ module ptm_tb;
     for (int b = 0; b < 4; b++) begin
       step::check_tables(4 * (50 + b % 2) + b);
     end
+
+    // Deep queues on 1+1 services in every bank, working ports mixed within each bank. Idle inputs
+    // stay at 0 to keep the run short.
+    ptm_tb_model::idle_noise = 0;
+    step::start_up();
+    step::configure(99, 255, 5);
+    for (int i = 0; i < DEEP_SERVICES; i++) begin
+      deep.push_back(16 * i + i % 4);
+      step::provision(deep[i], 1, 1, (i / 4) % 2, 0);
+    end
+    ptm_tb_model::info($sformatf("drain: %0d 1+1 services provisioned for deep queues", DEEP_SERVICES));
+    deep_drain(deep, "rt13", 13, 0);
+    deep_drain(deep, "rt32", 32, 0);
+    deep_drain(deep, "random", 32, 1);
+    ptm_tb_model::round_trip_random = 0;
+    ptm_tb_model::idle_noise = 1;
+
+    step::check_counters();
+    step::check_tables(deep[0]);
+    step::check_tables(deep[5]);
+  endtask
+
+  // Queue DEEP_DEPTH descriptors on each service behind both held line outputs, then release both
+  // and time each port over DEEP_COUNT transmits from its DRAIN_SKIP-th.
+  task automatic deep_drain(input int list [$], input string name, input int round_trip, input bit random);
+    longint released;
+    longint figure [2];
+    int total;
+    string answers;
+    ptm_tb_model::round_trip = round_trip;
+    ptm_tb_model::round_trip_random = random;
+    ptm_tb_model::sink_stalled[1] = 1;
+    ptm_tb_model::sink_stalled[2] = 1;
+    for (int k = 0; k < DEEP_DEPTH; k++) begin
+      foreach (list[i]) begin
+        void'(step::tx_item(list[i], step::now()));
+      end
+    end
+    while (step::sources_pending() != 0)
+      step::cycles(50);
+    step::cycles(100);
+    total = DEEP_DEPTH * list.size();
+    answers = random ? "round_trip_random at" : "round trip";
+    ptm_tb_model::info($sformatf("drain: %0d descriptors queued on each line port, %s %0d", total, answers, round_trip));
+
+    ptm_tb_model::transfer_times[PORT_LINE0_TX].delete();
+    ptm_tb_model::transfer_times[PORT_LINE1_TX].delete();
+    ptm_tb_model::recording = 1;
+    released = step::now();
+    ptm_tb_model::sink_stalled[1] = 0;
+    ptm_tb_model::sink_stalled[2] = 0;
+    step::drain(20000);
+    ptm_tb_model::recording = 0;
+
+    for (int p = 0; p < 2; p++) begin
+      if (ptm_tb_model::transfer_times[PORT_LINE0_TX + p].size() != total)
+        fail($sformatf("line%0d_tx sent %0d descriptors from the deep queues, %0d were queued", p,
+                       ptm_tb_model::transfer_times[PORT_LINE0_TX + p].size(), total));
+      figure[p] = step::window_cycles(PORT_LINE0_TX + p, released, DRAIN_SKIP, DEEP_COUNT) * 1000 / DEEP_COUNT;
+      ptm_tb_model::info($sformatf("drain: line%0d_tx drained its deep queues in %0d cycles",
+                                   p, ptm_tb_model::transfer_times[PORT_LINE0_TX + p][$] - released));
+      $display("MEASURE deep_drain_%s_line%0d_cycles_per_1000 %0d", name, p, figure[p]);
+    end
+    if (figure[0] > DEEP_BOUND || figure[1] > DEEP_BOUND)
+      fail($sformatf("line0_tx and line1_tx drained deep queues at %0d and %0d cycles per 1,000 descriptors, the bound is %0d",
+                     figure[0], figure[1], DEEP_BOUND));
   endtask
 
 endmodule
