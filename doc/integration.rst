@@ -386,13 +386,18 @@ than sign-off. Sign-off's own figures for the revision are in the README.
 Known weaknesses
 ----------------
 
-Both revisions share the same logic and carry the same two weaknesses.
+Both revisions share the same logic and carry the same weaknesses.
 
 - The selector's age stamp can alias. A service that was silent for a
   multiple of eight ``AGE_TICK`` periods can lose frames for up to two ticks
   when it resumes, because the 3-bit age count wraps and idle entries are not
   refreshed (see PTM interface, Receive).
-- When both line ports drain queues deeper than one descriptor from one queue
-  table, every release needs a head write on its answer, and each port then
-  sends at about its line rate (6 cycles per descriptor) instead of twice it.
-  A stale pick then costs a slot.
+- The transmit rate falls below one descriptor every six cycles when a line
+  port has a backlog and all its load falls on the services of one bank:
+  6,385 to 6,402 cycles per 1,000 descriptors with eight 1+1 services of one
+  bank at one eighth each (see PTM interface, Transmit). Spread the services
+  that carry most of the load over the four banks (service number modulo 4).
+- After a 1:1 group returns to working before its old working queue has
+  drained, new descriptors for that queue are dropped as full until the
+  frames queued before the switch have been freed (see PTM interface,
+  Binding).

@@ -350,17 +350,29 @@ links them per handle and path, so an enqueue of the other path into a
 non-empty queue is dropped in the same way. A full queue on one path never
 holds back the other.
 
-The sustained rate of one descriptor per direction every six cycles holds for
-load spread over the services as the bench's workload spreads it, with no
-service above one eighth of a direction. A single backlogged queue is served
-about once per release round trip, because it is masked from the pick while
-its release is out.
+The block sends one descriptor per direction every six cycles, also during a
+bulk switch, for load with no service above one eighth of a direction, with
+one exception. The rate is not met when a line port has a backlog and its
+load falls on the services of one bank (equal service numbers modulo 4).
+Every release from a queue deeper than one descriptor needs a head write on
+its answer, and the bank's slots then leave nothing to drain the backlog
+while the load lasts. With eight 1+1 services of one bank at one eighth of
+the rate each, both line outputs held for 720 cycles and answers at 32
+cycles, each line port sends 6,385 to 6,402 cycles per 1,000 descriptors,
+depending on the services, so the backlog does not shrink, and ``cli_tx`` is
+not held back. Without the backlog the same load runs at 6,015, and spread
+over four banks the backlog drains at 5,984. A single backlogged queue is
+served about once per release round trip, because it is masked from the pick
+while its release is out.
 
 Each line port picks at most once every three cycles, twice its line rate.
-When both line ports drain a backlog of queues that hold one descriptor each,
-each port sends at that rate, provided the packet buffer answers within 13
-cycles. The bound for verification is 3,500 cycles per 1,000 descriptors on
-each port, half a cycle per descriptor above the pick rate.
+When both line ports drain a backlog, each sends at that rate provided the
+packet buffer answers within 13 cycles, with one descriptor in each queue or
+with 20 (3,000 cycles per 1,000 descriptors). The bound for verification is
+3,500 cycles per 1,000 descriptors on each port, half a cycle per descriptor
+above the pick rate. With slower answers the 8 answer credits set the pace:
+with 20 descriptors in each of 48 queues a port sends 5,240 cycles per 1,000
+at 32 cycles, and 4,756 to 4,803 with answers spread over 1 to 32 cycles.
 
 Uncontended, the first append of a descriptor is transferred on ``lnk_wr``
 at most 9 cycles after the descriptor's transfer on ``cli_tx``, and the

@@ -172,8 +172,12 @@ waits, and the engine is served once per bank every six cycles.
      - two descriptors, one from each line port (4)
      - 1 (masked write)
 
-Peaks above the sustained rate, such as both schedulers draining one bank,
-are absorbed by the queues and the skid buffers.
+Peaks above the sustained rate are absorbed by the queues and the skid
+buffers, with one exception. When all of a line port's load falls in one bank,
+each release from a queue deeper than one descriptor needs a head write on its
+answer, so the queue table's frame is full at the sustained rate and a backlog
+in that bank does not shrink while the load lasts (PTM interface, Transmit,
+gives the figure). Spread over the four banks, a backlog drains.
 
 Pipelines
 ---------

@@ -432,7 +432,7 @@ module ptm_tb;
     step::configure(99, 255, 5);
 
     // Provision eight 1+1 services of bank 1, working ports alternating. Keep these numbers, because other
-    // rows of one bank move the figure between about 6,100 and 6,480.
+    // rows of one bank move the figure a little (6,385 to 6,402 over 55 sets).
     for (int i = 0; i < 8; i++) begin
       list.push_back(12 * i + 1);
       step::provision(list[i], 1, 1, i % 2, 0);
