@@ -567,6 +567,21 @@ Changes after the freeze:
        that changed a service's working port stranded its queued frames or
        moved them to the other line port, and frames left in a 1:1 queue
        were sent out of date when the path returned before they drained.
+   * - 7537463
+     - The protection group keeps the admitted working fault level. A new or
+       more severe fault starts the hold-off, which runs to its end, and the
+       fault in force then counts. The tick timer ends a tick on a count at
+       or above ``TICK``.
+     - The bench run g8031: a hold-off raised from 0 uncounted a counted
+       fault, a fault that dropped briefly restarted the hold-off at every
+       edge, and a ``TICK`` written below the count stretched the tick to
+       2^28 cycles.
+   * - 71e6e63
+     - The crossing's request word and read word are registers without a
+       reset, loaded only at the request and at the access.
+     - The bench runs core_reset and mgmt_reset: a read acknowledged across
+       a core reset returned the cleared 0, and a front-end reset cleared
+       the word that the core was capturing.
 
 Netlist freeze
 --------------
