@@ -155,8 +155,9 @@ Second round
        queue's frames at a switch or sending them late.
      - serious
      - Queues stay on their line port; binding is send or discard; the sweep
-       sets discard on the 1:1 queue that traffic leaves.
-     - ``discard``
+       sets discard on the 1:1 queue that traffic leaves and marks its frames
+       stale, so they are freed even if the path returns first.
+     - ``discard``, ``late_return``
    * - 3
      - A far end that restarts at 0 while expected is small (say 400, with a
        late window of 512) has all its frames dropped as late until it passes
@@ -170,7 +171,7 @@ Second round
        credit return is at least 40 cycles, so line transmit falls below the
        rate with a buffer that meets its 32-cycle bound.
      - serious
-     - Eight entries per answer FIFO, from the whole loop (43 cycles); the
+     - Eight entries per answer FIFO, from the whole loop (42 cycles); the
        throughput run uses the 32-cycle round trip.
      - ``workload``
    * - 5
@@ -178,6 +179,8 @@ Second round
        service's queue for that port, and reading both exceeds the bank
        slots.
      - serious
-     - A working-port flip-flop per service beside the schedulers, written at
-       provisioning, so a dequeue reads one table.
-     - ``workload``, ``discard``
+     - The queue tables are indexed by line port, so a dequeue of line port
+       p reads table p alone.
+     - ``workload``, ``discard``, ``move_port``; ``one_bank`` measures 1+1
+       load on eight services of one bank with a backlog, whose rate is
+       still missed (listed in the README)

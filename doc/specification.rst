@@ -376,7 +376,7 @@ handshake and the status that crosses to ``mgmt_clk``.
 
 Full scan: every flip-flop is a scan flip-flop, in eight chains
 (``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to 6 hold the ``clk`` domain,
-about 2,115 flip-flops each at 768 services, and chain 7 the ``mgmt_clk``
+2,063 or 2,064 flip-flops each at 768 services, and chain 7 the ``mgmt_clk``
 domain (137 flip-flops), so no chain crosses a clock. No chain ends on a synchronizer's first stage.
 
 Timing budget
