@@ -248,12 +248,44 @@ proc useful_skew {margin} {
     list $registers $count
 }
 
+# Buffer the drivers of nets over their slew limit on extracted wires
+# repair_design sees no wire in this session (EST-0027), so it leaves a net whose slew the wire
+# makes. In the eleventh run three sg13g2_nor3_2, the largest NOR3, each drove about 0.33 pF of wire
+# to a buffer ahead of a queue bank's data input, at 3.2 ns against the 2.51 ns limit, and missed
+# setup by 1.3 ns. A buffer at the driver's output now drives each such wire.
+proc buffer_slow_drivers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::redirectStringEnd]
+    set added 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name slew]} continue
+        if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK"} continue
+        lassign [$inst getLocation] x y
+        puts "eco: $name drives [$net getName] at $slew ns, buffered"
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_slew_$added -net_name eco_slew_net_$added
+        incr added
+    }
+    return $added
+}
+
 # Repair the clock pins' slew first, since it moves their arrivals. Then slew and load, setup,
 # then hold, and slew and load again after the hold cells
 remove_fillers
 global_route -start_incremental
 lassign [repair_sink_slew $eco_clock_slew_max] clock_upsized clock_buffers_added
 lassign [useful_skew 0.15] skewed_registers skew_groups
+set slow_drivers [buffer_slow_drivers]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal
 unset_dont_use $hold_cells
@@ -462,6 +494,7 @@ if {[lindex $routed 1] < $hold_margin || [lindex $routed 2] < $hold_margin || $r
     remove_fillers
     if {$routed_antennas > 0} { repair_antennas $antenna_diode -iterations 1 -ratio_margin 10 }
     global_route -start_incremental
+    incr slow_drivers [buffer_slow_drivers]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin -max_utilization 85
