@@ -8,6 +8,11 @@ buffer, feed its supplies from TopMetal2 straps of your own across it, and
 time it with the views and constraints listed at the end. What is seen at
 its ports is given in the PTM interface document.
 
+The figures and views below are those of release 1.0 (commit c9f91fd, the
+tenth run). The current RTL changes the logic behind the same ports (see the
+specification's changes after the freeze) and is not yet signed off, so new
+views and figures will follow its first signed-off layout.
+
 Outline
 -------
 

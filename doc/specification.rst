@@ -586,26 +586,20 @@ Changes after the freeze:
 Netlist freeze
 --------------
 
-The netlist of the 135 MHz base is frozen at the stage inputs of commit
-bae6a5d: the RTL of 7186b90 with the synthesis, floorplan, scan, grid,
-placement, clock tree, routing and closing ECO scripts of that commit. Its
-final database, which ``make`` rebuilds from those files, is the start of
-every 140 MHz ECO round, and the ECO revision's sign-off compares against it.
-From then on a change to any of those inputs makes a new base, and the ECO
-rounds must run again from it.
+The 140 MHz revision starts from the base's final database, which ``make``
+rebuilds from the stage inputs of the commit at hand, and the ECO revision's
+sign-off compares against it. A change to any of those inputs makes a new
+base, and the ECO rounds run again from it.
 
-The ninth run built the frozen base. Timed at 7.143 ns on its extracted wires
-at the slow corner, it misses on 41 endpoints (WNS -0.401 ns, TNS -4.738 ns),
-against the ECO's cap of 1,500 changed instances. The worst paths run from
-the protection queue's forwarding result to the link-write data, from the
-selector table's read data to its write data, and into the scheduler's
-summary registers. The base itself stands at SIGNOFF OPEN at 135 MHz, with
-one SRAM input 0.010 ns over its slew limit (PTM run records, ninth run).
-One ECO round took it to 140 MHz with 295 changed instances, and the ECO
-revision is signed off at 7.143 ns (PTM run records, 140 MHz round 1).
-The tenth run's ``make signoff`` from a clean checkout of commit c9f91fd
-rebuilt the frozen base and the ECO revision with the same netlists and DEF
-files, and gave the same verdicts (PTM run records, tenth run).
+Release 1.0 froze the base at the stage inputs of commit bae6a5d, the RTL of
+7186b90 (PTM run records, ninth and tenth runs). The RTL has changed since
+(see the changes after the freeze above), so that base no longer describes
+the design. The first base of the current RTL, built in the eleventh run at
+commit c0ab4d0, misses 7.407 ns by 1.196 ns on three endpoints behind long
+wires that the closing ECO could not see, and the round at 7.143 ns kept
+those misses (PTM run records, eleventh run). The closing ECO has been
+changed for them since, so the next base will differ from that one, and
+the netlist is frozen again once a base of the current RTL is signed off.
 
 Decisions
 ---------

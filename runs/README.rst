@@ -7,8 +7,9 @@ tree. Hold is not repaired before the tree. Records of the runs that decided
 something are beside this table.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in
 ``make signoff``, and it holds the figures of the latest sign-off run of each
-revision, both from the tenth run's ``make signoff`` (commit c9f91fd), whose
-figures equal those of the ninth run's base and of round 1's twelfth try.
+revision, both from the eleventh run's ``make signoff`` (commit c0ab4d0), in
+which both revisions failed (see its record). Release 1.0's figures are those
+of the file at commit c9f91fd.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +249,16 @@ figures equal those of the ninth run's base and of round 1's twelfth try.
      - 0 router violations; sign-off 0 markers in both
      - 2,080,342 base, 2,081,866 ECO (sign-off's cell area)
      - tenth-run
+   * - eleventh run (mended RTL, both revisions from one clean checkout)
+     - c0ab4d0
+     - whole flow, closing ECO, sign-off of the base (SIGNOFF FAIL: setup
+       on 3 endpoints, slew of the same 3 nets, clock slew on 4 pins),
+       round 1 and sign-off of the 140 MHz revision (SIGNOFF FAIL, the same
+       misses), all by one ``make signoff``
+     - -1.196 base sign-off; -1.451 ECO sign-off at 7.143
+     - -4.003 (flow, ECO)
+     - +0.017 fast base, +0.063 fast ECO (sign-off)
+     - 0
+     - 0 router violations; sign-off 0 markers in both
+     - 1,950,362 base, 1,953,733 ECO (sign-off's cell area)
+     - eleventh-run

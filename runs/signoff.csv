@@ -1,42 +1,42 @@
 name,figure,value
 ptm-base,bench_drain_tx_cycles_per_1000,3000
-ptm-base,bench_line0_tx_cycles_per_1000,5332
-ptm-base,bench_line1_tx_cycles_per_1000,5380
+ptm-base,bench_line0_tx_cycles_per_1000,5350
+ptm-base,bench_line1_tx_cycles_per_1000,5376
 ptm-base,bench_rx_cycles_per_1000,6000
 ptm-base,bench_switch_cycles,1554
 ptm-base,bench_tx_cycles_per_1000,6000
 ptm-base,bench_tx_link_latency,9
-ptm-base,cell_area_um2,2.08034e+06
+ptm-base,cell_area_um2,1.95036e+06
 ptm-base,core_area_um2,5.70108e+06
 ptm-base,die_area_um2,5.80909e+06
-ptm-base,excepted_endpoints,14279
+ptm-base,excepted_endpoints,12547
 ptm-base,exceptions,20
-ptm-base,hold_slack_ns,0.05931
+ptm-base,hold_slack_ns,0.017175
 ptm-base,max_delays_ns,54.407
 ptm-base,period_ns,7.407
-ptm-base,power_mw,72.9249
-ptm-base,setup_slack_ns,0.020679
-ptm-base,synth_cells,56484
-ptm-base,timed_endpoints,96098
-ptm-base,wire_length_um,7.50907e+06
+ptm-base,power_mw,71.8196
+ptm-base,setup_slack_ns,-1.19581
+ptm-base,synth_cells,51688
+ptm-base,timed_endpoints,89643
+ptm-base,wire_length_um,7.03684e+06
 ptm-eco,bench_drain_tx_cycles_per_1000,3000
-ptm-eco,bench_line0_tx_cycles_per_1000,5332
-ptm-eco,bench_line1_tx_cycles_per_1000,5380
+ptm-eco,bench_line0_tx_cycles_per_1000,5350
+ptm-eco,bench_line1_tx_cycles_per_1000,5376
 ptm-eco,bench_rx_cycles_per_1000,6000
 ptm-eco,bench_switch_cycles,1554
 ptm-eco,bench_tx_cycles_per_1000,6000
 ptm-eco,bench_tx_link_latency,9
-ptm-eco,cell_area_um2,2.08187e+06
+ptm-eco,cell_area_um2,1.95373e+06
 ptm-eco,core_area_um2,5.70108e+06
 ptm-eco,die_area_um2,5.80909e+06
-ptm-eco,eco_changes,295
-ptm-eco,excepted_endpoints,14279
+ptm-eco,eco_changes,383
+ptm-eco,excepted_endpoints,12547
 ptm-eco,exceptions,20
-ptm-eco,hold_slack_ns,0.066471
+ptm-eco,hold_slack_ns,0.062683
 ptm-eco,max_delays_ns,54.143
 ptm-eco,period_ns,7.143
-ptm-eco,power_mw,75.1932
-ptm-eco,setup_slack_ns,0.039751
-ptm-eco,synth_cells,56484
-ptm-eco,timed_endpoints,96098
-ptm-eco,wire_length_um,7.51058e+06
+ptm-eco,power_mw,74.1527
+ptm-eco,setup_slack_ns,-1.45118
+ptm-eco,synth_cells,51688
+ptm-eco,timed_endpoints,89643
+ptm-eco,wire_length_um,7.03991e+06
