@@ -130,9 +130,26 @@ Setup at 7.143 ns is -1.451 ns on the same 3 endpoints (+1.435 typical,
 against the cap of 1,500. The frozen-base comparison, antenna, DRC, LVS,
 equivalence, IR drop (3.25 mV) and power (74.2 mW at 7.143 ns) passed.
 
+``make eco-signoff-checks`` then passed every project check on the ECO
+revision, the netlist bench on ``build/ptm-eco/final.v`` among them::
+
+    PASS eco_endpoints (3 endpoints miss 7.143 ns at the slow corner, worst -1.567 ns, cap 1500)
+    PASS tx_cycles_per_1000 6000 (at most 6000)
+    PASS rx_cycles_per_1000 6000 (at most 6000)
+    PASS line0_tx_cycles_per_1000 5355 (at most 6000)
+    PASS line1_tx_cycles_per_1000 5382 (at most 6000)
+    PASS switch_cycles 1552 (at most 2048)
+    scan_shift: 8 passed, 0 failed
+    xprop: 2 passed, 0 failed
+    views: 15 files in build/ptm-eco/handoff, sums in SHA256SUMS
+
 Both revisions' misses now stand in ``signoff/pending`` with this run's
 figures. A check of the pending list against this run's build
-(``signoff run --only slack,clocks,electrical``) PENDING_CHECK
+(``signoff run --only slack,clocks,electrical``, both configurations) read
+all three classes OPEN::
+
+    SIGNOFF PARTIAL ptm-base (not signed off): 0 passed; open: slack, clocks, electrical
+    SIGNOFF PARTIAL ptm-eco (not signed off): 0 passed; open: slack, clocks, electrical
 
 Stage times
 -----------
@@ -168,8 +185,9 @@ Stage times
      - 2,151, about 200
    * - ECO sign-off
      - 1,954
-   * - ``make signoff`` to the end of the ECO sign-off
-     - about 13,300 (3 h 42 min), the base's GDS after 9,100
+   * - ``make signoff`` in all
+     - 14,064 (3 h 54 min), the base's GDS after about 9,100; ended with
+       status 2 (both sign-off runs failed)
 
 
 Not run or not checked
