@@ -19,7 +19,7 @@ data inputs, behind three wires that no repair in that stage could see.
 From synthesis to the closing ECO
 ---------------------------------
 
-The netlist has 51,704 cells at synthesis against 56,484 before, since the
+The netlist has 51,688 cells at synthesis (sign-off's count) against 56,484 before, since the
 working-port vector (768 flip-flops and its lookup) and the bitmap-update
 merge queues are gone. Each clock-domain scan chain holds 2,063 or 2,064
 flip-flops. Timing after each stage, in the flow's own reports at the slow
@@ -48,11 +48,13 @@ corner:
      - -1.577 ns
 
 After placement the worst paths started at ``u_qm.core_ready_q``, a single
-flip-flop that gates the queue manager's outputs, with no buffer tree yet;
-the clock tree stage's repair took them out.
+flip-flop that gates the queue manager's outputs, with no buffer tree yet.
+After the clock tree stage's repair the worst slack was -0.048 ns (its paths
+were not read).
 
-The closing ECO read the routed block at -1.535 ns. Only ten endpoints
-failed, and the three worst ran through the same kind of net::
+The closing ECO read the routed block at -1.535 ns before its repair, with
+ten endpoints failing, and at -1.310 ns after its first pass. On that pass's
+extracted route the three worst paths ran through the same kind of net::
 
     _57591_/Y (sg13g2_nor3_2)  load 0.326 pF  slew 3.156 ns  delay 2.352 ns
     wire43050/X (sg13g2_buf_4) into u_queue1_tbl.g_bank[1] A_DIN[41]
