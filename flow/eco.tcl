@@ -83,10 +83,12 @@ proc split_span {loads span} {
 }
 
 # Repair each clock net with a sink over the limit: a buffer under the largest size steps up one
-# size; a clock gate gets the largest buffer beside it for all its loads; otherwise the sinks over
-# the limit go to new buffers at their centre, one for each group within 150 um, so that the long
-# wire ends at a buffer's input rather than at a clock pin. Each such buffer adds about 0.1 ns to
-# its sinks' arrival, which the setup and hold repair that follow see.
+# size; a clock gate gets the largest buffer beside it for all its loads; otherwise the net's sinks
+# are split into groups within 150 um, and each group with a sink over the limit goes to a new
+# buffer at its centre, so that the long wire ends at a buffer's input rather than at a clock pin.
+# Each such buffer adds about 0.1 ns to its sinks' arrival, which the setup and hold repair that
+# follow see. Buffer names count on across both passes of this stage.
+set ::clock_slew_serial 0
 proc repair_sink_slew {limit} {
     global clock_slew_sizes
     set block [ord::get_db_block]
@@ -110,8 +112,22 @@ proc repair_sink_slew {limit} {
             set groups [list [list {*}[pin_location $driver] $loads]]
             set size [lindex $clock_slew_sizes end]
         } else {
+            # Every sink of the net is grouped, and a group with a sink over the limit goes to the
+            # buffer whole. In the eleventh run only the sinks over the limit moved, and two
+            # registers 300 um from their leaf buffer, at 0.169 and 0.166 ns before the ECO, were
+            # left on the long wire and read 0.254 ns once it was routed again.
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $driver && ![is_tree_cell [$iterm getInst]]} { lappend sinks [list $iterm {*}[pin_location $iterm]] }
+            }
+            set over_terms [lmap load $over { lindex $load 0 }]
             set groups {}
-            foreach group [split_span $over 150000] {
+            foreach group [split_span $sinks 150000] {
+                set missed 0
+                foreach load $group {
+                    if {[lindex $load 0] in $over_terms} { set missed 1; break }
+                }
+                if {!$missed} continue
                 set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
                 set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
                 lappend groups [list $x $y $group]
@@ -120,8 +136,9 @@ proc repair_sink_slew {limit} {
         }
         foreach group $groups {
             lassign $group x y members
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] clkslew_eco_$buffered]
-            set branch [odb::dbNet_create $block clkslew_eco_net_$buffered]
+            set serial [incr ::clock_slew_serial]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] clkslew_eco_$serial]
+            set branch [odb::dbNet_create $block clkslew_eco_net_$serial]
             $branch setSigType CLOCK
             foreach load $members { [lindex $load 0] disconnect; [lindex $load 0] connect $branch }
             [$buffer findITerm A] connect $net
@@ -487,13 +504,23 @@ set routed_electrical [electrical_misses]
 set routed_antennas [check_antennas]
 puts [format "eco: routed, setup slow %.3f, hold slow %.3f, hold fast %.3f" {*}$routed]
 puts "eco: routed, $routed_electrical slew, load and fanout violations, $routed_antennas antenna nets"
+# The route moves clock wires too: in the eleventh run, clock pins that met the limit before the
+# ECO read up to 0.254 ns at the slow corner after it (208 ps typical, against 150 ps), and nothing
+# repaired them. Clock pins over the limit on the routed wires are repaired in the second pass.
+set routed_clock_misses [clock_slew_misses $eco_clock_slew_max]
+set routed_clock_pins [tcl::mathop::+ 0 {*}[lmap {net over} $routed_clock_misses { llength $over }]]
+puts "eco: routed, $routed_clock_pins clock pins on [dict size $routed_clock_misses] nets over $eco_clock_slew_max ns (slow)"
 set second_cells 0
 set second_nets 0
-if {[lindex $routed 1] < $hold_margin || [lindex $routed 2] < $hold_margin || $routed_electrical > 0 || $routed_antennas > 0} {
+set routed_clock_upsized 0
+set routed_clock_buffers 0
+if {[lindex $routed 1] < $hold_margin || [lindex $routed 2] < $hold_margin || $routed_electrical > 0 || $routed_antennas > 0
+    || $routed_clock_pins > 0} {
     set second_state [cell_state]
     remove_fillers
     if {$routed_antennas > 0} { repair_antennas $antenna_diode -iterations 1 -ratio_margin 10 }
     global_route -start_incremental
+    lassign [repair_sink_slew $eco_clock_slew_max] routed_clock_upsized routed_clock_buffers
     incr slow_drivers [buffer_slow_drivers]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     unset_dont_use $hold_cells
@@ -552,6 +579,10 @@ puts $handle "touched_cells $touched_cells"
 puts $handle [format "routed setup_slow %.3f hold_slow %.3f hold_fast %.3f" {*}$routed]
 puts $handle "routed_electrical_violations $routed_electrical"
 puts $handle "routed_antenna_nets $routed_antennas"
+puts $handle "slow_drivers_buffered $slow_drivers"
+puts $handle "routed_clock_pins_over $routed_clock_pins"
+puts $handle "routed_clock_drivers_upsized $routed_clock_upsized"
+puts $handle "routed_clock_buffers_added $routed_clock_buffers"
 puts $handle "routed_repair_cells $second_cells"
 puts $handle "routed_repair_nets $second_nets"
 puts $handle "touched_nets [llength $touched]"
