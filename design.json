@@ -76,7 +76,7 @@
       "+test=release_race",
       "+test=copy_skew",
       "+test=line_stall+drain",
-      "+test=provision",
+      "+test=provision+reprovision",
       "+test=discard+deprovision+move_port+late_return",
       "+test=counters+one_bank",
       "+test=table_reads"

@@ -263,6 +263,7 @@ module ptm_tb;
       "table_reads": run_table_reads();
       "drain": run_drain();
       "one_bank": run_one_bank();
+      "reprovision": run_reprovision();
       default: fail($sformatf("unknown test %s", name));
     endcase
     ptm_tb_model::info($sformatf("run %s done", name));
@@ -2558,6 +2559,63 @@ module ptm_tb;
     if (figure[0] > DEEP_BOUND || figure[1] > DEEP_BOUND)
       fail($sformatf("line0_tx and line1_tx drained deep queues at %0d and %0d cycles per 1,000 descriptors, the bound is %0d",
                      figure[0], figure[1], DEEP_BOUND));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reprovision: PROV of a service that carries traffic
+
+  localparam int REPROVISION_TRIALS = 6;
+  localparam int REPROVISION_FRAMES = 30;
+
+  // A 1:1 service gets one descriptor per three cycles while the same PROV is written again, at a
+  // different offset in each trial. Its sequence must restart at 0 exactly once per write, so a
+  // write carried out twice shows as a second restart.
+  task automatic run_reprovision();
+    int s;
+    int restarts;
+    int expected;
+    watchdog = 20000;
+    step::start_up();
+    step::configure(99, 255, 5);
+    s = 57;
+    ptm_tb_model::round_trip = 2;
+    step::provision(s, 1, 0, 0, 0);
+    for (int k = 0; k < 10; k++) begin
+      void'(step::tx_item(s, step::now() + 3 * k));
+    end
+    step::drain(1000);
+
+    for (int trial = 0; trial < REPROVISION_TRIALS; trial++) begin
+      ptm_tb_model::open_service = s;
+      ptm_tb_model::open_sequences.delete();
+      expected = ptm_tb_model::services[s].next_sequence;
+      for (int k = 0; k < REPROVISION_FRAMES; k++) begin
+        void'(step::tx_item(s, step::now() + 3 * k));
+      end
+      step::cycles(5 * trial + 1);
+      step::provision(s, 1, 0, 0, 0);
+      step::drain(1000);
+      ptm_tb_model::open_service = -1;
+
+      // count the restarts of the sequence
+      restarts = 0;
+      foreach (ptm_tb_model::open_sequences[i]) begin
+        int value;
+        value = ptm_tb_model::open_sequences[i];
+        if (value == 0)
+          restarts++;
+        else if (value != expected)
+          fail($sformatf("reprovision: service %0d sent sequence %0d, expected %0d or a restart at 0", s, value, expected));
+        expected = (value + 1) & 16'hffff;
+      end
+      ptm_tb_model::services[s].next_sequence = expected;
+      ptm_tb_model::info($sformatf("reprovision: trial %0d, %0d descriptors, sequence restarted %0d times",
+                                   trial, ptm_tb_model::open_sequences.size(), restarts));
+      if (restarts != 1)
+        fail($sformatf("reprovision: one PROV write restarted the sequence of service %0d %0d times", s, restarts));
+    end
+    step::check_table(TABLE_SERVICE, s);
+    step::check_counters();
   endtask
 
 endmodule

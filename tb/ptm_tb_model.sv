@@ -195,6 +195,11 @@ package ptm_tb_model;
   longint append_first [int];
   longint append_second [int];
 
+  // A service provisioned anew under its own traffic takes its transmit sequence numbers from its
+  // appends, since the model does not know the cycle of the table write.
+  int open_service = -1;
+  int open_sequences [$];
+
   // lnk_rd_ready must stay high while this is set
   bit link_ready_required = 0;
 
@@ -684,7 +689,7 @@ package ptm_tb_model;
       counts[CNT_TX_DROP_UNPROV]++;
       return;
     end
-    handles[h].seq = services[s].next_sequence;
+    handles[h].seq = s == open_service ? -1 : services[s].next_sequence;
     handles[h].cls = services[s].cls;
     services[s].next_sequence = (services[s].next_sequence + 1) & 16'hffff;
     services[s].stamped++;
@@ -735,6 +740,10 @@ package ptm_tb_model;
       fail($sformatf("second append or drop of handle %s on path %0d", hex16(h), p));
     if (m.discard)
       fail($sformatf("append of handle %s has the discard bit set", hex16(h)));
+    if (handles[h].seq < 0) begin
+      handles[h].seq = m.seq;
+      open_sequences.push_back(m.seq);
+    end
     if (m.service != s || m.seq != handles[h].seq || m.cls != handles[h].cls
         || m.length != handles[h].length || m.tag != handles[h].tag)
       fail($sformatf("append of handle %s stores service %0d sequence %0d class %0d length %0d tag %04h, expected %0d %0d %0d %0d %04h",
