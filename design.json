@@ -79,7 +79,7 @@
       "+test=provision+reprovision",
       "+test=discard+deprovision+move_port+late_return",
       "+test=counters+one_bank",
-      "+test=table_reads"
+      "+test=table_reads+sweep_reads"
     ]
   },
   "spec": "doc/specification.rst",

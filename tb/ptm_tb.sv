@@ -264,6 +264,7 @@ module ptm_tb;
       "drain": run_drain();
       "one_bank": run_one_bank();
       "reprovision": run_reprovision();
+      "sweep_reads": run_sweep_reads();
       default: fail($sformatf("unknown test %s", name));
     endcase
     ptm_tb_model::info($sformatf("run %s done", name));
@@ -2615,6 +2616,57 @@ module ptm_tb;
         fail($sformatf("reprovision: one PROV write restarted the sequence of service %0d %0d times", s, restarts));
     end
     step::check_table(TABLE_SERVICE, s);
+    step::check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // sweep_reads: queue table reads in a bank that the sweep keeps busy
+
+  localparam int SWEEP_READ_ROWS = 32;
+  localparam int SWEEP_READS = 6;
+
+  // The first rows of bank 2 hold 1:1 services of group 0, each with a frame waiting on the held
+  // line 0. A forced switch sweeps them, which writes the line port 0 queue table of bank 2 once a
+  // frame, and reads of that bank go in meanwhile. Every frame still queued after the sweep must be
+  // freed, so a sweep write that the table lost shows as a frame sent.
+  task automatic run_sweep_reads();
+    int list [$];
+    int frames [$];
+    int freed;
+    watchdog = 20000;
+    ptm_tb_model::round_trip = 8;
+    step::start_up();
+    step::configure(99, 255, 5);
+    for (int r = 0; r < SWEEP_READ_ROWS; r++) begin
+      list.push_back(4 * r + 2);
+      step::provision(4 * r + 2, 1, 0, 0, 0);
+    end
+    hold_lines(1, 0);
+    foreach (list[i]) begin
+      frames.push_back(step::tx_item(list[i], step::now() + 2 * i));
+    end
+    while (step::sources_pending() != 0)
+      step::cycles(20);
+    step::cycles(50);
+
+    // switch, then read the bank back to back while the sweep passes these rows
+    ptm_tb_model::info($sformatf("sweep_reads: %0d frames held on line 0, forced switch", SWEEP_READ_ROWS));
+    step::reg_write(ADDR_TBL_ADDR, {14'b0, 2'(TABLE_QUEUE0), 6'b0, 10'(list[0])});
+    step::group_command(0, CMD_FORCED);
+    for (int k = 0; k < SWEEP_READS; k++) begin
+      step::reg_write(ADDR_TBL_CMD, 32'h1);
+    end
+    step::settle_groups(4000);
+    hold_lines(0, 0);
+    step::drain(3000);
+
+    freed = 0;
+    foreach (frames[i]) begin
+      if (ptm_tb_model::handles[frames[i]].sent == 0)
+        freed++;
+    end
+    ptm_tb_model::info($sformatf("sweep_reads: %0d of %0d frames freed", freed, SWEEP_READ_ROWS));
+    step::check_tables(list[$]);
     step::check_counters();
   endtask
 
