@@ -60,8 +60,12 @@ finish: $(PTM_BUILD)/final.gds
 route: finish
 
 # Synthesis
-$(PTM_BUILD)/.synth.hash: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/setup.tcl FORCE
-	$(stamp)
+# Synthesis reads the design description's file and include lists, not the whole of it, so a
+# change to the bench's entries leaves the netlist alone
+$(PTM_BUILD)/.synth.hash: $(RTL_FILES) flow/synth.tcl flow/setup.tcl FORCE
+	@mkdir -p $(@D)
+	@digest=$$( { echo "$(RTL_FILES)"; echo "$(RTL_INCS)"; cat $(filter-out FORCE,$^); } | sha256sum | cut -c1-64); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$digest" ]; then echo $$digest > $@; echo "stamp: $(@F) changed"; fi
 $(PTM_BUILD)/synth.v: $(PTM_BUILD)/.synth.hash
 	@mkdir -p $(PTM_LOGS) $(PTM_REPORTS)
 	@echo "flow: synth"
