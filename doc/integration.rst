@@ -8,10 +8,13 @@ buffer, feed its supplies from TopMetal2 straps of your own across it, and
 time it with the views and constraints listed at the end. What is seen at
 its ports is given in the PTM interface document.
 
-The figures and views below are those of release 1.0 (commit c9f91fd, the
-tenth run). The current RTL changes the logic behind the same ports (see the
-specification's changes after the freeze) and is not yet signed off, so new
-views and figures will follow its first signed-off layout.
+The figures below are those of release 1.0 (commit c9f91fd, the tenth run).
+The current RTL changes the logic behind the same ports (see the
+specification's changes after the freeze) and was signed off in the
+thirteenth run (commit 4f6449b). Its views are built by ``make signoff`` in
+``build/ptm/handoff`` and ``build/ptm-eco/handoff``, and its sign-off
+figures are in the README's targets table. The figures in this document
+were not measured again on it.
 
 Outline
 -------

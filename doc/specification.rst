@@ -594,12 +594,9 @@ base, and the ECO rounds run again from it.
 Release 1.0 froze the base at the stage inputs of commit bae6a5d, the RTL of
 7186b90 (PTM run records, ninth and tenth runs). The RTL has changed since
 (see the changes after the freeze above), so that base no longer describes
-the design. The first base of the current RTL, built in the eleventh run at
-commit c0ab4d0, misses 7.407 ns by 1.196 ns on three endpoints behind long
-wires that the closing ECO could not see, and the round at 7.143 ns kept
-those misses (PTM run records, eleventh run). The closing ECO has been
-changed for them since, so the next base will differ from that one, and
-the netlist is frozen again once a base of the current RTL is signed off.
+the design. The base of the current RTL is frozen at the stage inputs of
+commit 4f6449b, signed off in the thirteenth run together with the 140 MHz
+revision built on it (PTM run records, twelfth and thirteenth runs).
 
 Decisions
 ---------

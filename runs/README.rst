@@ -7,9 +7,9 @@ tree. Hold is not repaired before the tree. Records of the runs that decided
 something are beside this table.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in
 ``make signoff``, and it holds the figures of the latest sign-off run of each
-revision, both from the eleventh run's ``make signoff`` (commit c0ab4d0), in
-which both revisions failed (see its record). Release 1.0's figures are those
-of the file at commit c9f91fd.
+revision, both from the thirteenth run's ``make signoff`` (commit 4f6449b),
+in which both revisions passed. Release 1.0's figures are those of the file
+at commit c9f91fd.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +262,30 @@ of the file at commit c9f91fd.
      - 0 router violations; sign-off 0 markers in both
      - 1,950,362 base, 1,953,733 ECO (sign-off's cell area)
      - eleventh-run
+   * - twelfth run (closing ECO and later stages on the eleventh run's
+       routed database)
+     - 5ea6ac4
+     - closing ECO, finish; stopped at the start of sign-off, since clock
+       pins rerouted by the ECO read up to 0.200 ns slow (about 164 ps
+       typical, over 150)
+     - 0.000 / -0.226 (flow)
+     - -1.387 (flow)
+     - not read
+     - 0
+     - 0 router violations
+     - not read
+     - thirteenth-run
+   * - thirteenth run (closing ECO and later stages on the eleventh run's
+       routed database)
+     - 4f6449b
+     - closing ECO with two repair passes on the extracted route, sign-off
+       of the base (SIGNOFF PASS ``ptm-base``), round 1 and sign-off of the
+       140 MHz revision (SIGNOFF PASS ``ptm-eco``), all by one ``make
+       signoff``
+     - +0.081 base sign-off; +0.177 ECO sign-off at 7.143
+     - 0.000 (flow, ECO)
+     - +0.063 fast base, +0.063 fast ECO (sign-off)
+     - 0
+     - 0 router violations; sign-off 0 markers in both
+     - 1,952,166 base, 1,955,138 ECO (sign-off's cell area)
+     - thirteenth-run

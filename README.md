@@ -7,7 +7,7 @@ built in IHP SG13G2 as one flat block with 16 SRAM macros on an L-shaped
 outline around the packet buffer, for a 135 MHz core clock in the base
 revision and 140 MHz after a timing ECO.
 
-![Base after the closing ECO, eleventh run (commit c0ab4d0)](runs/images/eleventh-routed.png)
+![Base after the closing ECO, thirteenth run (commit 4f6449b)](runs/images/thirteenth-routed.png)
 
 ## Status
 
@@ -23,58 +23,61 @@ Each has a test in the bench that failed on the earlier RTL. The transmit
 rate with a backlog and all load in one bank is listed as a miss (below and
 in `signoff/pending`).
 
-The mended RTL went through one `make signoff` from a clean checkout of
-commit c0ab4d0 (the eleventh run, `runs/2026-12-26-eleventh-run.rst`).
-Neither revision of it is signed off.
+Both revisions of the mended RTL are signed off from one `make signoff` at
+commit 4f6449b, the thirteenth run (`runs/2026-12-26-thirteenth-run.rst`).
+Its stages up to detailed routing are those of the eleventh run at commit
+c0ab4d0, whose inputs are the same (stages rerun by content).
 
-- The base reads SIGNOFF FAIL at 135 MHz in that run: setup -1.196 ns at
-  the slow corner on 3 of 31,152 endpoints, the 6 slew pins of the same
-  three nets, and clock slew 208.3 ps at the typical corner on 4 clock pins.
-  The three nets run from an `sg13g2_nor3_2` over about 0.33 pF of wire to
-  the data inputs of one queue bank, which the closing ECO's repair could
-  not see. Every other class passed, among them hold (+0.017 ns at the fast
-  corner), antenna, DRC, LVS, IR drop, equivalence and the bench on both
-  netlists. These misses now stand in `signoff/pending`, so the same result
-  would read SIGNOFF OPEN.
-- The 140 MHz revision reads SIGNOFF FAIL in the same run: round 1 made 383
-  changes within the cap of 1,500 and every other endpoint meets 7.143 ns,
-  but the same three nets miss by up to -1.451 ns, since the round's repair
-  stopped on the incremental router (RSZ-0074) before them, and the clock
-  slew comes with the base, whose clock network a round may not change.
-  Hold (+0.063 ns at the fast corner), antenna, DRC, LVS, IR drop,
-  equivalence and the frozen-base comparison passed. Its misses also stand
-  in `signoff/pending`.
+- The base reads SIGNOFF PASS at 135 MHz: setup +0.081 ns at the slow
+  corner, hold +0.187 / +0.127 / +0.063 ns at slow, typical and fast, clock
+  slew 120.3 ps against 150 ps, no slew, load or fanout miss, DRC, LVS,
+  antenna, equivalence and the bench on both netlists clean.
+- The 140 MHz revision reads SIGNOFF PASS: round 1 made 350 changes on a
+  copy of that base (cap 1,500), setup +0.177 ns at 7.143 ns at the slow
+  corner, hold +0.194 / +0.127 / +0.063 ns, and the frozen-base comparison
+  found no change to ports, logic, clock tree, pins or outline.
 
-The closing ECO now buffers the drivers of nets over their slew limit on
-extracted wires (commit ff28cfc). That step was tried on the eleventh run's
-routed database, where it buffers exactly the three nets, but it has not run
-through a whole flow. The next `make signoff` rebuilds from the closing ECO
-on, since its earlier stages' inputs have not changed.
+The eleventh run's misses (three long NOR3 wires into one queue bank and
+clock pins over the slew limit) are mended in the closing ECO (commits
+ff28cfc, 5ea6ac4 and 0b3e665): it buffers drivers over their slew limit on
+extracted wires, repairs clock pins from 0.15 ns at the slow corner, and
+repairs hold, slew, load, antennas and clock slew again on the extracted
+route, twice at most.
 
-## Release 1.0
+## Releases
+
+Release 1.1 is commit 4f6449b, the mended RTL in both revisions, signed off
+in the thirteenth run. After that run's `make signoff`, `signoff run
+signoff/ptm_eco.toml --release` on the same build gave SIGNOFF PASS with release true
+(1,722 s at 8 checks at a time).
+That `make signoff` ran in a clean clone of 4f6449b, but its build folder
+was a copy of the eleventh run's, so the stages up to detailed routing
+(synthesis to `10_route_detail.odb`) were reused by content rather than run
+again. Their inputs are the same at c0ab4d0 and 4f6449b, and the synthesis
+stamp in the copy was rewritten to its new form (see the run record). A
+`make signoff` of 4f6449b from an empty build folder has not been run.
+Later commits change documents only. Round 1 of release 1.0 runs unchanged
+on the new base, so no ECO script was set aside.
 
 Release 1.0 is commit c9f91fd for the 140 MHz revision, signed off in the
-tenth run (`runs/2026-12-25-tenth-run.rst`): `make signoff` from a clean
-checkout gave SIGNOFF PASS for `ptm-eco`, and `signoff run
-signoff/ptm_eco.toml --release` on the same build gave SIGNOFF PASS with
-release true. That release carries the six RTL defects listed above, which
-the current RTL mends. No release of the mended RTL has been made, since
-neither of its revisions is signed off yet. The ECO scripts and netlist of
-release 1.0 are those of commit c9f91fd, where `make signoff` rebuilds them.
+tenth run (`runs/2026-12-25-tenth-run.rst`) from an empty build folder. It
+carries the six RTL defects listed above, which release 1.1 mends. Its ECO
+scripts and netlist are those of commit c9f91fd, where `make signoff`
+rebuilds them.
 
 ## Targets and results
 
-Sign-off figures come from the eleventh run's `make signoff` at commit
-c0ab4d0 (base: `ptm-base`, ECO: `ptm-eco`), on the mended RTL, unless a row
+Sign-off figures come from the thirteenth run's `make signoff` at commit
+4f6449b (base: `ptm-base`, ECO: `ptm-eco`), on the mended RTL, unless a row
 names another run. Bench figures come from the RTL bench of the current
 commit. The tenth run's figures for release 1.0 stand in its run record.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -1.196 ns in func at the slow corner on 3 of 31,152 endpoints, +1.486 typ, +2.062 fast | missed (pending, fix not yet run) |
-| core clock, ECO | 140 MHz (7.143 ns) | sign-off: setup -1.451 ns in func at the slow corner on the same 3 endpoints (+1.435 typ, +1.972 fast) after round 1 | missed (pending) |
-| hold | 50 ps uncertainty, slow and fast | base sign-off: +0.200 ns slow, +0.079 typ, +0.017 fast in both modes; ECO +0.206 slow, +0.127 typ, +0.063 fast | met |
-| shift mode | scan timing | base sign-off: setup +1.814 ns; hold as above | met |
+| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup +0.081 ns in func at the slow corner, +1.486 typ, +2.062 fast | met |
+| core clock, ECO | 140 MHz (7.143 ns) | sign-off: setup +0.177 ns in func at the slow corner after round 1 (+1.439 typ, +1.974 fast) | met |
+| hold | 50 ps uncertainty, slow and fast | base sign-off: +0.187 ns slow, +0.127 typ, +0.063 fast in both modes; ECO +0.194 slow, +0.127 typ, +0.063 fast | met |
+| shift mode | scan timing | base sign-off: setup +1.789 ns; hold as above | met |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 (bench run workload, load spread over the banks) | met (bench) |
 | client transmit throughput, backlog with all load in one bank | 6,000 cycles per 1,000 | 6,400 / 6,399 on line 0 / line 1 (bench run one_bank); 6,385 to 6,402 over 55 sets of eight services | missed (listed, `signoff/pending` row throughput_one_bank) |
 | receive throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
@@ -84,20 +87,21 @@ commit. The tenth run's figures for release 1.0 stand in its run record.
 | bulk switch | 2,048 cycles | 1,554 | met (bench) |
 | transmit to link-write latency | 9 cycles | 9 | met (bench) |
 | cells | about 31,000; ceiling 62,000 | 51,688 at synthesis (`NUM_SERVICES` = 768) | under the ceiling, above the estimate |
-| utilization | 53% over the L at the floorplan | after routing 72.22% over the L and 54.16% over the core's box (project's target check) | recorded |
+| utilization | 53% over the L at the floorplan | after routing 72.26% over the L and 54.19% over the core's box (project's target check, base) | recorded |
 | outline | fixed at RTL freeze | 3,136.32 x 1,852.20 um, notch 1,568.16 x 926.10 um | frozen at 2ce4885 |
-| coverage | 90% of lines and branches | 99.67% / 98.73% (base sign-off, eleventh run) | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 (base sign-off, eleventh run; the draw moved with the RTL) | met |
+| coverage | 90% of lines and branches | 99.67% / 98.73% (base sign-off) | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (base sign-off; survivors in the mutant survivors record) | met |
+| bench run time | 40 s for all runs | 38.8 s in the base sign-off, beside the 140 MHz round | met, with little room |
 | global routing | no overflow | 0 | met |
-| detailed routing | no violations | 0 (router); sign-off DRC 0 markers | met |
-| antenna | kit rules | 0 nets over the ratio | met |
-| slew, load, fanout | Liberty limits | 6 pins over the slew limit on three nets into `u_queue1_tbl.g_bank[1]`, worst 3.214 ns against 2.507, in both revisions | open (pending, fix not yet run) |
-| clocks | skew and slew limits | clock slew 208.3 ps at the typical corner on 4 pins of `u_qm.u_enq_fifo.g_entry[0]` (limit 150) in both revisions; port skew 0.751 ns in shift (limit 1.2); mean arrival 2.287 ns slow, 1.483 typ, 1.023 fast | slew open (pending) |
+| detailed routing | no violations | 0 (router); sign-off DRC 0 markers, both revisions | met |
+| antenna | kit rules | 0 nets over the ratio, both revisions | met |
+| slew, load, fanout | Liberty limits | no pin over; worst slew 0.537 ns against 0.595 at an SRAM address pin (base) | met |
+| clocks | skew and slew limits | clock slew 120.3 ps typical (limit 150); port skew 0.373 ns func (limit 0.5), 0.765 ns shift (limit 1.2); mean arrival 2.288 ns slow, 1.483 typ, 1.023 fast (base) | met |
 | RTL against netlist | register by register | every register matched (both revisions) | met |
 | LVS | clean | matched (both revisions) | met |
-| static IR drop | 3% per rail | base 0.262% (3.14 mV); ECO 0.271% (3.25 mV) | met |
-| power | workload | base 71.8 mW (clock 31.1 mW); ECO 74.2 mW at 7.143 ns (clock 32.2 mW) | recorded |
-| ECO | at most 1,500 instances | 383 in round 1 (160 added, 64 resized, 159 moved), sign-off's `eco_changes`; the base's own closing ECO at 7.407 ns, not counted, touched 627 cells and then 323 on the extracted route in 2,796 s | within the cap |
+| static IR drop | 3% per rail | base 0.257% (3.09 mV, VDD); ECO 0.267% (3.20 mV, VDD) | met |
+| power | workload | base 71.9 mW (clock 31.1 mW); ECO 74.2 mW at 7.143 ns (clock 32.2 mW) | recorded |
+| ECO | at most 1,500 instances | 350 in round 1 (132 added, 70 resized, 148 moved), sign-off's `eco_changes`; the base's own closing ECO at 7.407 ns, not counted, touched 738 cells, then 420 on the extracted route in two more passes, in 3,395 s | within the cap |
 
 Known weaknesses: the selector's age stamp can alias after a silence of a
 multiple of eight ticks (see the specification's model findings), the
