@@ -90,7 +90,7 @@ commit. The tenth run's figures for release 1.0 stand in its run record.
 | utilization | 53% over the L at the floorplan | after routing 72.26% over the L and 54.19% over the core's box (project's target check, base) | recorded |
 | outline | fixed at RTL freeze | 3,136.32 x 1,852.20 um, notch 1,568.16 x 926.10 um | frozen at 2ce4885 |
 | coverage | 90% of lines and branches | 99.67% / 98.73% (base sign-off) | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (base sign-off; survivors in the mutant survivors record) | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (base sign-off; the survivors and why no test catches them in `runs/2026-12-26-mutant-survivors.rst`) | met |
 | bench run time | 40 s for all runs | 38.8 s in the base sign-off, beside the 140 MHz round | met, with little room |
 | global routing | no overflow | 0 | met |
 | detailed routing | no violations | 0 (router); sign-off DRC 0 markers, both revisions | met |
