@@ -39,6 +39,10 @@ procedures from ``flow/setup.tcl``. ``round1.tcl`` does the following:
   beside its old place instead of far away. A neighbour that moves counts as a
   change. A neighbour with a net that spans more than 150 um stays locked,
   since moving it means routing that whole net again.
+- puts an antenna diode beside any SRAM input or any gate driven by an SRAM
+  that repair left without one within reach (``flow/diodes.tcl``), after each
+  repair and before legalizing, so that a buffer added on such a net is
+  covered as in the base
 - gives a resized cell that legalizing still moved more than 10 um its old
   size back and leaves it alone, puts every cell back where repair left it,
   and repairs and legalizes again, up to three passes. Such a cell sits in a
@@ -176,6 +180,10 @@ The summary holds these figures. Slack is in ns at clk 7.143 ns.
      - farthest that legalizing moved a resized cell in the last pass
    * - ``router_violations``, ``antenna_nets``
      - what the router and antenna repair left
+   * - ``macro_diodes_added``, ``macro_diode_targets``, ``macro_diode_misses``, ``macro_diode_farthest_um``
+     - diodes added beside SRAM inputs and SRAM-driven gates; the SRAM inputs
+       and driven gates; those with no diode within reach (30 um of an SRAM
+       pin, 20 um of a gate); the farthest nearest diode
    * - ``repair_design_stops``
      - ``repair_design`` calls ended by a global route that misses pins of
        its net (RSZ-0074); the repair on the extracted route finds what they

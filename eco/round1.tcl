@@ -1,5 +1,6 @@
 # PTM timing ECO, round 1
 source flow/setup.tcl
+source flow/diodes.tcl
 
 # Round inputs
 foreach name {ECO_IN ECO_OUT ECO_BUDGET} {
@@ -436,8 +437,11 @@ proc placed_locations {} {
     return $places
 }
 set reverted {}
+set diodes_added 0
 for {set pass 1} {$pass <= 3} {incr pass} {
     repair_all
+    # Diodes for any SRAM pin or SRAM-driven gate that repair left without one
+    incr diodes_added [guard_macro_pins]
     set repaired [placed_locations]
     legalize_in_rows
     set far {}
@@ -673,6 +677,7 @@ if {[tcl::mathfunc::min {*}[dict values $routed]] < 0.0 || $electrical_routed > 
     repair_hold_in_budget
     foreach inst $clock_cells { $inst setDoNotTouch 0 }
     foreach net $clock_nets { $net setDoNotTouch 0 }
+    incr diodes_added [guard_macro_pins]
     legalize_in_rows
     check_budget "routed repair"
     set repaired [changed_nets $routed_pins $routed_state]
@@ -748,6 +753,11 @@ dict set summary nets_rerouted $nets_rerouted
 dict set summary router_violations $router_violations
 dict set summary antenna_nets_before_repair $antenna_before
 dict set summary antenna_nets $antenna_nets
+lassign [macro_diode_misses] diode_targets diode_misses diode_farthest
+dict set summary macro_diodes_added $diodes_added
+dict set summary macro_diode_targets $diode_targets
+dict set summary macro_diode_misses $diode_misses
+dict set summary macro_diode_farthest_um [format %.1f $diode_farthest]
 dict set summary fixed_changes [llength $broken]
 dict set summary repair_design_stops $repair_design_stops
 dict set summary route_seconds $route_seconds

@@ -1,5 +1,6 @@
 # PTM timing ECO on the routed database
 source flow/setup.tcl
+source flow/diodes.tcl
 open_stage_corners $build_dir/10_route_detail.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -316,6 +317,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 
+# Diodes for any SRAM pin or SRAM-driven gate that repair left without one
+set diodes_added [guard_macro_pins]
+
 # Lock the cells that repair left alone, except those within 10 um across and one row up or down of
 # a new or resized cell, so that legalizing moves new and resized cells and makes room among their
 # neighbours. With every other cell locked, the seventh run's legalizing moved a resized gate
@@ -551,6 +555,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin -max_utilization 85
     set_dont_use $hold_cells
+    incr diodes_added [guard_macro_pins]
     legalize_near_changes $second_state
     set pass_cells 0
     foreach inst [$block getInsts] {
@@ -592,6 +597,7 @@ if {[file exists $reports_dir/11_eco_drc.rpt]} {
     close $handle
 }
 set antenna_nets [check_antennas -report_file $reports_dir/11_eco_antennas.txt]
+lassign [macro_diode_misses] diode_targets diode_misses diode_farthest
 
 set handle [open $reports_dir/11_eco_summary.txt w]
 puts $handle [format "before setup_slow %.3f hold_slow %.3f hold_fast %.3f" {*}$before]
@@ -627,6 +633,10 @@ puts $handle "router_violations $violations"
 puts $handle "antenna_nets_before_repair $antenna_before"
 puts $handle "antenna_rounds $antenna_rounds"
 puts $handle "antenna_nets $antenna_nets"
+puts $handle "macro_diodes_added $diodes_added"
+puts $handle "macro_diode_targets $diode_targets"
+puts $handle "macro_diode_misses $diode_misses"
+puts $handle [format "macro_diode_farthest_um %.1f" $diode_farthest]
 close $handle
 puts "eco: [string trim [exec cat $reports_dir/11_eco_summary.txt]]"
 write_db $build_dir/11_eco.odb

@@ -91,7 +91,7 @@ $(PTM_BUILD)/4_pdn.odb: $(PTM_BUILD)/.pdn.hash
 	$(call run_openroad,pdn)
 
 # Placement
-$(PTM_BUILD)/.place_global.hash: $(PTM_BUILD)/.pdn.hash flow/place_global.tcl flow/timing.tcl flow/setup.tcl constraints/func.sdc FORCE | $(PTM_BUILD)/4_pdn.odb
+$(PTM_BUILD)/.place_global.hash: $(PTM_BUILD)/.pdn.hash flow/place_global.tcl flow/diodes.tcl flow/timing.tcl flow/setup.tcl constraints/func.sdc FORCE | $(PTM_BUILD)/4_pdn.odb
 	$(stamp)
 $(PTM_BUILD)/5_place_global.odb: $(PTM_BUILD)/.place_global.hash
 	$(call run_openroad,place_global)
@@ -116,7 +116,7 @@ $(PTM_BUILD)/8_cts.odb: $(PTM_BUILD)/.cts.hash
 	$(call report_timing,8_cts,CLOCK_TREE=1)
 
 # Routing
-$(PTM_BUILD)/.route_global.hash: $(PTM_BUILD)/.cts.hash flow/route_global.tcl flow/timing.tcl flow/setup.tcl constraints/func.sdc FORCE | $(PTM_BUILD)/8_cts.odb
+$(PTM_BUILD)/.route_global.hash: $(PTM_BUILD)/.cts.hash flow/route_global.tcl flow/diodes.tcl flow/timing.tcl flow/setup.tcl constraints/func.sdc FORCE | $(PTM_BUILD)/8_cts.odb
 	$(stamp)
 $(PTM_BUILD)/9_route_global.odb: $(PTM_BUILD)/.route_global.hash
 	$(call run_openroad,route_global)
@@ -128,7 +128,7 @@ $(PTM_BUILD)/10_route_detail.odb: $(PTM_BUILD)/.route_detail.hash
 	$(call run_openroad,route_detail)
 
 # Timing ECO on the routed database
-$(PTM_BUILD)/.eco.hash: $(PTM_BUILD)/.route_detail.hash flow/eco.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc FORCE | $(PTM_BUILD)/10_route_detail.odb
+$(PTM_BUILD)/.eco.hash: $(PTM_BUILD)/.route_detail.hash flow/eco.tcl flow/diodes.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc FORCE | $(PTM_BUILD)/10_route_detail.odb
 	$(stamp)
 $(PTM_BUILD)/11_eco.odb: $(PTM_BUILD)/.eco.hash
 	$(call run_openroad,eco)

@@ -14,6 +14,13 @@ buffer_ports -buffer_cell sg13g2_buf_4
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# Antenna diodes in front of the SRAMs' inputs (flow/diodes.tcl), fixed (FIRM) in the third row past the
+# halo and beyond, so that the placer works round them. The first two rows stay free for the read
+# registers below. The clock inputs get theirs after the tree, in global routing, since the tree
+# builder would leave a diode on the clock's root net.
+source flow/diodes.tcl
+set pin_diodes [guard_macro_pins FIRM 2 pin {*CLK}]
+
 # Place, timing driven and routability aware
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 

@@ -1,5 +1,6 @@
 # PTM global routing
 source flow/setup.tcl
+source flow/diodes.tcl
 open_stage_corners $build_dir/8_cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -47,8 +48,13 @@ set_dont_use $hold_cells
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+
+# Diodes at the SRAMs' pins and beside the gates that SRAMs drive, after the last repair that adds
+# cells and before legalizing, so that the incremental router wires them in
+set diodes_added [guard_macro_pins]
 detailed_placement
 check_placement -verbose
+lassign [macro_diode_misses] diode_targets diode_misses diode_farthest
 global_connect
 file delete -force $reports_dir/9_route_global_congestion_repaired.rpt
 global_route -end_incremental -congestion_report_file $reports_dir/9_route_global_congestion_repaired.rpt
@@ -77,6 +83,10 @@ set report $reports_dir/9_route_global_summary.txt
 set handle [open $report w]
 puts $handle "overflow $overflow"
 puts $handle "congested_edges_after_repair $repaired_congestion"
+puts $handle "macro_diodes_added $diodes_added"
+puts $handle "macro_diode_targets $diode_targets"
+puts $handle "macro_diode_misses $diode_misses"
+puts $handle [format "macro_diode_farthest_um %.1f" $diode_farthest]
 puts $handle [format "before_repair setup_slow %.3f hold_slow %.3f hold_fast %.3f" {*}$before_repair]
 foreach corner {slow fast} {
     puts $handle "setup_slack_$corner [format %.3f [corner_slack $corner max]]"
