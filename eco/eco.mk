@@ -23,7 +23,7 @@ $(ECO_BUILD)/round0.odb: $(ECO_BUILD)/.round0.hash
 
 # One rule for each round, on the database of the round before
 define eco_round
-$(ECO_BUILD)/.$(1).hash: $(ECO_BUILD)/.$(2).hash eco/$(1).tcl flow/diodes.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc FORCE | $(ECO_BUILD)/$(2).odb
+$(ECO_BUILD)/.$(1).hash: $(ECO_BUILD)/.$(2).hash eco/$(1).tcl flow/diodes.tcl flow/diodes_eco.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc FORCE | $(ECO_BUILD)/$(2).odb
 	$$(stamp)
 $(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/.$(1).hash
 	@echo "eco: $(1)"

@@ -1,6 +1,7 @@
 # PTM timing ECO, round 1
 source flow/setup.tcl
 source flow/diodes.tcl
+source flow/diodes_eco.tcl
 
 # Round inputs
 foreach name {ECO_IN ECO_OUT ECO_BUDGET} {
@@ -440,7 +441,9 @@ set reverted {}
 set diodes_added 0
 for {set pass 1} {$pass <= 3} {incr pass} {
     repair_all
-    # Diodes for any SRAM pin or SRAM-driven gate that repair left without one
+    # Diodes for any SRAM pin or SRAM-driven gate that repair left without one, after moving
+    # those that repair left guarding nothing
+    rehome_macro_diodes [macro_diode_targets]
     incr diodes_added [guard_macro_pins]
     set repaired [placed_locations]
     legalize_in_rows
@@ -677,6 +680,7 @@ if {[tcl::mathfunc::min {*}[dict values $routed]] < 0.0 || $electrical_routed > 
     repair_hold_in_budget
     foreach inst $clock_cells { $inst setDoNotTouch 0 }
     foreach net $clock_nets { $net setDoNotTouch 0 }
+    rehome_macro_diodes [macro_diode_targets]
     incr diodes_added [guard_macro_pins]
     legalize_in_rows
     check_budget "routed repair"

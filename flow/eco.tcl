@@ -1,6 +1,7 @@
 # PTM timing ECO on the routed database
 source flow/setup.tcl
 source flow/diodes.tcl
+source flow/diodes_eco.tcl
 open_stage_corners $build_dir/10_route_detail.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -317,7 +318,54 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 
-# Diodes for any SRAM pin or SRAM-driven gate that repair left without one
+# Put each new delay cell among its loads. Hold repair puts a delay cell at the driver, and its new
+# net has no parasitics in this session, so repair times the delay cell as if it drove no wire;
+# left at the driver of a long net, a sg13g2_dlygate4sd3_1 reads over 1.5 ns at the slow corner
+# once routed. Among its loads the delay cell drives short wires and the driver the long one, as
+# repair assumed. A chain of delay cells moves link by link, so the moves repeat until none is left.
+proc hold_cells_to_loads {state} {
+    global hold_cells
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    for {set round 1} {$round <= 6} {incr round} {
+    set moved_now 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $state [$inst getName]]} continue
+        set master [$inst getMaster]
+        set is_hold 0
+        foreach pattern $hold_cells { if {[string match $pattern [$master getName]]} { set is_hold 1 } }
+        if {!$is_hold} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load getInst] eq $inst || ![$load isInputSignal]} continue
+                set box [$load getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {![llength $xs]} continue
+        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lassign [$inst getLocation] x y
+        if {abs($cx - $x) + abs($cy - $y) <= 50 * $dbu} continue
+        $inst setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+        incr moved_now
+    }
+    incr moved $moved_now
+    if {!$moved_now} break
+    }
+    puts "eco: $moved new delay cells moved among their loads"
+    return $moved
+}
+set hold_cells_moved [hold_cells_to_loads $state]
+
+# Diodes for any SRAM pin or SRAM-driven gate that repair left without one, after moving those
+# that repair left guarding nothing
+rehome_macro_diodes [macro_diode_targets]
 set diodes_added [guard_macro_pins]
 
 # Lock the cells that repair left alone, except those within 10 um across and one row up or down of
@@ -408,6 +456,9 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $filler_cells && [changed_cell $state $inst]} { incr touched_cells }
 }
 set touched [touched_nets $state]
+# with the nets whose diodes were moved or taken out
+dict for {name net} $::diode_touched_nets { if {$net ni $touched} { lappend touched $net } }
+set ::diode_touched_nets [dict create]
 puts "eco: $touched_cells cells added, resized or moved, [llength $touched] nets touched"
 set unwired [take_wires_off $touched]
 global_connect
@@ -555,13 +606,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin -max_utilization 85
     set_dont_use $hold_cells
+    incr hold_cells_moved [hold_cells_to_loads $second_state]
+    rehome_macro_diodes [macro_diode_targets]
     incr diodes_added [guard_macro_pins]
     legalize_near_changes $second_state
     set pass_cells 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $filler_cells && [changed_cell $second_state $inst]} { incr pass_cells }
     }
-    set pass_nets [take_wires_off [touched_nets $second_state]]
+    set pass_touched [touched_nets $second_state]
+    dict for {name net} $::diode_touched_nets { if {$net ni $pass_touched} { lappend pass_touched $net } }
+    set ::diode_touched_nets [dict create]
+    set pass_nets [take_wires_off $pass_touched]
     incr second_cells $pass_cells
     incr second_nets $pass_nets
     global_connect
@@ -634,6 +690,7 @@ puts $handle "antenna_nets_before_repair $antenna_before"
 puts $handle "antenna_rounds $antenna_rounds"
 puts $handle "antenna_nets $antenna_nets"
 puts $handle "macro_diodes_added $diodes_added"
+puts $handle "hold_cells_moved $hold_cells_moved"
 puts $handle "macro_diode_targets $diode_targets"
 puts $handle "macro_diode_misses $diode_misses"
 puts $handle [format "macro_diode_farthest_um %.1f" $diode_farthest]
