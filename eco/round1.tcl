@@ -442,9 +442,12 @@ set diodes_added 0
 for {set pass 1} {$pass <= 3} {incr pass} {
     repair_all
     # Diodes for any SRAM pin or SRAM-driven gate that repair left without one, after moving
-    # those that repair left guarding nothing
+    # those that repair left guarding nothing. The clock nets are let go meanwhile, since an SRAM's
+    # clock input and its diode are on one.
+    foreach net $clock_nets { $net setDoNotTouch 0 }
     rehome_macro_diodes [macro_diode_targets]
     incr diodes_added [guard_macro_pins]
+    foreach net $clock_nets { $net setDoNotTouch 1 }
     set repaired [placed_locations]
     legalize_in_rows
     set far {}
