@@ -12,10 +12,12 @@
 # or a report that can't be read.
 set -uo pipefail
 
-gds=$1
 top=$2
-work=$3
 threads=${4:-2}
+mkdir -p "$3"
+# KLayout reads a relative report path from the GDS's folder, so every path is made absolute
+gds=$(realpath -m "$1")
+work=$(realpath "$3")
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$work"
 rm -f "$work/antenna.lyrdb" "$work/antenna.log"

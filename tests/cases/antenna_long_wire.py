@@ -1,4 +1,4 @@
-# expect: FAIL antenna_gds
+# expect: FAIL antenna_gds: 2 gates over the ratio
 # A bad GDS for the antenna check: one queue SRAM with a 250 um Metal2 wire from its A_ADDR[4] pin
 # and no diode, about 65 um2 of metal against the pin's 0.2 um2 of gate, over the ratio of 200.
 # A_ADDR[5] gets a 5 um stub, which stays under it. Run by KLayout with -rd sram_gds=... -rd
