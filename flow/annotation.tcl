@@ -24,15 +24,22 @@ proc unannotated_loaded_drivers {} {
     if {!$found} { return "" }
     set loaded 0
     foreach name $names {
+        # A name that can't be found counts as loaded; a pin found without a net has no load
+        set found 0
         set net NULL
         set bterm [$block findBTerm $name]
         if {$bterm ne "NULL"} {
+            set found 1
             set net [$bterm getNet]
         } elseif {[regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
             set inst [$block findInst $inst_name]
-            if {$inst ne "NULL"} { set net [[$inst findITerm $term_name] getNet] }
+            if {$inst ne "NULL" && [$inst findITerm $term_name] ne "NULL"} {
+                set found 1
+                set net [[$inst findITerm $term_name] getNet]
+            }
         }
-        if {$net eq "NULL"} { incr loaded; continue }
+        if {!$found} { incr loaded; continue }
+        if {$net eq "NULL"} continue
         set loads 0
         foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
         foreach other [$net getBTerms] { if {[$other getIoType] eq "OUTPUT"} { incr loads } }
