@@ -11,7 +11,10 @@ its ports is given in the PTM interface document.
 The figures below are those of release 1.0 (commit c9f91fd, the tenth run).
 The current RTL changes the logic behind the same ports (see the
 specification's changes after the freeze) and was signed off in the
-thirteenth run (commit 4f6449b). Its views are built by ``make signoff`` in
+thirteenth run (commit 4f6449b), whose GDS breaks the kit's antenna rule on
+three SRAM address nets once the SRAMs' own wiring is counted. Later commits
+add antenna diodes at the SRAM edges; their layout is not yet signed off
+(fourteenth run). Its views are built by ``make signoff`` in
 ``build/ptm/handoff`` and ``build/ptm-eco/handoff``, and its sign-off
 figures are in the README's targets table. The figures in this document
 were not measured again on it.

@@ -594,9 +594,14 @@ base, and the ECO rounds run again from it.
 Release 1.0 froze the base at the stage inputs of commit bae6a5d, the RTL of
 7186b90 (PTM run records, ninth and tenth runs). The RTL has changed since
 (see the changes after the freeze above), so that base no longer describes
-the design. The base of the current RTL is frozen at the stage inputs of
+the design. The base of the current RTL was frozen at the stage inputs of
 commit 4f6449b, signed off in the thirteenth run together with the 140 MHz
-revision built on it (PTM run records, twelfth and thirteenth runs).
+revision built on it (PTM run records, twelfth and thirteenth runs). The
+flow has changed since: it puts antenna diodes at the SRAM edges, since that
+base's GDS breaks the kit's antenna rule on three SRAM address nets once the
+SRAMs' own wiring is counted. The base that ``make`` now builds from the
+current stage inputs is not yet signed off (PTM run records, fourteenth
+run), so no base is frozen for the current flow.
 
 Decisions
 ---------

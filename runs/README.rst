@@ -7,9 +7,9 @@ tree. Hold is not repaired before the tree. Records of the runs that decided
 something are beside this table.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in
 ``make signoff``, and it holds the figures of the latest sign-off run of each
-revision, both from the thirteenth run's ``make signoff`` (commit 4f6449b),
-in which both revisions passed. Release 1.0's figures are those of the file
-at commit c9f91fd.
+revision, both from the fourteenth run (stage inputs of 90297a6 to 0542748),
+in which the base failed setup and slew and the 140 MHz revision passed. Release 1.1's figures
+are those of the file at commit 4f6449b, release 1.0's at commit c9f91fd.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +289,18 @@ at commit c9f91fd.
      - 0 router violations; sign-off 0 markers in both
      - 1,952,166 base, 1,955,138 ECO (sign-off's cell area)
      - thirteenth-run
+   * - fourteenth run (whole flow from an empty build folder, diodes at the
+       SRAM edges)
+     - 90297a6 to 0542748
+     - closing ECO (started twice, the first stopped after its first repair
+       pass at -1.883 ns), sign-off of the base (SIGNOFF FAIL ``ptm-base``:
+       slack, electrical), antenna check of the base's GDS (pass), round 1
+       and sign-off of the 140 MHz revision (SIGNOFF PASS ``ptm-eco``), antenna
+       check of its GDS (pass)
+     - -0.817 base sign-off (flow -0.966 / -1.230); +0.052 ECO sign-off at 7.143
+     - -9.800 (flow, base at 7.407)
+     - +0.042 fast base, +0.068 fast ECO (sign-off)
+     - 0
+     - 0 router violations; sign-off 0 markers (base)
+     - 1,965,030 base, 1,968,428 ECO (sign-off's cell area)
+     - fourteenth-run

@@ -7,7 +7,7 @@ built in IHP SG13G2 as one flat block with 16 SRAM macros on an L-shaped
 outline around the packet buffer, for a 135 MHz core clock in the base
 revision and 140 MHz after a timing ECO.
 
-![Base after the closing ECO, thirteenth run (commit 4f6449b)](runs/images/thirteenth-routed.png)
+![Base after the closing ECO, fourteenth run (commits 90297a6 to 819d236)](runs/images/fourteenth-routed.png)
 
 ## Status
 
@@ -23,41 +23,52 @@ Each has a test in the bench that failed on the earlier RTL. The transmit
 rate with a backlog and all load in one bank is listed as a miss (below and
 in `signoff/pending`).
 
-Both revisions of the mended RTL are signed off from one `make signoff` at
-commit 4f6449b, the thirteenth run (`runs/2026-12-26-thirteenth-run.rst`).
-Its stages up to detailed routing are those of the eleventh run at commit
-c0ab4d0, whose inputs are the same (stages rerun by content).
+The layout now carries antenna diodes at the SRAM edges (below). Its first
+full run, the fourteenth (`runs/2026-12-27-fourteenth-run.rst`), is one
+`make signoff` from an empty build folder at the stage inputs of commits
+90297a6 to 0542748 (the closing ECO once started again at 69e20c9, round 1
+at 0542748 after it stopped on a dont_touch clock net). Its base is not
+signed off; its 140 MHz revision is:
 
-- The base reads SIGNOFF PASS at 135 MHz: setup +0.081 ns at the slow
-  corner, hold +0.187 / +0.127 / +0.063 ns at slow, typical and fast, clock
-  slew 120.3 ps against 150 ps, no slew, load or fanout miss, DRC, LVS,
-  antenna, equivalence and the bench on both netlists clean.
-- The 140 MHz revision reads SIGNOFF PASS: round 1 made 350 changes on a
-  copy of that base (cap 1,500), setup +0.177 ns at 7.143 ns at the slow
-  corner, hold +0.194 / +0.127 / +0.063 ns, and the frozen-base comparison
-  found no change to ports, logic, clock tree, pins or outline.
+- The project's antenna check of the base's GDS passes: no gate over any
+  cumulative rule (the deck ran 2,559 s). Sign-off's own antenna check
+  passes too.
+- The base reads SIGNOFF FAIL at 135 MHz, on two checks of 29: setup
+  -0.817 ns at the slow corner on 26 of 31,152 endpoints, all SRAM inputs
+  (bit-mask and memory-enable pins of three queue and service banks, behind
+  delay cells that the closing ECO's hold repair put at the drivers of long
+  nets), and 3 SRAM bit-mask pins at 0.5963 ns of slew against 0.5952. Hold
+  +0.239 / +0.127 / +0.042 ns, clock slew 127.8 ps, DRC, LVS, equivalence,
+  the bench on both netlists, coverage and mutants pass; IR drop 0.247%,
+  power 72.0 mW. Both misses are rows of `signoff/pending`.
+- The 140 MHz revision reads SIGNOFF PASS (30 checks): round 1 made 376
+  changes by sign-off's count (cap 1,500) on a copy of that base, setup
+  +0.052 ns at 7.143 ns at the slow corner, hold +0.239 / +0.135 / +0.068
+  ns, no slew, load or fanout miss, and the frozen-base comparison found no
+  change. The project's antenna check of its GDS passes too (2,377 s). It
+  was not run with `--release`.
 
-The eleventh run's misses (three long NOR3 wires into one queue bank and
-clock pins over the slew limit) are mended in the closing ECO (commits
-ff28cfc, 5ea6ac4 and 0b3e665): it buffers drivers over their slew limit on
-extracted wires, repairs clock pins from 0.15 ns at the slow corner, and
-repairs hold, slew, load, antennas and clock slew again on the extracted
-route, twice at most.
+The thirteenth run's layout (release 1.1, below) read SIGNOFF PASS in both
+revisions, but a measurement of its GDS with the SRAMs' own wiring and
+gates counted found three SRAM address nets over the kit's antenna ratio,
+241 to 264 against 200; the project's check did not run on that GDS.
 
 ## Releases
 
 Release 1.1 is commit 4f6449b, the mended RTL in both revisions, signed off
-in the thirteenth run. After that run's `make signoff`, `signoff run
-signoff/ptm_eco.toml --release` on the same build gave SIGNOFF PASS with release true
-(1,722 s at 8 checks at a time).
+in the thirteenth run. Its GDS breaks the kit's antenna rule on three SRAM
+address nets when the SRAMs' wiring is counted (Status, above), which that
+sign-off did not see; no later commit is a release. After that run's
+`make signoff`, `signoff run signoff/ptm_eco.toml --release` on the same
+build gave SIGNOFF PASS with release true (1,722 s at 8 checks at a time).
 That `make signoff` ran in a clean clone of 4f6449b, but its build folder
 was a copy of the eleventh run's, so the stages up to detailed routing
 (synthesis to `10_route_detail.odb`) were reused by content rather than run
 again. Their inputs are the same at c0ab4d0 and 4f6449b, and the synthesis
 stamp in the copy was rewritten to its new form (see the run record). A
 `make signoff` of 4f6449b from an empty build folder has not been run.
-Later commits change documents only. Round 1 of release 1.0 runs unchanged
-on the new base, so no ECO script was set aside.
+Later commits change the flow and the 140 MHz round (antenna diodes);
+release 1.1's scripts are those of commit 4f6449b.
 
 Release 1.0 is commit c9f91fd for the 140 MHz revision, signed off in the
 tenth run (`runs/2026-12-25-tenth-run.rst`) from an empty build folder. It
@@ -67,17 +78,18 @@ rebuilds them.
 
 ## Targets and results
 
-Sign-off figures come from the thirteenth run's `make signoff` at commit
-4f6449b (base: `ptm-base`, ECO: `ptm-eco`), on the mended RTL, unless a row
-names another run. Bench figures come from the RTL bench of the current
+Sign-off figures come from the fourteenth run's `make signoff` at the stage
+inputs of commits 90297a6 to 0542748 (base: `ptm-base`, ECO: `ptm-eco`), the
+first layout with diodes at the SRAM edges, unless a row names another run;
+the thirteenth run's figures (release 1.1) stand in its run record. Bench figures come from the RTL bench of the current
 commit. The tenth run's figures for release 1.0 stand in its run record.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup +0.081 ns in func at the slow corner, +1.486 typ, +2.062 fast | met |
-| core clock, ECO | 140 MHz (7.143 ns) | sign-off: setup +0.177 ns in func at the slow corner after round 1 (+1.439 typ, +1.974 fast) | met |
-| hold | 50 ps uncertainty, slow and fast | base sign-off: +0.187 ns slow, +0.127 typ, +0.063 fast in both modes; ECO +0.194 slow, +0.127 typ, +0.063 fast | met |
-| shift mode | scan timing | base sign-off: setup +1.789 ns; hold as above | met |
+| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -0.817 ns in func at the slow corner on 26 of 31,152 endpoints, all SRAM inputs behind the closing ECO's delay cells (6.217 ns in all); +1.487 typ, +2.067 fast | missed (listed, `signoff/pending`) |
+| core clock, ECO | 140 MHz (7.143 ns) | sign-off: setup +0.052 ns in func at the slow corner after round 1 (+1.368 typ, +1.948 fast) | met |
+| hold | 50 ps uncertainty, slow and fast | base sign-off: +0.239 ns slow, +0.127 typ, +0.042 fast in both modes; ECO +0.239 slow, +0.135 typ, +0.068 fast | met |
+| shift mode | scan timing | base sign-off: setup +1.772 ns; hold as above | met |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 (bench run workload, load spread over the banks) | met (bench) |
 | client transmit throughput, backlog with all load in one bank | 6,000 cycles per 1,000 | 6,400 / 6,399 on line 0 / line 1 (bench run one_bank); 6,385 to 6,402 over 55 sets of eight services | missed (listed, `signoff/pending` row throughput_one_bank) |
 | receive throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
@@ -87,21 +99,21 @@ commit. The tenth run's figures for release 1.0 stand in its run record.
 | bulk switch | 2,048 cycles | 1,554 | met (bench) |
 | transmit to link-write latency | 9 cycles | 9 | met (bench) |
 | cells | about 31,000; ceiling 62,000 | 51,688 at synthesis (`NUM_SERVICES` = 768) | under the ceiling, above the estimate |
-| utilization | 53% over the L at the floorplan | after routing 72.26% over the L and 54.19% over the core's box (project's target check, base) | recorded |
+| utilization | 53% over the L at the floorplan | after routing 72.56% over the L and 54.42% over the core's box (project's target check, base) | recorded |
 | outline | fixed at RTL freeze | 3,136.32 x 1,852.20 um, notch 1,568.16 x 926.10 um | frozen at 2ce4885 |
 | coverage | 90% of lines and branches | 99.67% / 98.73% (base sign-off) | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (base sign-off; the survivors and why no test catches them in `runs/2026-12-26-mutant-survivors.rst`) | met |
-| bench run time | 40 s for all runs | 38.8 s in the base sign-off, beside the 140 MHz round | met, with little room |
+| bench run time | 40 s for all runs | 38.8 s in the thirteenth run's base sign-off, beside the 140 MHz round; not read in the fourteenth | met, with little room |
 | global routing | no overflow | 0 | met |
 | detailed routing | no violations | 0 (router); sign-off DRC 0 markers, both revisions | met |
-| antenna | kit rules | 0 nets over the ratio, both revisions | met |
-| slew, load, fanout | Liberty limits | no pin over; worst slew 0.537 ns against 0.595 at an SRAM address pin (base) | met |
-| clocks | skew and slew limits | clock slew 120.3 ps typical (limit 150); port skew 0.373 ns func (limit 0.5), 0.765 ns shift (limit 1.2); mean arrival 2.288 ns slow, 1.483 typ, 1.023 fast (base) | met |
+| antenna | kit rules | sign-off: 0 nets over the ratio, both revisions; the project's check of the GDS with the SRAMs' wiring: no gate over the ratio, both revisions | met |
+| slew, load, fanout | Liberty limits | base: 3 SRAM bit-mask pins of `u_svc_tbl.g_bank[2]` at 0.5963 ns against 0.5952 at the slow corner, no load or fanout miss | missed (listed, `signoff/pending`) |
+| clocks | skew and slew limits | clock slew 127.8 ps typical (limit 150); port skew 0.331 ns func (limit 0.5), 0.547 ns shift (limit 1.2); mean arrival 2.127 ns slow, 1.381 typ, 0.954 fast (base) | met |
 | RTL against netlist | register by register | every register matched (both revisions) | met |
 | LVS | clean | matched (both revisions) | met |
-| static IR drop | 3% per rail | base 0.257% (3.09 mV, VDD); ECO 0.267% (3.20 mV, VDD) | met |
-| power | workload | base 71.9 mW (clock 31.1 mW); ECO 74.2 mW at 7.143 ns (clock 32.2 mW) | recorded |
-| ECO | at most 1,500 instances | 350 in round 1 (132 added, 70 resized, 148 moved), sign-off's `eco_changes`; the base's own closing ECO at 7.407 ns, not counted, touched 738 cells, then 420 on the extracted route in two more passes, in 3,395 s | within the cap |
+| static IR drop | 3% per rail | base 0.247% (2.96 mV); ECO 0.256% (3.07 mV) | met |
+| power | workload | base 72.0 mW (clock 31.4 mW); ECO 74.3 mW at 7.143 ns (clock 32.4 mW) | recorded |
+| ECO | at most 1,500 instances | 376 in round 1, sign-off's `eco_changes` (the round's own count: 194 added, 15 removed, 97 resized, 120 moved); the base's own closing ECO at 7.407 ns, not counted, touched 1,421 cells, then 937 on the extracted route in two more passes, in 5,711 s | within the cap |
 
 Known weaknesses: the selector's age stamp can alias after a silence of a
 multiple of eight ticks (see the specification's model findings), the
@@ -110,13 +122,24 @@ requirement (row above), and after a 1:1 group returns to working before its
 old queue has drained, new descriptors for that queue are dropped as full
 until the out-of-date frames are freed (PTM interface, Binding).
 
-The project's strict antenna check of the GDS was removed (seventh run). It ran an edited
-copy of the kit's antenna deck with a rule that the kit does not have (a diode
-never excuses a net), so it was a home-made copy of a sign-off check, and its
-premise did not hold: the kit's SRAM LEFs give `ANTENNAGATEAREA` and
-`ANTENNAMAXAREACAR` on their pins, so the router's antenna check and repair
-and sign-off's antenna check see the gates behind them. For the same reason
-global routing no longer puts a diode at every SRAM pin.
+Antennas at the SRAM edges: the router's `check_antennas` and sign-off's
+antenna check read each SRAM pin through the SRAM's abstract, the gate area
+and a figure for the SRAM's own wire, not the metal and gates inside the
+SRAM, and they read an SRAM output as a driver joined on every layer. In the
+GDS the SRAM's own wire adds up to 70 to the ratio of 200, and an output's
+diffusion joins a net only through the SRAM's wiring. So the flow puts an
+`sg13g2_antennanp` in front of every SRAM input (fixed before global
+placement, from the third row past the halo) and beside every gate that an
+SRAM output drives (in global routing), the closing ECO and the 140 MHz
+round add one wherever a repair leaves such a pin or gate without, and move
+or remove diodes that repair leaves guarding nothing (`flow/diodes.tcl`,
+`flow/diodes_eco.tcl`). The project's antenna check of the GDS
+(`make check-antenna`, `scripts/check_antenna.sh`) runs a run-time copy of
+the kit's antenna deck in which a driver's or diode's diffusion protects a
+gate only from the metal layer that joins it, and fails on any gate over a
+cumulative rule; it stands in for sign-off here, and `signoff/pending` lists
+the gap as a `tool:` row (antenna_sram_wiring). Its bad case, one SRAM with
+a 250 um wire on an address pin, runs in CI.
 
 The design is one flat level, so there is no flat-timing script across a
 hierarchy.
@@ -131,14 +154,15 @@ It runs `signoff run signoff/ptm.toml --only lock,design,bench,coverage,mutants`
 flow through placement (failing on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, and the floorplan check, each
-check also on a bad input that it must reject, and the netlist bench's bad
-inputs.
+check also on a bad input that it must reject, the netlist bench's bad
+inputs and the antenna check's bad case.
 
 | command | what it does |
 |---|---|
 | `make synth` ... `make place` | flow stages, each saving a checkpoint in `build/ptm/` |
 | `make scan_stitch`, `make cts`, `make route_global`, `make route_detail`, `make eco`, `make route` | scan chains, clock tree, routing, the timing ECO and the final database, netlist, parasitics and GDS |
-| `make signoff` | rebuilds the base to GDS, then runs two branches side by side, each logged in `build/signoff/logs/`: `signoff run` with `--record` on the base and the project's own checks (targets, feed points, scan shift and four-state reset simulations, hand-off views), each also on a bad input; and the 140 MHz round, its `signoff run` and checks |
+| `make signoff` | rebuilds the base to GDS, then runs three branches side by side, each logged in `build/signoff/logs/`: `signoff run` with `--record` on the base and the project's own checks (targets, feed points, scan shift and four-state reset simulations, hand-off views), each also on a bad input; the antenna check of the base's GDS and its bad case; and the 140 MHz round, its `signoff run` beside its antenna check, and its checks |
+| `make check-antenna`, `make check-antenna-bad` | the antenna check of `build/ptm/final.gds` (or of the 140 MHz revision's with `FINAL_DIR=build/ptm-eco`), over half an hour, and of its bad case |
 | `make eco-start` | times the final database at 7.143 ns and lists the misses by unit and the ten worst paths |
 | `make eco-rounds`, `make eco-finish` | the 140 MHz revision: timing ECO rounds on a copy of the base's final database, then its final views in `build/ptm-eco/` (see `eco/README.rst`) |
 | `make eco-signoff`, `make eco-signoff-checks` | `signoff run signoff/ptm_eco.toml --record` on the 140 MHz revision, then the project's checks and hand-off views on it |
