@@ -56,9 +56,9 @@ gates counted found three SRAM address nets over the kit's antenna ratio,
 ## Releases
 
 Release 1.1 is commit 4f6449b, the mended RTL in both revisions, signed off
-in the thirteenth run. Its GDS breaks the kit's antenna rule on three SRAM
-address nets when the SRAMs' wiring is counted (Status, above), which that
-sign-off did not see; no later commit is a release. After that run's
+in the thirteenth run. A measurement of its GDS with the SRAMs' wiring
+counted found three SRAM address nets over the kit's antenna ratio (Status,
+above), which that sign-off did not see; no later commit is a release. After that run's
 `make signoff`, `signoff run signoff/ptm_eco.toml --release` on the same
 build gave SIGNOFF PASS with release true (1,722 s at 8 checks at a time).
 That `make signoff` ran in a clean clone of 4f6449b, but its build folder
@@ -162,7 +162,7 @@ inputs and the antenna check's bad case.
 | `make synth` ... `make place` | flow stages, each saving a checkpoint in `build/ptm/` |
 | `make scan_stitch`, `make cts`, `make route_global`, `make route_detail`, `make eco`, `make route` | scan chains, clock tree, routing, the timing ECO and the final database, netlist, parasitics and GDS |
 | `make signoff` | rebuilds the base to GDS, then runs three branches side by side, each logged in `build/signoff/logs/`: `signoff run` with `--record` on the base and the project's own checks (targets, feed points, scan shift and four-state reset simulations, hand-off views), each also on a bad input; the antenna check of the base's GDS and its bad case; and the 140 MHz round, its `signoff run` beside its antenna check, and its checks |
-| `make check-antenna`, `make check-antenna-bad` | the antenna check of `build/ptm/final.gds` (or of the 140 MHz revision's with `FINAL_DIR=build/ptm-eco`), over half an hour, and of its bad case |
+| `make check-antenna`, `make check-antenna-bad` | the antenna check of `build/ptm/final.gds` (or of the 140 MHz revision's with `FINAL_DIR=build/ptm-eco`), about 40 minutes at 2 threads beside a sign-off (fourteenth run), and of its bad case |
 | `make eco-start` | times the final database at 7.143 ns and lists the misses by unit and the ten worst paths |
 | `make eco-rounds`, `make eco-finish` | the 140 MHz revision: timing ECO rounds on a copy of the base's final database, then its final views in `build/ptm-eco/` (see `eco/README.rst`) |
 | `make eco-signoff`, `make eco-signoff-checks` | `signoff run signoff/ptm_eco.toml --record` on the 140 MHz revision, then the project's checks and hand-off views on it |
