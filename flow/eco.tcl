@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/diodes.tcl
 source flow/diodes_eco.tcl
+source flow/hold_local.tcl
 open_stage_corners $build_dir/10_route_detail.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -543,6 +544,8 @@ route_changes changes
 # a slew buffer were too few (-0.028 ns at sign-off on a queue table bank), and two hold cells
 # drove long wires to SRAM inputs over their slew limit. Hold and the electrical limits are
 # repaired again here on the extracted route, together with the antennas, in up to two more routes.
+# Hold is repaired with delay cells at each endpoint that misses (flow/hold_local.tcl), since a
+# delay cell that repair_timing puts at the driver of a long net drives that net once routed.
 # Setup is left as the first pass made it, since resizing here moves neighbours again.
 proc extract_routed {label} {
     global build_dir
@@ -566,6 +569,8 @@ proc electrical_misses {} {
 # clock pins miss, repairs them and routes again, twice at most.
 set second_cells 0
 set second_nets 0
+set hold_local_added 0
+set hold_local_left 0
 set routed_clock_upsized 0
 set routed_clock_buffers 0
 set repair_passes 0
@@ -603,10 +608,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     incr routed_clock_buffers $buffers
     incr slow_drivers [buffer_slow_drivers]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin -max_utilization 85
-    set_dont_use $hold_cells
-    incr hold_cells_moved [hold_cells_to_loads $second_state]
+    lassign [hold_cells_at_endpoints $hold_margin $eco_setup_margin] cells repaired left ports
+    incr hold_local_added $cells
+    set hold_local_left $left
+    # output ports that miss hold go to repair_timing, whose delay cell then stands at the driver
+    if {$ports > 0} {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $hold_margin -max_utilization 85
+        set_dont_use $hold_cells
+        incr hold_cells_moved [hold_cells_to_loads $second_state]
+    }
     rehome_macro_diodes [macro_diode_targets]
     incr diodes_added [guard_macro_pins]
     legalize_near_changes $second_state
@@ -691,6 +702,8 @@ puts $handle "antenna_rounds $antenna_rounds"
 puts $handle "antenna_nets $antenna_nets"
 puts $handle "macro_diodes_added $diodes_added"
 puts $handle "hold_cells_moved $hold_cells_moved"
+puts $handle "routed_hold_cells_at_endpoints $hold_local_added"
+puts $handle "routed_hold_endpoints_left $hold_local_left"
 puts $handle "macro_diode_targets $diode_targets"
 puts $handle "macro_diode_misses $diode_misses"
 puts $handle [format "macro_diode_farthest_um %.1f" $diode_farthest]

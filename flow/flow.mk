@@ -128,7 +128,7 @@ $(PTM_BUILD)/10_route_detail.odb: $(PTM_BUILD)/.route_detail.hash
 	$(call run_openroad,route_detail)
 
 # Timing ECO on the routed database
-$(PTM_BUILD)/.eco.hash: $(PTM_BUILD)/.route_detail.hash flow/eco.tcl flow/diodes.tcl flow/diodes_eco.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc FORCE | $(PTM_BUILD)/10_route_detail.odb
+$(PTM_BUILD)/.eco.hash: $(PTM_BUILD)/.route_detail.hash flow/eco.tcl flow/hold_local.tcl flow/diodes.tcl flow/diodes_eco.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc FORCE | $(PTM_BUILD)/10_route_detail.odb
 	$(stamp)
 $(PTM_BUILD)/11_eco.odb: $(PTM_BUILD)/.eco.hash
 	$(call run_openroad,eco)
