@@ -8,12 +8,15 @@
 #
 # Here each endpoint that misses hold gets its own delay cells, placed at the endpoint: the delay
 # cell drives a wire of a few microns, which is what the timer assumes, and the driver keeps the
-# long wire that the extraction gave it. A cell stays only while the endpoint keeps the setup
-# reserve at the slow corner; otherwise it is taken out and the endpoint listed as left.
+# long wire that the extraction gave it. A cell grows only while the endpoint keeps the setup
+# reserve at the slow corner; where not even the smallest fits, a buffer stands in its place and
+# the endpoint is listed as left.
 
 # Delay cells from the shortest delay up
 set hold_local_count 0
 set hold_local_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# What stands in for a delay cell that the setup reserve can't afford
+set hold_local_stand_in sg13g2_buf_2
 
 # The database pin of a timing pin; the database escapes the brackets in instance names
 proc hold_local_iterm {pin} {
@@ -25,25 +28,6 @@ proc hold_local_iterm {pin} {
     set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
     if {$iterm eq "NULL"} { return "" }
     return $iterm
-}
-
-# Take out a delay cell that insert_buffer put in front of one load
-proc hold_local_undo {inst} {
-    set block [ord::get_db_block]
-    set input [$inst findITerm A]
-    set output [$inst findITerm X]
-    set in_net [$input getNet]
-    set out_net [$output getNet]
-    set loads {}
-    foreach iterm [$out_net getITerms] {
-        if {[$iterm getInst] ne $inst} { lappend loads $iterm }
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $in_net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
 }
 
 # Put a delay cell in front of one endpoint and return it, found as the endpoint's new driver
@@ -63,7 +47,7 @@ proc hold_local_insert {cell pin iterm x y} {
 
 # Returns {cells_added endpoints_repaired endpoints_left ports_left}
 proc hold_cells_at_endpoints {margin reserve} {
-    global hold_local_cells
+    global hold_local_cells hold_local_stand_in
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set added 0
@@ -103,34 +87,34 @@ proc hold_cells_at_endpoints {margin reserve} {
             if {!$found} {
                 lassign [[$iterm getInst] getLocation] x y
             }
-            set kept ""
-            set acceptable ""
-            foreach cell $hold_local_cells {
-                set inst [hold_local_insert $cell $pin $iterm $x $y]
-                set new_setup [get_property [get_pins $name] slack_max]
-                set new_hold [get_property [get_pins $name] slack_min]
-                if {$new_setup < $reserve} {
-                    hold_local_undo $inst
-                    break
-                }
-                if {$new_hold >= $margin || $cell eq [lindex $hold_local_cells end]} {
-                    set kept $inst
-                    break
-                }
-                hold_local_undo $inst
-                set acceptable $cell
-            }
-            # none repairs the endpoint alone: keep the largest that the reserve allows, and go on
-            # with a chain
-            if {$kept eq "" && $acceptable ne ""} {
-                set kept [hold_local_insert $acceptable [get_pins $name] $iterm $x $y]
-            }
-            if {$kept eq ""} {
+            # the smallest delay cell first, then larger ones in its place while the endpoint
+            # keeps the setup reserve; cells are swapped in place rather than taken out, since
+            # taking a cell out by the database left the timer's levels out of step (STA-2300)
+            set inst [hold_local_insert [lindex $hold_local_cells 0] $pin $iterm $x $y]
+            incr added
+            set inst_name [$inst getName]
+            if {[get_property [get_pins $name] slack_max] < $reserve} {
+                # not even the smallest fits: a buffer takes its place, and the endpoint is left
+                replace_cell $inst_name $hold_local_stand_in
                 set outcome [format "setup %.3f, hold %.3f" [get_property [get_pins $name] slack_max] \
                                  [get_property [get_pins $name] slack_min]]
                 break
             }
-            incr added
+            set size 0
+            while {[get_property [get_pins $name] slack_min] < $margin
+                   && $size + 1 < [llength $hold_local_cells]} {
+                replace_cell $inst_name [lindex $hold_local_cells [incr size]]
+                if {[get_property [get_pins $name] slack_max] < $reserve} {
+                    replace_cell $inst_name [lindex $hold_local_cells [incr size -1]]
+                    break
+                }
+            }
+            if {[get_property [get_pins $name] slack_min] < $margin && $size + 1 < [llength $hold_local_cells]} {
+                # a larger cell breaks the reserve, so a chain would too
+                set outcome [format "setup %.3f, hold %.3f" [get_property [get_pins $name] slack_max] \
+                                 [get_property [get_pins $name] slack_min]]
+                break
+            }
         }
         if {$outcome eq ""} {
             set outcome [expr {[get_property [get_pins $name] slack_min] >= $margin ? "repaired" : "six cells"}]
