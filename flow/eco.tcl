@@ -318,6 +318,9 @@ set_dont_use $hold_cells
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
+# Delay cells are for hold repair alone: left free, the repair on the extracted route built fanout
+# trees of sg13g2_dlygate4sd3_1 (47 in the fifteenth run's first pass), each timed without wire
+set_dont_use $hold_cells
 
 # Put each new delay cell among its loads. Hold repair puts a delay cell at the driver, and its new
 # net has no parasitics in this session, so repair times the delay cell as if it drove no wire;
