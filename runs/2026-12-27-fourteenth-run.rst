@@ -75,17 +75,17 @@ Closing ECO
 
 The first start of the closing ECO (commit 7c593a5) read setup +0.107 ns at
 the slow corner on its first route and -1.883 ns after its first repair
-pass on the extracted route: hold repair had put a ``sg13g2_dlygate4sd3_1``
-at the driver of a 480 um net to five bit-mask pins of
-``u_queue0_tbl.g_bank[3]``, timed without wire (its new net has no
-parasitics in the session), and it drove 0.2 pF at 1.59 ns once routed. The
-same net ran on to a diode 570 um away that repair had left on the driver's
-side. That start was stopped after the pass and the ECO started again at
-commit 69e20c9.
+pass on the extracted route. The worst paths end at five bit-mask pins of
+``u_queue0_tbl.g_bank[3]`` behind ``fanout50541``, a
+``sg13g2_dlygate4sd3_1`` that drives 0.2 pF over 480 um: a fanout buffer
+that the pass's ``repair_design`` built from that delay cell, since the
+first pass's last hold repair had left the delay cells free to use, timed
+without wire because new nets have no parasitics in the session (the
+fifteenth run's same pass built 47 such). That start was
+stopped after the pass and the ECO started again at commit 69e20c9.
 
-The second start moved 51 new delay cells to their loads in all, but the
-same delay cell also drives a buffer beside the driver, so its loads span
-the 480 um and the move did not shorten its wire. It ended with:
+The second start moved 51 new delay cells to their loads in all, which
+left the fanout buffers as they were. It ended with:
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ the 480 um and the move did not shorten its wire. It ended with:
      - 3
 
 The final misses are 48 endpoints, all SRAM inputs: bit-mask pins of
-``u_queue0_tbl.g_bank[3]`` (to -0.966 ns, behind the delay cell above),
+``u_queue0_tbl.g_bank[3]`` (to -0.966 ns, behind ``fanout50541``),
 A_MEN of ``u_svc_tbl`` banks 1 and 2 (-0.395, -0.315), bit-mask pins of
 ``u_queue1_tbl.g_bank[0]`` (-0.275) and ``u_svc_tbl.g_bank[0]`` (-0.258).
 Its four routes (changes, two repair passes, one antenna round) took 921,
@@ -235,10 +235,8 @@ Stage times
 Not run or not checked
 ----------------------
 
-The delay cell's loads were not split, and no setup repair runs on the
-extracted route, so the base misses setup; the next change is to keep a
-new delay cell's loads within reach of it, or to time new nets with
-estimated wires during the ECO's repairs. The thirteenth run's GDS (release 1.1) was
+The fanout buffers built from delay cells were not found in this run, and
+the base misses setup. The thirteenth run's GDS (release 1.1) was
 not checked with the project's antenna check, since that build is gone; its
 three faults are those measured outside the project. The kit's extra DRC
 rules were not run, and the base was not run with ``--release``.

@@ -7,9 +7,11 @@ tree. Hold is not repaired before the tree. Records of the runs that decided
 something are beside this table.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in
 ``make signoff``, and it holds the figures of the latest sign-off run of each
-revision, both from the fourteenth run (stage inputs of 90297a6 to 0542748),
-in which the base failed setup and slew and the 140 MHz revision passed. Release 1.1's figures
-are those of the file at commit 4f6449b, release 1.0's at commit c9f91fd.
+revision: the base's from the fifteenth run (stage inputs of 2aa1017),
+which passed, and the 140 MHz revision's from the fourteenth run (stage
+inputs of 90297a6 to 0542748), which passed on the earlier base. Release
+1.1's figures are those of the file at commit 4f6449b, release 1.0's at
+commit c9f91fd.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +306,18 @@ are those of the file at commit 4f6449b, release 1.0's at commit c9f91fd.
      - 0 router violations; sign-off 0 markers (base)
      - 1,965,030 base, 1,968,428 ECO (sign-off's cell area)
      - fourteenth-run
+   * - fifteenth run (closing ECO and later stages on the fourteenth run's
+       routed database; fanout buffers no longer built from delay cells,
+       hold on the extracted route repaired at the endpoints)
+     - 8ade8d4 to 2aa1017
+     - closing ECO (started three times; below), sign-off of the base
+       (SIGNOFF PASS ``ptm-base``), antenna check of the base's GDS (FAIL:
+       2 gates of one register's clock input at 201.03 against 200); round 1
+       and the 140 MHz revision's sign-off started, stopped unfinished
+     - +0.169 base sign-off (flow 0.000 / -0.219)
+     - -3.887 (flow, base)
+     - +0.048 fast base (sign-off)
+     - 0
+     - 0 router violations; sign-off 0 markers (base)
+     - 1,964,901 base (sign-off's cell area)
+     - fifteenth-run

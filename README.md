@@ -7,7 +7,7 @@ built in IHP SG13G2 as one flat block with 16 SRAM macros on an L-shaped
 outline around the packet buffer, for a 135 MHz core clock in the base
 revision and 140 MHz after a timing ECO.
 
-![Base after the closing ECO, fourteenth run (commits 90297a6 to 819d236)](runs/images/fourteenth-routed.png)
+![Base after the closing ECO, fifteenth run (stage inputs of commit 2aa1017)](runs/images/fifteenth-routed.png)
 
 ## Status
 
@@ -23,35 +23,36 @@ Each has a test in the bench that failed on the earlier RTL. The transmit
 rate with a backlog and all load in one bank is listed as a miss (below and
 in `signoff/pending`).
 
-The layout now carries antenna diodes at the SRAM edges (below). Its first
-full run, the fourteenth (`runs/2026-12-27-fourteenth-run.rst`), is one
-`make signoff` from an empty build folder at the stage inputs of commits
-90297a6 to 0542748 (the closing ECO once started again at 69e20c9, round 1
-at 0542748 after it stopped on a dont_touch clock net). Its base is not
-signed off; its 140 MHz revision is:
+The layout carries antenna diodes at the SRAM edges (below). Its latest
+run, the fifteenth (`runs/2026-12-27-fifteenth-run.rst`), is one `make
+signoff` at the stage inputs of commit 2aa1017: the stages up to detailed
+routing were reused by content from the fourteenth run (their inputs are
+unchanged since commit 0542748), and the closing ECO and everything after
+it ran again. In the fourteenth run the base missed setup by 0.817 ns,
+behind fanout buffers that the closing ECO's repair on the extracted route
+had built from delay cells, timed without wire; the delay cells are now
+kept for hold repair alone, and hold on the extracted route is repaired
+with delay cells at the endpoints (`flow/hold_local.tcl`).
 
-- The project's antenna check of the base's GDS passes: no gate over any
-  cumulative rule (the deck ran 2,559 s). Sign-off's own antenna check
-  passes too.
-- The base reads SIGNOFF FAIL at 135 MHz, on two checks of 29: setup
-  -0.817 ns at the slow corner on 26 of 31,152 endpoints, all SRAM inputs
-  (bit-mask and memory-enable pins of three queue and service banks, behind
-  delay cells that the closing ECO's hold repair put at the drivers of long
-  nets), and 3 SRAM bit-mask pins at 0.5963 ns of slew against 0.5952. Hold
-  +0.239 / +0.127 / +0.042 ns, clock slew 127.8 ps, DRC, LVS, equivalence,
-  the bench on both netlists, coverage and mutants pass; IR drop 0.247%,
-  power 72.0 mW. Both misses are rows of `signoff/pending`.
-- The 140 MHz revision reads SIGNOFF PASS (30 checks): round 1 made 376
-  changes by sign-off's count (cap 1,500) on a copy of that base, setup
-  +0.052 ns at 7.143 ns at the slow corner, hold +0.239 / +0.135 / +0.068
-  ns, no slew, load or fanout miss, and the frozen-base comparison found no
-  change. The project's antenna check of its GDS passes too (2,377 s). It
-  was not run with `--release`.
+- The base reads SIGNOFF PASS at 135 MHz (29 checks): setup +0.169 ns at
+  the slow corner, hold +0.237 / +0.135 / +0.048 ns, no slew, load or
+  fanout miss, clock slew 133.1 ps, DRC, LVS, equivalence, the bench on
+  both netlists, coverage and mutants pass; IR drop 0.252%, power 72.0 mW.
+- The project's antenna check of the base's GDS fails on one register's
+  clock input (2 gates): a ratio of 201.03 summed over Metal1 to Metal3
+  against 200, on a clock leaf net of the queue manager, with no diode
+  joined up to Metal3. Sign-off's antenna check and the router's pass it.
+  It is listed in `signoff/pending` (antenna_gds_base); it is not mended.
+- The 140 MHz revision was not signed off on this base: its round 1 and
+  sign-off were started in the fifteenth run and stopped unfinished.
 
-The thirteenth run's layout (release 1.1, below) read SIGNOFF PASS in both
-revisions, but a measurement of its GDS with the SRAMs' own wiring and
-gates counted found three SRAM address nets over the kit's antenna ratio,
-241 to 264 against 200; the project's check did not run on that GDS.
+The fourteenth run's 140 MHz revision read SIGNOFF PASS on the earlier
+base (setup +0.052 ns at 7.143 ns, 376 changes), and the project's antenna
+check passed on both of that run's GDS. The thirteenth run's layout
+(release 1.1, below) read SIGNOFF PASS in both revisions, but a
+measurement of its GDS with the SRAMs' own wiring and gates counted found
+three SRAM address nets over the kit's antenna ratio, 241 to 264 against
+200; the project's check did not run on that GDS.
 
 ## Releases
 
@@ -78,18 +79,20 @@ rebuilds them.
 
 ## Targets and results
 
-Sign-off figures come from the fourteenth run's `make signoff` at the stage
-inputs of commits 90297a6 to 0542748 (base: `ptm-base`, ECO: `ptm-eco`), the
-first layout with diodes at the SRAM edges, unless a row names another run;
-the thirteenth run's figures (release 1.1) stand in its run record. Bench figures come from the RTL bench of the current
-commit. The tenth run's figures for release 1.0 stand in its run record.
+Base sign-off figures come from the fifteenth run's `make signoff` at the
+stage inputs of commit 2aa1017 (`ptm-base`); the 140 MHz revision's
+(`ptm-eco`) come from the fourteenth run, on the earlier base (stage inputs
+of 90297a6 to 0542748), unless a row names another run. The thirteenth
+run's figures (release 1.1) stand in its run record. Bench figures come
+from the RTL bench of the current commit. The tenth run's figures for
+release 1.0 stand in its run record.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup -0.817 ns in func at the slow corner on 26 of 31,152 endpoints, all SRAM inputs behind the closing ECO's delay cells (6.217 ns in all); +1.487 typ, +2.067 fast | missed (listed, `signoff/pending`) |
-| core clock, ECO | 140 MHz (7.143 ns) | sign-off: setup +0.052 ns in func at the slow corner after round 1 (+1.368 typ, +1.948 fast) | met |
-| hold | 50 ps uncertainty, slow and fast | base sign-off: +0.239 ns slow, +0.127 typ, +0.042 fast in both modes; ECO +0.239 slow, +0.135 typ, +0.068 fast | met |
-| shift mode | scan timing | base sign-off: setup +1.772 ns; hold as above | met |
+| core clock, base | 135 MHz (7.407 ns) at the slow corner with OCV | sign-off: setup +0.169 ns in func at the slow corner; +1.481 typ, +2.068 fast (fifteenth run) | met |
+| core clock, ECO | 140 MHz (7.143 ns) | sign-off: setup +0.052 ns in func at the slow corner after round 1 (+1.368 typ, +1.948 fast), fourteenth run, on the earlier base | met on the fourteenth run's layout |
+| hold | 50 ps uncertainty, slow and fast | base sign-off: +0.237 ns slow, +0.135 typ, +0.048 fast in both modes (fifteenth run); ECO +0.239 slow, +0.135 typ, +0.068 fast (fourteenth run) | met |
+| shift mode | scan timing | base sign-off: setup +1.763 ns; hold as above (fifteenth run) | met |
 | client transmit throughput | 6,000 cycles per 1,000 | 6,000 (bench run workload, load spread over the banks) | met (bench) |
 | client transmit throughput, backlog with all load in one bank | 6,000 cycles per 1,000 | 6,400 / 6,399 on line 0 / line 1 (bench run one_bank); 6,385 to 6,402 over 55 sets of eight services | missed (listed, `signoff/pending` row throughput_one_bank) |
 | receive throughput | 6,000 cycles per 1,000 | 6,000 | met (bench) |
@@ -101,19 +104,19 @@ commit. The tenth run's figures for release 1.0 stand in its run record.
 | cells | about 31,000; ceiling 62,000 | 51,688 at synthesis (`NUM_SERVICES` = 768) | under the ceiling, above the estimate |
 | utilization | 53% over the L at the floorplan | after routing 72.56% over the L and 54.42% over the core's box (project's target check, base) | recorded |
 | outline | fixed at RTL freeze | 3,136.32 x 1,852.20 um, notch 1,568.16 x 926.10 um | frozen at 2ce4885 |
-| coverage | 90% of lines and branches | 99.67% / 98.73% (base sign-off) | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (base sign-off; the survivors and why no test catches them in `runs/2026-12-26-mutant-survivors.rst`) | met |
-| bench run time | 40 s for all runs | 38.8 s in the thirteenth run's base sign-off, beside the 140 MHz round; not read in the fourteenth | met, with little room |
+| coverage | 90% of lines and branches | 99.67% / 98.73% (base sign-off, fifteenth run) | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (base sign-off, fifteenth run; the survivors and why no test catches them in `runs/2026-12-26-mutant-survivors.rst`) | met |
+| bench run time | 40 s for all runs | 38.8 s in the thirteenth run's base sign-off, beside the 140 MHz round; not read in the fourteenth or fifteenth | met, with little room |
 | global routing | no overflow | 0 | met |
-| detailed routing | no violations | 0 (router); sign-off DRC 0 markers, both revisions | met |
-| antenna | kit rules | sign-off: 0 nets over the ratio, both revisions; the project's check of the GDS with the SRAMs' wiring: no gate over the ratio, both revisions | met |
-| slew, load, fanout | Liberty limits | base: 3 SRAM bit-mask pins of `u_svc_tbl.g_bank[2]` at 0.5963 ns against 0.5952 at the slow corner, no load or fanout miss | missed (listed, `signoff/pending`) |
-| clocks | skew and slew limits | clock slew 127.8 ps typical (limit 150); port skew 0.331 ns func (limit 0.5), 0.547 ns shift (limit 1.2); mean arrival 2.127 ns slow, 1.381 typ, 0.954 fast (base) | met |
+| detailed routing | no violations | 0 (router); sign-off DRC 0 markers, base (fifteenth run) and ECO (fourteenth run) | met |
+| antenna | kit rules | sign-off: 0 nets over the ratio, base (fifteenth run) and ECO (fourteenth run); the project's check of the GDS with the SRAMs' wiring: base of the fifteenth run 2 gates of one register's clock input at 201.03 against 200 (Metal1 to Metal3 summed), ECO of the fourteenth run no gate over | missed on the base (listed, `signoff/pending` row antenna_gds_base) |
+| slew, load, fanout | Liberty limits | base: no pin over; worst slew 0.5687 ns against 0.5952 at an SRAM bit-mask pin (fifteenth run) | met |
+| clocks | skew and slew limits | clock slew 133.1 ps typical (limit 150); port skew 0.333 ns func (limit 0.5), 0.545 ns shift (limit 1.2) (base, fifteenth run) | met |
 | RTL against netlist | register by register | every register matched (both revisions) | met |
 | LVS | clean | matched (both revisions) | met |
-| static IR drop | 3% per rail | base 0.247% (2.96 mV); ECO 0.256% (3.07 mV) | met |
-| power | workload | base 72.0 mW (clock 31.4 mW); ECO 74.3 mW at 7.143 ns (clock 32.4 mW) | recorded |
-| ECO | at most 1,500 instances | 376 in round 1, sign-off's `eco_changes` (the round's own count: 194 added, 15 removed, 97 resized, 120 moved); the base's own closing ECO at 7.407 ns, not counted, touched 1,421 cells, then 937 on the extracted route in two more passes, in 5,711 s | within the cap |
+| static IR drop | 3% per rail | base 0.252% (3.02 mV, fifteenth run); ECO 0.256% (3.07 mV, fourteenth run) | met |
+| power | workload | base 72.0 mW (clock 31.4 mW, fifteenth run); ECO 74.3 mW at 7.143 ns (clock 32.4 mW, fourteenth run) | recorded |
+| ECO | at most 1,500 instances | 376 in round 1 of the fourteenth run, sign-off's `eco_changes` (the round's own count: 194 added, 15 removed, 97 resized, 120 moved); the base's own closing ECO at 7.407 ns, not counted, touched 1,421 cells, then 872 on the extracted route in two more passes, in 7,257 s (fifteenth run) | within the cap |
 
 Known weaknesses: the selector's age stamp can alias after a silence of a
 multiple of eight ticks (see the specification's model findings), the
