@@ -324,9 +324,9 @@ set_dont_use $hold_cells
 
 # Put each new delay cell among its loads. Hold repair puts a delay cell at the driver, and its new
 # net has no parasitics in this session, so repair times the delay cell as if it drove no wire;
-# left at the driver of a long net, a sg13g2_dlygate4sd3_1 reads over 1.5 ns at the slow corner
-# once routed. Among its loads the delay cell drives short wires and the driver the long one, as
-# repair assumed. A chain of delay cells moves link by link, so the moves repeat until none is left.
+# left at the driver of a long net, it would drive that wire once routed. Among its loads the delay
+# cell drives short wires and the driver the long one, as repair assumed. A chain of delay cells
+# moves link by link, so the moves repeat until none is left.
 proc hold_cells_to_loads {state} {
     global hold_cells
     set block [ord::get_db_block]

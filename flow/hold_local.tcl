@@ -2,9 +2,8 @@
 #
 # repair_timing -hold puts its delay cell at the driver and moves every load that misses behind it.
 # On the routed database the new net has no parasitics (EST-0027), so the delay cell is timed as if
-# it drove no wire; where the loads lie at the far end of a long net, the delay cell drives that
-# wire once routed. In the fourteenth run one sg13g2_dlygate4sd3_1 so drove 0.2 pF over 480 um to
-# five SRAM bit-mask pins, and the base revision missed setup by 0.817 ns at sign-off.
+# it drove no wire; where the loads lie at the far end of a long net, the delay cell would drive
+# that wire once routed, at several times the slew and delay that repair saw.
 #
 # Here each endpoint that misses hold gets its own delay cells, placed at the endpoint: the delay
 # cell drives a wire of a few microns, which is what the timer assumes, and the driver keeps the
