@@ -10,6 +10,7 @@ detailed routing were reused by content from the fourteenth run's build
 folder (their inputs are unchanged since commit 0542748), and the closing
 ECO ran from ``10_route_detail.odb`` at the stage inputs of commit 2aa1017
 (below). Two earlier starts of the ECO in this run were stopped (below).
+The runs were stopped before the 140 MHz revision's sign-off ended.
 
 .. image:: images/fifteenth-routed.png
    :alt: The base after the closing ECO, fifteenth run
@@ -126,8 +127,10 @@ The project's checks on the base: the target check passes (utilization
 72.56% over the L, 54.42% over the box; 34 endpoints miss 7.143 ns in the
 flow's timing, worst -0.219 ns, under the cap of 1,500), feed points (41
 straps and 366 / 372 feed points on VDD / VSS), 8 scan chains traced as in
-the scan report, the scan shift simulation (8 chains, every bit out unchanged),
-and each bad case failed as expected. BASE_SIM
+the scan report, the scan shift simulation (8 chains, every bit out
+unchanged) and the four-state reset simulation pass, and each bad case
+failed as expected. The hand-off views had not been written when the runs
+were stopped.
 
 Antenna check of the GDS
 ------------------------
@@ -157,11 +160,36 @@ the ratio).
 140 MHz revision
 ----------------
 
-Round 1 started from a copy of this base's final database beside the base's
-sign-off; the round, the 140 MHz revision's sign-off and its antenna check
-had not ended when this record was written, and the session's runs were
-stopped with it. The 140 MHz revision's last sign-off is the fourteenth
-run's, on the earlier base.
+Round 1 ran from a copy of this base's final database beside the base's
+sign-off (2,683 s): 366 changes by its own count (190 added, 19 removed, 61
+resized, 96 moved) and 60 diodes. The flow read -0.219 ns at 7.143 ns
+before it, -0.020 ns after its first route, and -0.280 ns (TNS -1.677) with
+46 slew, load and fanout violations after its repair on the extracted
+route. ``signoff run signoff/ptm_eco.toml -j 8 --record`` then failed two
+checks::
+
+    FAIL  electrical   15 of 19 items passed, 177 s
+    FAIL  slack        38 of 39 items passed, 186 s
+
+- setup/func/slow -0.131 ns at 7.143 ns on 6 of 31,152 endpoints (0.785 ns
+  in all), all bit-mask pins of ``u_queue1_tbl.g_bank[0]``, from
+  ``u_queue1_tbl.g_command[3].u_command_fifo.pop``; typical +1.362, fast
+  +1.949 ns (worst paths in the timing reports)
+- hold +0.237 / +0.135 / +0.063 ns at slow, typical and fast (timing
+  reports); the slack check's other 38 items pass
+- slew: 4 pins over at the slow corner, ``u_svc_tbl.g_bank[3]`` A_BM[31] at
+  0.711 ns and ``u_svc_tbl.g_bank[2]`` A_BM[31] at 0.6115 ns against
+  0.5952 among them, and the first at 0.4851 ns against 0.476 at the
+  typical corner. Their net is driven by ``fanout51073``, a
+  ``sg13g2_buf_4`` that round 1's repair added at (612.9, 1000.0 um); its
+  loads run from the bank 2 pins at y 1,052 um to a buffer at y 1,336 um.
+
+The checks that had ended when the runs were stopped (lock, design, size,
+placement, bench, structure, antenna, grid, equivalence, crossings,
+parasitics, corners, macros, coverage) passed; DRC, LVS, the frozen-base
+comparison, power, IR drop, gate simulation, mutants and the antenna check
+of its GDS had not ended, and the 140 MHz revision's project checks did not
+run. The fourteenth run's 140 MHz revision, on the earlier base, passed.
 
 Stage times
 -----------
@@ -181,6 +209,8 @@ Stage times
      - 2,490 for its longest check (mutants), beside the round
    * - antenna check of the base's GDS
      - 1,901 for the deck, beside the sign-off
+   * - 140 MHz round 1, then ECO finish
+     - 2,683, then about 3 minutes
 
 Not run or not checked
 ----------------------
@@ -192,6 +222,9 @@ repair of it was tried: a repair needs another closing ECO and sign-off
 (about three hours). The router's check and sign-off's take the driver's
 diffusion as protecting the whole net, whichever layer joins it, while the
 deck finds no diffusion joined to this gate up to Metal3; no stage of the
-flow reads that before the GDS. The kit's extra DRC rules were not
-run, and the base was not run with ``--release``. The bench run time was
-not read.
+flow reads that before the GDS. Round 1's repair on the
+extracted route still times its new buffers without wire, as the closing
+ECO did before this run; its fanout buffer above and the setup misses
+behind it were read only as far as written here. The kit's extra DRC rules
+were not run, and the base was not run with ``--release``. The bench run
+time was not read.
