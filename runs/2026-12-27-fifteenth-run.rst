@@ -9,7 +9,7 @@ signoff`` at 12 threads in the project's checkout; the stages up to
 detailed routing were reused by content from the fourteenth run's build
 folder (their inputs are unchanged since commit 0542748), and the closing
 ECO ran from ``10_route_detail.odb`` at the stage inputs of commit 2aa1017
-(below). Two earlier starts of the ECO in this run were stopped (below).
+(below; commit c0093a5 then changed comments in two of its scripts). Two earlier starts of the ECO in this run were stopped (below).
 The runs were stopped before the 140 MHz revision's sign-off ended.
 
 .. image:: images/fifteenth-routed.png

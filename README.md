@@ -25,7 +25,8 @@ in `signoff/pending`).
 
 The layout carries antenna diodes at the SRAM edges (below). Its latest
 run, the fifteenth (`runs/2026-12-27-fifteenth-run.rst`), is one `make
-signoff` at the stage inputs of commit 2aa1017: the stages up to detailed
+signoff` at the stage inputs of commit 2aa1017 (later commits change
+comments and documents only): the stages up to detailed
 routing were reused by content from the fourteenth run (their inputs are
 unchanged since commit 0542748), and the closing ECO and everything after
 it ran again. In the fourteenth run the base missed setup by 0.817 ns,
