@@ -10,7 +10,8 @@ detailed routing were reused by content from the fourteenth run's build
 folder (their inputs are unchanged since commit 0542748), and the closing
 ECO ran from ``10_route_detail.odb`` at the stage inputs of commit 2aa1017
 (below; commit c0093a5 then changed comments in two of its scripts). Two earlier starts of the ECO in this run were stopped (below).
-The runs were stopped before the 140 MHz revision's sign-off ended.
+The runs were stopped after the 140 MHz revision's sign-off, before its
+antenna check and project checks ended.
 
 .. image:: images/fifteenth-routed.png
    :alt: The base after the closing ECO, fifteenth run
@@ -129,8 +130,8 @@ flow's timing, worst -0.219 ns, under the cap of 1,500), feed points (41
 straps and 366 / 372 feed points on VDD / VSS), 8 scan chains traced as in
 the scan report, the scan shift simulation (8 chains, every bit out
 unchanged) and the four-state reset simulation pass, and each bad case
-failed as expected. The hand-off views had not been written when the runs
-were stopped.
+failed as expected; its 11 hand-off views were written, and the branch
+reported no error.
 
 Antenna check of the GDS
 ------------------------
@@ -165,18 +166,24 @@ sign-off (2,683 s): 366 changes by its own count (190 added, 19 removed, 61
 resized, 96 moved) and 60 diodes. The flow read -0.219 ns at 7.143 ns
 before it, -0.020 ns after its first route, and -0.280 ns (TNS -1.677) with
 46 slew, load and fanout violations after its repair on the extracted
-route. ``signoff run signoff/ptm_eco.toml -j 8 --record`` then failed two
-checks::
+route. ``signoff run signoff/ptm_eco.toml -j 8 --record``::
 
     FAIL  electrical   15 of 19 items passed, 177 s
     FAIL  slack        38 of 39 items passed, 186 s
+    PASS  frozen       8 of 8 items passed, 653 s
+    PASS  lvs          12 of 12 items passed, 1081 s
+    PASS  drc          3 of 3 items passed, 1170 s
+    SIGNOFF FAIL ptm-eco (not signed off): 28 passed; failed: slack, electrical; ...
 
 - setup/func/slow -0.131 ns at 7.143 ns on 6 of 31,152 endpoints (0.785 ns
   in all), all bit-mask pins of ``u_queue1_tbl.g_bank[0]``, from
   ``u_queue1_tbl.g_command[3].u_command_fifo.pop``; typical +1.362, fast
   +1.949 ns (worst paths in the timing reports)
-- hold +0.237 / +0.135 / +0.063 ns at slow, typical and fast (timing
-  reports); the slack check's other 38 items pass
+- hold +0.237 / +0.135 / +0.063 ns at slow, typical and fast; the slack
+  check's other 38 items pass
+- ``eco_changes`` 314 (cap 1,500), frozen comparison passes; IR drop 0.260%
+  (3.13 mV), power 74.3 mW (clock 32.4 mW); DRC, LVS, equivalence, gate
+  simulation and mutants pass
 - slew: 4 pins over at the slow corner, ``u_svc_tbl.g_bank[3]`` A_BM[31] at
   0.711 ns and ``u_svc_tbl.g_bank[2]`` A_BM[31] at 0.6115 ns against
   0.5952 among them, and the first at 0.4851 ns against 0.476 at the
@@ -184,12 +191,11 @@ checks::
   ``sg13g2_buf_4`` that round 1's repair added at (612.9, 1000.0 um); its
   loads run from the bank 2 pins at y 1,052 um to a buffer at y 1,336 um.
 
-The checks that had ended when the runs were stopped (lock, design, size,
-placement, bench, structure, antenna, grid, equivalence, crossings,
-parasitics, corners, macros, coverage) passed; DRC, LVS, the frozen-base
-comparison, power, IR drop, gate simulation, mutants and the antenna check
-of its GDS had not ended, and the 140 MHz revision's project checks did not
-run. The fourteenth run's 140 MHz revision, on the earlier base, passed.
+The antenna check of its GDS had not ended when the runs were stopped, and
+its project checks did not run: the sub-make that starts them read the
+closing ECO's stamp after commit c0093a5 had changed its comments, began the
+closing ECO again, and was stopped. The fourteenth run's 140 MHz revision,
+on the earlier base, passed.
 
 Stage times
 -----------
@@ -211,6 +217,8 @@ Stage times
      - 1,901 for the deck, beside the sign-off
    * - 140 MHz round 1, then ECO finish
      - 2,683, then about 3 minutes
+   * - ECO sign-off (8 checks at a time)
+     - 1,170 for its longest check (DRC)
 
 Not run or not checked
 ----------------------

@@ -8,10 +8,9 @@ something are beside this table.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in
 ``make signoff``, and it holds the figures of the latest sign-off run of each
 revision: the base's from the fifteenth run (stage inputs of 2aa1017),
-which passed, and the 140 MHz revision's from the fourteenth run (stage
-inputs of 90297a6 to 0542748), which passed on the earlier base; the
-fifteenth run's sign-off of the 140 MHz revision was stopped before it
-wrote its figures. Release
+which passed, and the 140 MHz revision's from the fifteenth run too,
+which failed setup and slew (the fourteenth run's, on the earlier base,
+passed). Release
 1.1's figures are those of the file at commit 4f6449b, release 1.0's at
 commit c9f91fd.
 
@@ -315,15 +314,14 @@ commit c9f91fd.
      - closing ECO (started three times; below), sign-off of the base
        (SIGNOFF PASS ``ptm-base``), antenna check of the base's GDS (FAIL:
        2 gates of one register's clock input at 201.03 against 200); round 1
-      ; sign-off of the 140 MHz revision (FAIL in the checks that ended:
-       setup -0.131 ns at 7.143 on 6 endpoints, 4 slew pins; stopped before
-       DRC, LVS and power ended)
+      ; sign-off of the 140 MHz revision (SIGNOFF FAIL ``ptm-eco``:
+       setup -0.131 ns at 7.143 on 6 endpoints, 4 slew pins; DRC, LVS and
+       frozen pass)
      - +0.169 base sign-off (flow 0.000 / -0.219); -0.131 ECO sign-off at
        7.143 (flow -0.280)
      - -3.887 (flow, base), -1.677 (flow, ECO)
-     - +0.048 fast base (sign-off), +0.063 fast ECO (sign-off's timing
-       report)
+     - +0.048 fast base (sign-off), +0.063 fast ECO (sign-off)
      - 0
      - 0 router violations; sign-off 0 markers (base)
-     - 1,964,901 base (sign-off's cell area)
+     - 1,964,901 base, 1,967,850 ECO (sign-off's cell area)
      - fifteenth-run

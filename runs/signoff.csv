@@ -26,17 +26,17 @@ ptm-eco,bench_rx_cycles_per_1000,6000
 ptm-eco,bench_switch_cycles,1554
 ptm-eco,bench_tx_cycles_per_1000,6000
 ptm-eco,bench_tx_link_latency,9
-ptm-eco,cell_area_um2,1.96843e+06
+ptm-eco,cell_area_um2,1.96785e+06
 ptm-eco,core_area_um2,5.70108e+06
 ptm-eco,die_area_um2,5.80909e+06
-ptm-eco,eco_changes,376
+ptm-eco,eco_changes,314
 ptm-eco,excepted_endpoints,12547
 ptm-eco,exceptions,20
-ptm-eco,hold_slack_ns,0.06829
+ptm-eco,hold_slack_ns,0.06305
 ptm-eco,max_delays_ns,54.143
 ptm-eco,period_ns,7.143
-ptm-eco,power_mw,74.3197
-ptm-eco,setup_slack_ns,0.05169
+ptm-eco,power_mw,74.3302
+ptm-eco,setup_slack_ns,-0.131011
 ptm-eco,synth_cells,51688
 ptm-eco,timed_endpoints,89643
-ptm-eco,wire_length_um,6.95639e+06
+ptm-eco,wire_length_um,6.9607e+06
